@@ -1,0 +1,34 @@
+// ----------------------------------------------------------------------
+// sdd_sram_128x64.sv    1R1W 128x64 SRAM wrapper
+// ----------------------------------------------------------------------
+
+module sdd_sram_128x64 #(
+  parameter int USED_BITS = 64
+) (
+  input  logic        clk,
+  input  logic        write_enable,
+  input  logic [6:0]  write_address,
+  input  logic [63:0] write_data,
+  input  logic        read_enable,
+  input  logic [6:0]  read_address,
+  output logic [63:0] read_data
+);
+
+  logic [63:0] write_mask;
+
+  // Bits above USED_BITS are never written
+  assign write_mask = {64{1'b1}} >> (64 - USED_BITS);
+
+  fakeregfile_128x64 u_macro (
+    .wclk      (clk),
+    .rclk      (clk),
+    .wen_in    (write_enable),
+    .waddr_in  (write_address),
+    .wdata_in  (write_data & write_mask),
+    .wmask_in  (write_mask),
+    .ren_in    (read_enable),
+    .raddr_in  (read_address),
+    .rdata_out (read_data)
+  );
+
+endmodule
