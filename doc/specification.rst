@@ -1,0 +1,762 @@
+.. ----------------------------------------------------------------------
+.. specification.rst    Annex-SDD function, floorplan and budgets
+.. ----------------------------------------------------------------------
+
+=======================
+Annex-SDD Specification
+=======================
+
+1 Design
+========
+
+Annex-SDD decodes the inner extended Hamming (128,120) code of one 200G lane with a
+soft-output Chase decoder. In every core cycle it takes 256 log-likelihood ratios
+(LLRs), which are two codewords, at its west edge. At its east edge it gives 240 decoded
+data bits with a 2-bit reliability for each 10-bit RS symbol, after a three-branch
+convolutional deinterleaver. The DSP places eight copies, one per lane, stacked north to
+south, with the equalizers to the west and the RS decoders to the east. Each copy is
+programmed over APB on its own clock.
+
+The decoder follows the Chase algorithm soft-decision appliqué of Flexible High-Speed
+CODEC, Final Report Task 6, section 3.0. One hard-decision decoder is applied to a set
+of test patterns built from the least reliable bits, and the most likely candidate is
+selected, as in the Select Most Likely circuits of section 4.3 of that report. Annex-SDD
+adds a soft output from the metric distance between the selected candidate and its
+competitors.
+
+The main figures of the macro are listed below.
+
+==============  ================================================================================
+Item            Value
+==============  ================================================================================
+Code            Extended Hamming (128,120), 16 test patterns
+Input           Two codewords per cycle as 4-bit sign-magnitude LLRs, with valid and block mark
+Output          24 RS symbols per cycle, each 10 data bits and a 2-bit reliability, with valid
+                and block mark
+Core clock      1.0625 GHz (941 ps) at SS, 0.63 V, 100 C
+APB clock       100 MHz, asynchronous to the core
+Throughput      272.05 Gb/s coded, against 226.7 Gb/s for the lane (section 4.4)
+Decode latency  22 cycles against a limit of 28, the same in bypass (section 4.3)
+Outline         About 415 x 166 um, an estimate until RTL freeze (section 11.1)
+Cells           About 206,000, eight tiles of about 24,000 and about 14,000 of the top
+==============  ================================================================================
+
+The macro is built in two levels. Eight instances of one hardened tile each decode one
+codeword in every fourth cycle. The top contains the feeder, the collector, the
+deinterleaver with its ten SRAMs, the APB register block with the counters, and the APB
+feedthrough. The names below are fixed, because the sign-off limits and the constraints
+use them.
+
+=========  ================================================================================
+Item       Name
+=========  ================================================================================
+Top level  ``annex_sdd``
+Tile       ``sdd_tile``, eight instances ``u_tile0`` to ``u_tile7``
+Package    ``sdd_pkg``, with ``TEST_PATTERNS``, ``TILE_LATENCY`` and ``DECODE_LATENCY``
+Clocks     ``clk`` (core) and ``pclk`` (APB), as ports and constraint clocks
+Modes      ``func`` and ``shift``
+SRAM       ``fakeregfile_128x64`` (1R1W, 128 x 64 bits, 8.36 x 33.6 um) behind
+           ``sdd_sram_128x64``
+Wrappers   ``sdd_clock_gate`` (ICG), ``sdd_sync`` (two flops), ``sdd_reset_sync``
+=========  ================================================================================
+
+The ports, the register map and the APB protocol are specified in the Annex-SDD
+interface document. No figure in this document is measured. All are derived from the
+requirements and the PDK, and are rechecked against the first placed runs.
+
+2 Code
+======
+
+2.1 Bits and LLRs
+-----------------
+
+A codeword has 128 positions, j = 0 to 127, and LLR i of a codeword belongs to position
+i. Each LLR is 4-bit sign-magnitude. Bit 3 is the sign and gives the hard decision h[j],
+where 1 means a negative LLR and is decided as bit 1. Bits 2:0 are the magnitude m[j], 0
+to 7. A negative zero (sign 1, magnitude 0) is decided as 1 with magnitude 0.
+
+2.2 Parity-check matrix
+-----------------------
+
+Column j of the 8 x 128 parity-check matrix is the vector {1, j[6:0]}. Row 0 is all ones
+and checks the overall parity, and row 1 + b holds bit b of j. Position 0 is therefore
+the overall parity bit, and positions 1, 2, 4, 8, 16, 32 and 64 are the Hamming parity
+bits. For the hard decisions h, the syndrome s is the XOR of j over every position with
+h[j] = 1 (7 bits), and the overall parity p is the XOR of all h[j]. A codeword has s = 0
+and p = 0.
+
+2.3 Data bits and RS symbols
+----------------------------
+
+The other 120 positions carry data. Data bit i (0 to 119) is at position P(i), the i-th
+position in ascending order of 1 to 127 without the seven Hamming parity positions. So
+P(0) = 3, P(1) = 5, P(2) = 6, P(3) = 7, P(4) = 9 and P(119) = 127. RS symbol t (0 to 11)
+of a codeword holds data bits 10t to 10t + 9, and data bit 10t + b is bit b of the
+symbol. The positions of each symbol are listed below.
+
+======  ==================  ======  ==========
+Symbol  Positions           Symbol  Positions
+======  ==================  ======  ==========
+0       3, 5 to 7, 9 to 14  6       68 to 77
+1       15, 17 to 25        7       78 to 87
+2       26 to 31, 33 to 36  8       88 to 97
+3       37 to 46            9       98 to 107
+4       47 to 56            10      108 to 117
+5       57 to 63, 65 to 67  11      118 to 127
+======  ==================  ======  ==========
+
+3 Decoding
+==========
+
+This section defines the result for one codeword. The number of test patterns,
+``TEST_PATTERNS``, is 16 as built and may be set to 8 or 32 after trial synthesis
+without a change in throughput or latency. L is its base-2 logarithm (3, 4 or 5).
+
+3.1 Least-reliable positions and test patterns
+----------------------------------------------
+
+The least-reliable positions r_0 to r_(L-1) are the L smallest pairs (m[j], j) in
+lexicographic order. Equal magnitudes are therefore taken lowest position first, and r_0
+is the least reliable. Test pattern k (0 to ``TEST_PATTERNS`` - 1) flips the set T_k,
+which holds r_i for every bit i that is set in k. Pattern 0 flips nothing.
+
+3.2 Candidates and metrics
+--------------------------
+
+For pattern k, the syndrome s_k is s XOR every position in T_k, and the parity p_k is p
+XOR the parity of the size of T_k. The candidate follows from these as listed below.
+
+===  =====  ================================================  ====================
+p_k  s_k    Candidate                                         Flip set F_k
+===  =====  ================================================  ====================
+1    Any    Valid, one error at position e_k = s_k (e_k = 0   T_k with e_k toggled
+            is the overall parity bit)
+0    0      Valid, no error position                          T_k
+0    Not 0  Invalid, a detected double error                  None
+===  =====  ================================================  ====================
+
+The candidate word is c_k = h XOR F_k. Its metric M_k is the sum of m[j] over the
+positions in F_k, held in 7 bits, and an invalid candidate takes the metric 127. F_k
+holds at most L + 1 positions of magnitude 7 or less, so a valid metric never exceeds 35
+with 16 patterns (42 with 32), and 127 only ever marks an invalid candidate. Half of the
+patterns change p, so at least half of the candidates are valid for every input.
+
+3.3 Selection and the failure limit
+-----------------------------------
+
+The best candidate k* is the valid candidate with the smallest metric, and the lowest k
+wins a tie. M* is its metric, and the decision is d = c_k*.
+
+The codeword is uncorrectable when M* is greater than LIMIT. It then leaves with the
+hard decisions h at the data positions, every reliability 0, uncorrectable = 1 and
+corrected = 0. Otherwise the data bits are d at the data positions and
+uncorrectable = 0. Corrected is 1 when F_k* is not empty, that is when d differs from h
+at any of the 128 positions, parity positions included. A LIMIT of 42 or more makes no
+codeword uncorrectable.
+
+3.4 Extrinsic values and symbol reliability
+-------------------------------------------
+
+A competitor of position j is a valid candidate k with c_k[j] != d[j]. The extrinsic
+value ext[j] is the smallest M_k - M* over the competitors of j, clipped to 15. A
+position without a competitor takes BETA. That covers every position outside all flip
+sets and every position inside all of them.
+
+The reliability of symbol t, r_t, is the smallest ext[P(i)] over its ten data bits. It
+is quantized by the three 4-bit thresholds to
+q_t = (r_t >= T1) + (r_t >= T2) + (r_t >= T3), which is 0 to 3. The thresholds may be in
+any order, because each comparison counts on its own.
+
+3.5 Bypass
+----------
+
+In bypass the data bits are the hard decisions h at the data positions. The reliability
+of symbol t is quantized as in section 3.4 from mn_t, the smallest magnitude m over the
+ten data bits of the symbol, zero-extended to 4 bits. Corrected and uncorrectable are
+both 0, so bypass counts nothing.
+
+A bypassed codeword takes the same path and latency as a decoded one, and only the
+tile's output multiplexer differs. The reference report asks the same of its coded and
+uncoded modes (Flexible High-Speed CODEC, Final Report Task 6, section 3.0 item (e)) and
+checks it by comparing the delay in both modes (Appendix B, section 5.3.7, Throughput
+Delay). Bypass is taken for each codeword from its configuration stamp (section 7.1).
+
+4 Data flow and latency
+=======================
+
+4.1 Beats and round robin
+-------------------------
+
+A valid beat carries two codewords. Slot 0 is the earlier one in stream order and slot 1
+the later. An idle beat has ``in_valid`` low, and its LLRs and start bit are ignored.
+There is no backpressure.
+
+The start bit is the block mark of the reference report, which uses it to restore
+synchronization across blocks of varying delay (Flexible High-Speed CODEC, Final Report
+Task 6, section 5.1 item (4), and the decoder's RxBlkMkI and RxBlkMkO in Appendix C). In
+Annex-SDD it marks a beat, rides with it through the pipeline and the deinterleaver, and
+leaves on ``out_start``. It never moves the round robin or the deinterleaver pointer.
+
+The feeder gives each valid beat to one tile pair. A pair pointer (0 to 3) advances on
+valid beats only. A beat for pair p sends slot 0 to tile 2p on bus A and slot 1 to
+tile 2p + 1 on bus B, so each tile receives at most one codeword in any four cycles.
+Both tiles of a pair finish in the same cycle, and the collector restores stream order
+by taking slot 0 from the even row and slot 1 from the odd row.
+
+4.2 Pipeline
+------------
+
+Latency is counted in rising ``clk`` edges from edge 0, the edge that samples the beat
+at the ports. The registers of the path are listed below.
+
+=======  ================================================================  ======
+Edge     Register                                                          Region
+=======  ================================================================  ======
+0        Input register: ``in_llr``, ``in_start``, and ``in_valid``        West
+         qualified by the core reset
+1        Dispatch register: bus A and bus B (512 bits each), eight load    West
+         strobes, one 24-bit configuration stamp per bus, start into its
+         delay line
+2        Tile input register, loaded by ``cw_load``                        Tile
+2 to 20  Tile pipeline, ``TILE_LATENCY`` = 18                              Tile
+21       Collector row register: OR of the four even tiles (row A) and of  East
+         the four odd tiles (row B), start from its delay line
+22       SRAM write of the 289-bit row, and the output register            East
+=======  ================================================================  ======
+
+``TILE_LATENCY`` is one constant of ``sdd_pkg``, counted from the edge that loads the
+tile input register to the edge that loads the result register with the same codeword.
+The tile and the top's start delay line both use it. A stage added later for wire delay
+goes on the path of every tile and on the start line, so that both tiles of every pair
+still finish together and no row carries two results in one cycle.
+
+The broadcast from the dispatch register to the farthest tile (about 300 um) and the
+collection from the farthest tile through three OR stages (about 340 um) each take one
+cycle, with repeaters in the channels.
+
+4.3 Latency
+-----------
+
+The decode latency is ``DECODE_LATENCY`` = ``TILE_LATENCY`` + 4 = 22 edges, from the
+edge that samples a beat to the edge that writes it into the deinterleaver. A codeword
+arrives in one beat, so this is also the latency from its last input beat. The limit is
+28 cycles, which leaves 6 cycles for repeater stages found at placement. The output
+register loads at the same edge as the SRAM write, with that beat's own row, so
+``out_valid`` for the beat sampled at edge n rises at edge n + 22. Bypass has the same
+latency.
+
+4.4 Throughput
+--------------
+
+With a valid beat in every cycle the macro carries 256 coded bits per cycle, so at the
+941 ps period the throughput is 256 bits x 1/0.941 ns = 272.05 Gb/s. The lane needs
+226.7 Gb/s, which is 83.3% of that, and the other beats are idle. The decoded data rate
+at full load is 240 bits per cycle, 255.05 Gb/s. The number of test patterns changes
+area and power, but not throughput.
+
+5 Tile
+======
+
+The tile decodes one codeword under the rules of section 3 in exactly ``TILE_LATENCY``
+edges. It may share hardware over its four cycles, but every path is a single-cycle
+path, with no multicycle exception. The planned split of the work is listed below. It
+adds up to 17 cycles, and the remaining stage of the 18 goes where synthesis shows it is
+needed. Only the total is fixed.
+
+=====================  ==========================================================  ======
+Unit                   Function                                                    Cycles
+=====================  ==========================================================  ======
+Input                  Hard decisions, magnitudes, minimum magnitude of each       1
+                       symbol for bypass
+Least-reliable search  The L smallest pairs (m[j], j), by level counts and a       4
+                       first-k select
+Syndrome               s and p, beside the search                                  2
+Test-pattern decoders  s_k, p_k, e_k, validity and metric of every pattern         3
+Selection              Best candidate, lowest index on a tie                       2
+Extrinsic              Competitor metric at each event position, clipped           4
+                       difference
+Reliability            Minimum over each symbol, quantization                      2
+Output                 Decision, bypass multiplexer, flags, result register        1
+=====================  ==========================================================  ======
+
+Every candidate differs from h only at the L least-reliable positions and at its own
+error position. These event positions number at most L + ``TEST_PATTERNS``, which is 20
+with 16 patterns, and a position outside them has no competitor. The tile therefore
+computes ext for each event slot from its membership in every F_k, takes the minimum of
+each symbol over the slots that fall in it, and adds BETA to the minimum of every symbol
+that has a data bit outside the event set, found from a 128-bit coverage mask. This
+gives exactly the rule of section 3.4.
+
+The tile loads ``cw_llr`` and ``cw_cfg`` at the edge where ``cw_load`` is high, and
+every setting of that codeword comes from that stamp. The result register ``res_data``
+is all zero in every cycle without a result, so the top combines each row of four tiles
+with OR gates. Each register group that loads once per codeword is clock gated
+(section 10).
+
+6 Top
+=====
+
+6.1 Feeder
+----------
+
+The feeder registers the beat at edge 0. At edge 1 it loads the two buses with the load
+strobes of one pair and with the core's copy of the configuration stamp. The stamp is
+sampled at dispatch, so a register write takes effect at a codeword boundary and no
+codeword is decoded with a mix of settings.
+
+6.2 Collector
+-------------
+
+The collector registers the OR of each row at edge 21. From a valid row it forms the
+288-bit output row. Symbol k = 12 x slot + t takes bits [12k +: 10] for its data and
+[12k + 10 +: 2] for its reliability. The start bit from the delay line is added, and the
+289 bits are written into the deinterleaver at edge 22. The collector also sends the
+four count flags of the beat (corrected and uncorrectable for each slot) west to the
+counters. An assertion in the collector fails when more than one tile of a row has
+``res_data[144]`` (valid) set in one cycle.
+
+6.3 Deinterleaver
+-----------------
+
+The deinterleaver is a circular buffer of 256 rows in two banks of five SRAMs. The write
+pointer w (8 bits) advances on valid beats only. Bit 7 selects the bank and bits 6:0 the
+row. Each 289-bit row is split over the five SRAMs of its bank as listed below.
+
+===========  ==========================  ========================================
+SRAM column  Row bits                    SRAM bits used
+===========  ==========================  ========================================
+0            63:0                        63:0
+1            127:64                      63:0
+2            191:128                     63:0
+3            255:192                     63:0
+4            288:256 (start bit at 288)  32:0, with 63:33 written as 0 and masked
+===========  ==========================  ========================================
+
+Symbol k of the output belongs to branch b = k mod 3, which delays it by 256 (b = 0),
+128 (b = 1) or 0 (b = 2) valid beats. In every cycle all ten SRAMs read row w_next[6:0],
+where w_next is the pointer after this cycle's update. Bank w_next[7] then gives branch
+0, written 256 valid beats before, and the other bank gives branch 1, written 128 valid
+beats before. When the next valid beat reaches edge 22, its output register takes the
+branch 0 symbols and the start bit from the first bank, the branch 1 symbols from the
+second, and the branch 2 symbols from the beat itself. The beat is written at row w[6:0]
+of bank w[7] at the same edge. An idle cycle reads the same row again and writes
+nothing, so no SRAM is read and written at one address in one cycle.
+
+A fill counter, saturating at 256, counts the valid beats since the core reset. Branch 0
+reads as zero (data 0, reliability 0, start 0) until 256 beats have been written, and
+branch 1 until 128. ``out_valid`` follows the write. ``out_start`` of output beat n is
+the ``in_start`` of beat n - 256, taken from the start bit stored with branch 0, and it
+is 0 during the fill.
+
+7 Configuration and counters
+============================
+
+7.1 Configuration stamp
+-----------------------
+
+The core holds its own copy of the configuration as a 24-bit stamp of bypass, BETA, T1,
+T2, T3 and LIMIT, in the ``cw_cfg`` layout of the Annex-SDD interface, section 5. The
+core copy resets to the register defaults (0x314C78). Every codeword carries the stamp
+sampled at its dispatch.
+
+7.2 Transfer from the registers
+-------------------------------
+
+CTRL, THRESH, BETA and LIMIT hold the APB side's shadow of the stamp. A flag, dirty, is
+set by every write to one of them, and its reset value is 1, so the APB reset sets it
+too. The shadow reaches the core over a four-phase request and acknowledge handshake
+with held data. The steps of each side are listed below. Seen means through a two-flop
+synchronizer into the reading clock.
+
+====  ===============================  ==============================================================
+Side  State or condition               Action
+====  ===============================  ==============================================================
+APB   IDLE, with dirty or resend seen  hold <= shadow stamp, dirty <= 0, req <= 1, go to WAIT_ACK
+APB   WAIT_ACK, with ack seen          req <= 0, go to WAIT_DROP
+APB   WAIT_DROP, with ack seen low     Go to IDLE
+Core  req seen and ack = 0             stamp <= hold (all 24 bits at one edge), ack <= 1, resend <= 0
+Core  req seen low                     ack <= 0
+====  ===============================  ==============================================================
+
+The core's resend register resets to 1 and is cleared only on the core edge that loads a
+complete stamp. The APB side keeps sending while it sees the request. A core reset of
+any length, even one that comes again during a transfer, therefore ends with the core on
+the register values. STATUS.CONFIG_PENDING is 1 while dirty is set, while the state is
+not IDLE, or while the resend request is seen.
+
+A write during a transfer does not disturb it. The transfer completes with the older
+value, dirty then starts another with the newer one, and the core ends on the last value
+written. While CONFIG_PENDING reads 1, a codeword may be decoded with the old or the new
+stamp, but always with one whole stamp.
+
+7.3 Counters
+------------
+
+CORRECTED and UNCORRECTABLE are 32-bit counters in the core domain. They saturate at
+0xFFFF_FFFF and are reset by the core reset only. Every deinterleaver write adds the
+number of corrected (0 to 2) and of uncorrectable (0 to 2) codewords of its beat. The
+flags travel west in a pipeline, so a codeword is counted at most 8 core cycles after
+its write. When a clear and an increment fall in the same cycle, the counter loads that
+cycle's increment and no event is lost.
+
+A counter read sends a snapshot request over a handshake of the same form as
+section 7.2. The core copies both counters into held snapshot registers at one edge and
+acknowledges, and the APB side returns the held value. A write to CLEAR carries its two
+bits over the same handshake, and the core clears the selected counters at the edge
+where it acknowledges. An access that meets a core reset ends with PSLVERR (Annex-SDD
+interface, section 7). The APB side raises a new request only while it sees the
+acknowledge low, so an acknowledge left over from such an access never answers a later
+one.
+
+8 Resets
+========
+
+Each clock domain has one reset synchronizer, ``sdd_reset_sync``. It has two flops with
+an asynchronous clear and D tied to 1, followed by two plain flops. Every other register
+with a reset takes a synchronous reset from the last plain flop, and datapath registers
+have no reset. A reset pulse of any length, even one shorter than a clock period, is
+caught by the asynchronous clear. Assertion and release both reach the logic on clock
+edges, so every reset path is timed like any other path. No ASAP7 scan flop has an
+asynchronous reset, so the synchronous resets also keep every register scannable.
+
+The cycles below assume that the reset input changes between two edges of its clock. A
+release close to an edge may be seen one edge later.
+
+8.1 Core reset
+--------------
+
+With ``rst_n`` falling before ``clk`` edge E and rising before edge F, the core goes
+through the events listed below. The tile takes its ``rst_n`` from a top register, one
+cycle after the top's internal reset.
+
+=====================================================  ==============
+Event                                                  Edge
+=====================================================  ==============
+Last edge that writes a beat and raises ``out_valid``  E + 1
+Top logic in reset                                     E + 2 to F + 3
+Tile logic in reset                                    E + 3 to F + 4
+First beat accepted at the ports                       F + 4
+That beat in the tile input register                   F + 6
+That beat written, with ``out_valid``                  F + 26
+=====================================================  ==============
+
+Beats still in flight at E + 2 are lost, and no beat sampled from E + 2 to F + 3 is
+accepted. The tile leaves reset at F + 5, one edge before the first accepted beat
+reaches it.
+
+The core reset clears the pipeline valids, the pair pointer (pair 0 takes the next
+beat), the deinterleaver pointer and fill counter, and the counters. It returns the
+core's copy of the configuration to the defaults and raises the resend request. The SRAM
+contents are left as they are, and the fill counter hides them. The APB registers are
+not touched. After release the core decodes with the default stamp until the resend of
+section 7.2 loads the register values.
+
+8.2 APB reset
+-------------
+
+With ``presetn`` falling before ``pclk`` edge E and rising before edge F, the APB logic
+is in reset from edge E + 2 to F + 3 and acts normally from F + 4. The APB reset returns
+CTRL, THRESH, BETA and LIMIT to their defaults and sets dirty. The defaults are sent to
+the core after release, and STATUS shows CONFIG_PENDING until the core holds them. The
+counters, the core's copy of the configuration and the data path belong to the core
+domain and are not affected, and decoding goes on with the stamp that the core holds.
+The feedthroughs are combinational and pass during either reset.
+
+9 Clocks, modes and constraints
+===============================
+
+The two clocks and their periods in each mode are listed below.
+
+========  ======  =====  ==============================
+Clock     func    shift  Relation
+========  ======  =====  ==============================
+``clk``   941 ps  10 ns  Core, asynchronous to ``pclk``
+``pclk``  10 ns   10 ns  APB, asynchronous to ``clk``
+========  ======  =====  ==============================
+
+Both modes use an uncertainty of 30 ps for setup and 8 ps for hold, and a derate of 5%
+early and late on cells and nets. The SRAM has a typical Liberty view only, so it is
+timed from that view with a 10% derate, and every figure that rests on it is an
+estimate. Setup must be met at SS (0.63 V, 100 C) with the derates, and hold at SS and
+at FF (0.77 V, 0 C). The ``scan_en`` input is held at 0 in ``func`` and at 1 in
+``shift`` by case analysis.
+
+Input and output budgets count from the mean clock arrival at the port registers, and
+are given for each port in the Annex-SDD interface, section 2. ``rst_n`` and ``presetn``
+are asynchronous and reach only their reset synchronizers.
+
+The crossings between the two clocks are listed below. Each crossing path is bounded to
+one core period (941 ps) of data path delay, without clock latency and without a hold
+check. Held data therefore settles at least one core cycle before the synchronized
+request or acknowledge can use it.
+
+===================  ============================================  ==================================
+Direction            Signals                                       Scheme
+===================  ============================================  ==================================
+``pclk`` to ``clk``  Configuration request, counter request        ``sdd_sync``
+``pclk`` to ``clk``  Configuration hold (24 bits), clear bits (2   Held data, stable while the
+                     bits)                                         request is high
+``clk`` to ``pclk``  Configuration acknowledge, resend request,    ``sdd_sync``
+                     counter acknowledge, core ready
+``clk`` to ``pclk``  Counter snapshots (2 x 32 bits)               Held data, stable from the
+                                                                   acknowledge to the next request
+Asynchronous         ``rst_n`` to ``clk``, ``presetn`` to          ``sdd_reset_sync``
+                     ``pclk``
+===================  ============================================  ==================================
+
+10 Scan and clock gating
+========================
+
+Scan is full scan with mux flops, and one ``scan_en`` serves every chain. The flops are
+swapped to scan flops after the floorplan and stitched by location after the first
+global placement. The chains are listed below.
+
+=====  ==============  ============================================================
+Level  Chains          Contents
+=====  ==============  ============================================================
+Tile   2               Chain c (0 and 1) of the tile registers
+Top    16 core chains  Chain 2t + c is chain c of tile t, followed by a share of
+                       the top's ``clk`` registers
+Top    1 APB chain     Chain 16, the top's ``pclk`` registers
+=====  ==============  ============================================================
+
+``scan_in[15:0]`` and ``scan_out[15:0]`` carry the core chains, and bit 16 the APB
+chain. The first flop of every synchronizer and the two asynchronous flops of each reset
+synchronizer stay out of the chains. ``rst_n`` and ``presetn`` are held high in shift.
+The SRAMs are not scanned.
+
+Clock gates are ICG cells behind ``sdd_clock_gate``, with their test enable on
+``scan_en``, so every gated register shifts. The tile gates every register group that
+loads once per codeword. The top gates its wide load-enabled groups where the saving is
+worth a gate.
+
+11 Floorplan
+============
+
+11.1 Outline
+------------
+
+The outline has an aspect ratio of 2.5 to 1, with the long side east to west. Its first
+estimate follows from the tile. About 3,100 um2 of tile cells after repair at 52%
+utilization make a tile of about 6,000 um2, or 78 x 77 um. Two rows of four tiles with
+10 um channels make an array 4 x 78 + 3 x 10 = 342 um wide and 2 x 77 + 10 = 164 um
+high. With 1 um at the north and south edges the outline is 166 um high, so it is
+2.5 x 166 = 415 um wide (68,890 um2). That leaves 73 um for the west region (12 um) and
+the east region (61 um).
+
+This outline is an estimate until RTL freeze. It is then fixed from the tile's
+synthesized area at 52% utilization, in whole rows of 0.27 um and whole sites of
+0.054 um, with region widths that add up exactly. An even number of rows R with 12.5 R
+sites gives exactly 2.5 to 1, for example 614 rows by 7,675 sites (165.78 x 414.45 um).
+A 10 um channel is 37 rows or 185 sites (9.99 um).
+
+11.2 Regions
+------------
+
+The regions are listed below from west to east.
+
+==========  ============  ==============================================================
+Region      Width         Contents
+==========  ============  ==============================================================
+West        About 12 um   LLR input pins and input registers, dispatch registers, reset
+                          synchronizers, and the APB block with the counters in the
+                          north-west
+Tile array  About 342 um  Eight tiles in two rows of four, and channels with the bus
+                          repeaters, the row OR gates and the clock trunk
+East        About 61 um   Collector, deinterleaver logic, output registers, ten SRAMs
+                          and output pins, with the keep-out in the north-east corner
+==========  ============  ==============================================================
+
+The west region is the tightest. Its 2,107 input, dispatch and stamp registers take
+about 770 um2 as SDFHx1 scan flops (1.35 x 0.27 um), which is 39% of a 12 x 166 um strip
+before the APB block and the counters are added. Its width is the first dimension to
+check at RTL freeze.
+
+11.3 Tiles
+----------
+
+The even tiles form the north row, placed R0, and the odd tiles the south row, placed
+MX. Pair p stands in column p counted from the west, with tile 2p north and tile 2p + 1
+south. Each tile has its clock pin at the middle of its south edge. The mirrored south
+row turns that pin to the north, so both rows face the channel between them. Tile data
+inputs are on the west edge and results on the east edge, on M4. The 537 input pins of
+``cw_llr``, ``cw_load`` and ``cw_cfg`` on a 77 um edge take one M4 track in three.
+Channels between tiles are at most 10 um wide.
+
+11.4 SRAMs
+----------
+
+The ten SRAMs stand in the east region in five columns and two rows, bank 0 north and
+bank 1 south. SRAM column c holds the row bits of column c in section 6.3. The SRAMs are
+placed R0, so that their pins, on the west edge of the macro on M4, face west toward the
+collector. They stay clear of the keep-out.
+
+11.5 Pins
+---------
+
+The pins are placed by edge as listed below.
+
+=====  ========================================  ======  ====================================
+Edge   Ports                                     Layers  Position
+=====  ========================================  ======  ====================================
+West   ``clk``, ``rst_n``, ``in_llr``,           M4, M6  ``clk`` at the middle of the edge,
+       ``in_valid``, ``in_start``, ``scan_en``,          facing the channel between the tile
+       ``scan_in``, ``scan_out`` (1,063 pins)            rows
+East   ``out_data``, ``out_valid``,              M4, M6  Below the keep-out
+       ``out_start`` (290 pins)
+North  ``pclk``, ``presetn`` and the ``apb_n``   M7      x from about 4 to 28 um
+       ports (90 pins)
+South  ``pclk_s``, ``presetn_s`` and the         M7      Each at the x of its north twin of
+       ``apb_s`` ports (90 pins)                         the same name and index
+=====  ========================================  ======  ====================================
+
+The 1,063 west pins on 166 um need one pin every 0.156 um, about one track in six over
+M4 and M6 together. The APB pins are on M7, which passes over the tiles. The select
+shift (``apb_s_psel`` = {1'b0, ``apb_n_psel[7:1]``}) is a jog inside the copy, and every
+south pin faces the north pin of the same name and index, so stacked copies connect by
+abutment.
+
+11.6 Layers and keep-out
+------------------------
+
+The tiles route on M1 to M5 and the top on M1 to M7. M8 and M9 carry power only, at the
+DSP's grid pitch. Bus A runs east over the north row and bus B over the south row on M6,
+and each row's result bus runs east over the same row. A keep-out of 15 x 15 um at the
+north-east corner holds the lane's voltage and temperature monitor. It contains no cells
+and no signal routing below M6.
+
+12 Clock tree
+=============
+
+The core clock enters at the middle of the west edge. A balanced trunk runs east in the
+channel between the tile rows, with taps to the eight tile clock pins, to the west
+registers, and to the east registers and SRAMs. The targets are listed below.
+
+==========================================================  ==============================
+Item                                                        Target
+==========================================================  ==============================
+Insertion delay, ``clk`` pin to any flop or SRAM clock pin  At most 595 ps
+Top trunk, ``clk`` pin to a tile clock pin                  About 320 ps
+Tile tree, tile clock pin to any flop                       At most 220 ps
+Skew over every flop and SRAM clock pin, flat               At most 100 ps
+Input and output port registers                             Within 25 ps of their mean
+                                                            arrival, at SS and FF
+==========================================================  ==============================
+
+The trunk and the tile tree together take about 540 ps, 55 ps inside the limit. The
+top's own registers and the SRAMs hang from the same trunk and are balanced to the tile
+flops within the 100 ps skew. The input registers sit at the west end of the trunk and
+the output registers about 400 um away at its east end, so their branches are balanced
+to 25 ps and built with a similar mix of wire and cells, which keeps the balance at FF
+as well as at SS.
+
+The APB clock has a small tree of its own for the APB block in the north-west, taken
+from the north ``pclk`` pin. ``pclk_s`` is a buffered feedthrough with the timing of
+section 13.
+
+13 APB stack budget
+===================
+
+Eight copies are stacked north to south and connected by abutment. The DSP drives copy 0
+at its north edge with a budget of 4.5 ns in each direction, and ties the south response
+inputs of copy 7 to 0. A read of copy 7 is the longest access. ``pclk`` reaches it
+through seven ``pclk_s`` feedthroughs, and its response climbs seven OR stages to the
+north pins of copy 0, where it must arrive within 10 - 4.5 = 5.5 ns of the ``pclk``
+edge.
+
+The limit of 0.8 ns per copy cannot close this, because
+7 x 0.8 + 1.0 + 7 x 0.8 = 12.2 ns. Each copy is therefore designed to the tighter
+targets below. They are delays at every corner before derate.
+
+========  ====================================  =============  ==============================
+Path      From and to                           Limit          Design target
+========  ====================================  =============  ==============================
+Forward   ``apb_n`` inputs and ``presetn`` to   0.8 ns         At most 0.3 ns
+          their ``apb_s`` twins
+Return    ``apb_s_prdata``, ``apb_s_pready``,   0.8 ns         At most 0.3 ns
+          ``apb_s_pslverr`` to their north
+          twins
+Clock     ``pclk`` to ``pclk_s``                0.8 ns         At most 0.3 ns, and 0.03 to
+                                                               0.1 ns ahead of every forward
+                                                               path of the copy
+Response  ``pclk`` to ``apb_n_prdata``,         4.5 ns budget  At most 1.0 ns, from a
+          ``apb_n_pready``, ``apb_n_pslverr``                  register
+          from this copy
+========  ====================================  =============  ==============================
+
+**Read of copy 7.** The response reaches copy 0 at 7 x 0.3 + 1.0 + 7 x 0.3 = 5.2 ns
+after its ``pclk`` edge. The 5% late derate over the seven copies and the response adds
+0.26 ns, so the worst case is 5.46 ns against 5.5 ns, with 0.04 ns to spare.
+
+**Write of copy 7.** Forward signals reach copy 7 later than its own clock by the sum,
+over seven copies, of the difference between a data and a clock feedthrough. With derate
+the worst copy has a 0.3 ns data path late and a 0.2 ns clock path early,
+1.05 x 0.3 - 0.95 x 0.2 = 0.125 ns, and seven copies add 0.875 ns. Copy 7 therefore sees
+its inputs up to 4.5 + 0.875 = 5.375 ns after its own clock edge. Its own input paths,
+from pin to first register with setup and uncertainty, must fit in 10 - 5.375 = 4.625 ns
+rather than the 5.5 ns that its own budget would leave.
+
+**Hold at copy 7.** Each copy meets hold with a minimum input delay of 0 at its own
+north pins, and down the stack the forward signals must not gain on ``pclk``. With
+derate the worst copy has the smallest advance at the largest delay, a clock path of
+0.27 ns late and a data path of 0.30 ns early. That gives
+0.95 x 0.30 - 1.05 x 0.27 = +0.0015 ns per copy and +0.0105 ns over seven, so the stack
+never takes from a copy's own hold margin. The advance of at least 0.03 ns pays for the
+5% derate on both paths. Without it, a ``pclk_s`` trailing the data by 0.1 ns would lose
+7 x 0.125 = 0.875 ns of hold at copy 7.
+
+The response needs no such advance at the DSP, because a copy's response changes only
+after a ``pclk`` edge at that copy, which is never earlier than the edge at copy 0. A
+project script chains the extracted feedthrough and port arcs of eight copies at SS and
+FF and checks a read and a write of copy 7 against this budget.
+
+14 Power grid and IR drop
+=========================
+
+The static IR drop limit is 3% of the supply on each rail, for the whole macro. The drop
+in the top's grid and the drop inside a tile add, so the limit is split into 1.0% inside
+the tile and 2.0% in the top, which are 7 mV and 14 mV at the nominal 0.7 V. The tile
+carries its own grid up to M5, and the top's M8 and M9 straps reach it through M6 and
+M7. Each SRAM is taken at 2 mW for the IR analysis, 20 mW for all ten. The IR figures
+rest on the workload's activity and, for the SRAMs, on an assumed power, so they are
+estimates.
+
+15 Budgets
+==========
+
+The budgets below are derived in the sections given and are rechecked against the first
+placed runs.
+
+===============  ============================================================  =======
+Budget           Value                                                         Section
+===============  ============================================================  =======
+Cells            Tile about 24,000 at 16 test patterns, top about 14,000 of    1
+                 its own, about 206,000 in all
+Tile area        About 3,100 um2 of cells after repair, about 6,000 um2 at     11.1
+                 52% utilization
+Channels         At most 10 um                                                 11.3
+Broadcast        Dispatch register to the farthest tile input register, about  4.2
+                 300 um, in one cycle
+Collection       Farthest tile result register to the collector row register,  4.2
+                 about 340 um through three OR stages, in one cycle
+Decode latency   22 cycles, limit 28                                           4.3
+Throughput       272.05 Gb/s, the lane needs 226.7 Gb/s                        4.4
+Clock insertion  Trunk about 320 ps, tile tree at most 220 ps, limit 595 ps    12
+Clock skew       At most 100 ps flat, port registers within 25 ps of their     12
+                 mean
+APB stack        Feedthroughs 0.3 ns, ``pclk_s`` 0.03 to 0.1 ns ahead, own     13
+                 response 1.0 ns
+Static IR drop   Tile 1.0%, top 2.0%, 3% in all, each SRAM at 2 mW             14
+SLVT             At most 25% of the cells of the whole macro
+Timing models    Liberty at SS, TT and FF within 10 ps of the routed macro's
+                 port timing
+===============  ============================================================  =======
+
+16 Reference
+============
+
+Flexible High-Speed CODEC, Final Report Task 6. The sections used are 3.0 (the Chase
+algorithm soft-decision appliqué, and item (e), coded and uncoded operation with no
+change in throughput delay), 4.3 (the Select Most Likely circuits), 5.1 item (4) (the
+block mark), Appendix B section 5.3.7 (Throughput Delay) and Appendix C (the decoder
+definitions of RxBlkMkI and RxBlkMkO).
