@@ -1,0 +1,98 @@
+// ----------------------------------------------------------------------
+// sdd_config_sender.sv    Configuration transfer, APB clock side
+// ----------------------------------------------------------------------
+
+module sdd_config_sender
+  import sdd_pkg::*;
+(
+  input  logic                pclk,
+  input  logic                rst_n,
+
+  // Registers
+  input  logic [CFG_BITS-1:0] config_shadow,
+  input  logic                config_write,
+  output logic                pending,
+
+  // Handshake with the core clock domain
+  input  logic                resend,
+  input  logic                acknowledge,
+  output logic                request,
+  output logic [CFG_BITS-1:0] config_hold
+);
+
+  typedef enum logic [1:0] {
+    SEND_IDLE,
+    SEND_WAIT_ACK,
+    SEND_WAIT_DROP
+  } send_state_t;
+
+  logic        resend_sync;
+  logic        acknowledge_sync;
+  logic        dirty;
+  logic        send;
+  send_state_t state;
+
+  sdd_sync u_resend_sync (
+    .clk      (pclk),
+    .rst_n    (rst_n),
+    .async_in (resend),
+    .sync_out (resend_sync)
+  );
+
+  sdd_sync u_acknowledge_sync (
+    .clk      (pclk),
+    .rst_n    (rst_n),
+    .async_in (acknowledge),
+    .sync_out (acknowledge_sync)
+  );
+
+  assign send    = (state == SEND_IDLE) && (dirty || resend_sync);
+  assign pending = dirty || (state != SEND_IDLE) || resend_sync;
+
+  // A write in the cycle that starts a transfer keeps dirty set, so the
+  // newer value follows in a second transfer.
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      dirty <= 1'b1;
+    end else if (config_write) begin
+      dirty <= 1'b1;
+    end else if (send) begin
+      dirty <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      request <= 1'b0;
+      state   <= SEND_IDLE;
+    end else begin
+      case (state)
+        SEND_IDLE: begin
+          if (send) begin
+            request <= 1'b1;
+            state   <= SEND_WAIT_ACK;
+          end
+        end
+        SEND_WAIT_ACK: begin
+          if (acknowledge_sync) begin
+            request <= 1'b0;
+            state   <= SEND_WAIT_DROP;
+          end
+        end
+        default: begin
+          if (!acknowledge_sync) begin
+            state <= SEND_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Held stamp, stable while the request is high
+  always_ff @(posedge pclk) begin
+    if (send) begin
+      config_hold <= config_shadow;
+    end
+  end
+
+endmodule
