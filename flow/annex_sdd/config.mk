@@ -1,0 +1,92 @@
+# ----------------------------------------------------------------------
+# config.mk    Layout settings of the annex_sdd top level
+# ----------------------------------------------------------------------
+
+FLOW_DESIGN_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT    := $(abspath $(FLOW_DESIGN_DIR)/../..)
+
+include $(PROJECT_ROOT)/tools/tools.mk
+
+export DESIGN_NAME     = annex_sdd
+export DESIGN_NICKNAME = annex_sdd
+export PLATFORM        = asap7
+export WORK_HOME      ?= $(PROJECT_ROOT)/build/annex_sdd
+export NUM_CORES      ?= 4
+
+# ----------------------------------------------------------------------
+# Netlist, constraints and macro views
+# ----------------------------------------------------------------------
+
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/annex_sdd_func.sdc
+
+# The tile's views come from its own run; a different set can be named on
+# the command line while that run is not finished.
+export SDD_TILE_VIEWS    ?= $(PROJECT_ROOT)/build/sdd_tile/views
+export SDD_TILE_LEF      ?= $(SDD_TILE_VIEWS)/sdd_tile.lef
+export SDD_TILE_LIB_SLOW ?= $(SDD_TILE_VIEWS)/sdd_tile_slow.lib
+export SDD_TILE_LIB_FAST ?= $(SDD_TILE_VIEWS)/sdd_tile_fast.lib
+
+SRAM_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+export ADDITIONAL_LEFS = $(SDD_TILE_LEF) $(SRAM_LEF)
+
+# LVT comes first, so the clock buffers of the long trunk are LVT.
+export ASAP7_USE_VT = LVT RVT
+
+# Slow corner for setup and the placement report, fast corner for hold.
+# The SRAM has a typical view only, so it stands in both corners.
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SDD_TILE_LIB_SLOW) $(SRAM_LIB)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SDD_TILE_LIB_FAST) $(SRAM_LIB)
+export ADDITIONAL_LIBS = $(SDD_TILE_LIB_SLOW) $(SRAM_LIB)
+
+# The platform's list, and the flops that have no scan twin. It is an
+# override because the platform sets the list after this file is read.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
+  DFFHQx4* DFFASRHQN* DFFLQ* DHL* DLL*
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+# Outline 355.050 x 142.020 um (6575 sites by 526 rows, 2.5 : 1), the
+# least that holds the regions around a tile of 61.56 um. The core is
+# inset by 10 sites and 2 rows on every side.
+export DIE_AREA  = 0 0 355.05 142.02
+export CORE_AREA = 0.54 0.54 354.51 141.48
+
+export FOOTPRINT_TCL       = $(FLOW_DESIGN_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DESIGN_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DESIGN_DIR)/macro_place.tcl
+export PDN_TCL             = $(FLOW_DESIGN_DIR)/pdn.tcl
+
+# The channels between tiles are sized for repeaters and the row OR
+# gates, so the macros get no placement halo beyond the rows' own.
+export MACRO_PLACE_HALO  = 0 0
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+
+# ----------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+export PLACE_DENSITY = 0.55
+
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DESIGN_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DESIGN_DIR)/place_check.tcl
+
+# The repair after placement does not apply the platform's cell bars by
+# itself.
+export TNS_END_PERCENT                   = 100
+export PRE_REPAIR_TIMING_POST_PLACE_TCL  = $(FLOW_DESIGN_DIR)/cell_bars.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DESIGN_DIR)/repair_report.tcl

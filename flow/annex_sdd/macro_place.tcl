@@ -1,0 +1,96 @@
+# ----------------------------------------------------------------------
+# macro_place.tcl    Tile array and SRAM columns of annex_sdd
+# ----------------------------------------------------------------------
+
+source [file dirname [info script]]/outline.tcl
+
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} { lappend found $inst }
+  }
+  return $found
+}
+
+proc place_fixed {inst x y orient} {
+  place_macro -macro_name [$inst getName] -location [list [microns $x] [microns $y]] -orientation $orient
+  $inst setPlacementStatus FIRM
+}
+
+# ----------------------------------------------------------------------
+# Tiles
+# ----------------------------------------------------------------------
+
+# Tile 2p is column p of the north row (R0), tile 2p+1 column p of the
+# south row (MX), so every clock pin faces the row channel. The tile
+# number is the last number in the instance name.
+set tiles [instances_of sdd_tile]
+if {[llength $tiles] != 8} {
+  error "macro placement: [llength $tiles] sdd_tile instances, 8 expected"
+}
+set seen {}
+foreach inst $tiles {
+  if {![regexp {(\d+)\D*$} [$inst getName] -> number]} {
+    error "macro placement: no tile number in [$inst getName]"
+  }
+  lappend seen $number
+  set column [expr {$number / 2}]
+  if {$number % 2 == 0} {
+    place_fixed $inst $::layout(column_x,$column) $::layout(north_row_y) R0
+  } else {
+    place_fixed $inst $::layout(column_x,$column) $::layout(south_row_y) MX
+  }
+}
+if {[lsort -integer $seen] ne {0 1 2 3 4 5 6 7}} {
+  error "macro placement: tile numbers [lsort -integer $seen], 0 to 7 expected"
+}
+
+# ----------------------------------------------------------------------
+# SRAMs
+# ----------------------------------------------------------------------
+
+# The instance name carries the bank and the column, in that order
+# (bank = write pointer bit 7, column c = row bits 64c and up).
+set srams [instances_of fakeregfile_128x64]
+if {[llength $srams] != 10} {
+  error "macro placement: [llength $srams] SRAM instances, 10 expected"
+}
+set seen {}
+foreach inst $srams {
+  if {![regexp {bank\D*(\d+).*col\D*(\d+)} [$inst getName] -> bank column]} {
+    error "macro placement: no bank and column in [$inst getName]"
+  }
+  lappend seen "$bank.$column"
+  place_fixed $inst $::layout(sram_x,$column) $::layout(sram_y,$bank) $::layout(sram_orient,$bank)
+}
+if {[llength [lsort -unique $seen]] != 10} {
+  error "macro placement: SRAM banks and columns repeat: [lsort $seen]"
+}
+
+# ----------------------------------------------------------------------
+# Routing gaps between SRAM columns
+# ----------------------------------------------------------------------
+
+# Each gap carries the pins of the column east of it, and the strip east
+# of column 4 the output pins, so no cell is placed there.
+foreach bank {0 1} {
+  set low  $::layout(sram_y,$bank)
+  set high [expr {$low + $::layout(sram_height)}]
+  for {set column 1} {$column < 5} {incr column} {
+    set left [expr {$::layout(sram_x,[expr {$column - 1}]) + $::layout(sram_width)}]
+    odb::dbBlockage_create $block $left $low $::layout(sram_x,$column) $high
+    cut_rows_at $left $low $::layout(sram_x,$column) $high
+  }
+  set left [expr {$::layout(sram_x,4) + $::layout(sram_width)}]
+  odb::dbBlockage_create $block $left $low $::layout(die_width) $high
+  cut_rows_at $left $low $::layout(die_width) $high
+}
+
+# ----------------------------------------------------------------------
+# Check
+# ----------------------------------------------------------------------
+
+foreach inst [concat $tiles $srams] {
+  set box [$inst getBBox]
+  puts [format "macro placement: %-40s %-4s %9.3f %9.3f" [$inst getName] [$inst getOrient] [microns [$box xMin]] [microns [$box yMin]]]
+}
