@@ -1,0 +1,66 @@
+# ----------------------------------------------------------------------
+# annex_sdd.mk    Top-level synthesis and layout through placement
+# ----------------------------------------------------------------------
+
+ANNEX_SDD_TOOLS := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+ANNEX_SDD_ROOT  := $(abspath $(ANNEX_SDD_TOOLS)/..)
+
+include $(ANNEX_SDD_TOOLS)/tools.mk
+
+# ----------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------
+
+ANNEX_SDD_WORK    ?= $(ANNEX_SDD_ROOT)/build/annex_sdd
+ANNEX_SDD_SDC     ?= $(ANNEX_SDD_ROOT)/constraints/annex_sdd_func.sdc
+SDD_TILE_VIEWS    ?= $(ANNEX_SDD_ROOT)/build/sdd_tile/views
+SDD_TILE_LEF      ?= $(SDD_TILE_VIEWS)/sdd_tile.lef
+SDD_TILE_LIB_SLOW ?= $(SDD_TILE_VIEWS)/sdd_tile_slow.lib
+SDD_TILE_LIB_FAST ?= $(SDD_TILE_VIEWS)/sdd_tile_fast.lib
+
+# The top's own RTL; the tile enters as its Liberty view.
+ANNEX_SDD_RTL := $(addprefix $(ANNEX_SDD_ROOT)/rtl/, \
+  sdd_pkg.sv sdd_clock_gate.sv sdd_sync.sv sdd_reset_sync.sv \
+  sdd_core_reset.sv sdd_input_stage.sv sdd_feeder.sv sdd_start_delay.sv \
+  sdd_collector.sv sdd_sram_128x64.sv \
+  sdd_deinterleaver.sv sdd_saturating_counter.sv sdd_counters.sv \
+  sdd_config_receiver.sv sdd_config_sender.sv sdd_apb_slave.sv \
+  sdd_apb_feedthrough.sv annex_sdd.sv)
+
+ANNEX_SDD_NETLIST := $(ANNEX_SDD_WORK)/synth/annex_sdd.v
+ANNEX_SDD_RESULTS := $(ANNEX_SDD_WORK)/results/asap7/annex_sdd/base
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+$(ANNEX_SDD_NETLIST): $(ANNEX_SDD_RTL) $(ANNEX_SDD_SDC) $(SDD_TILE_LIB_SLOW) $(ANNEX_SDD_TOOLS)/annex_sdd_synth.tcl
+	mkdir -p $(dir $@)
+	gatesyn $(ANNEX_SDD_TOOLS)/annex_sdd_synth.tcl $(ANNEX_SDD_SDC) $(dir $@) \
+	  $(SDD_TILE_LIB_SLOW) $(ANNEX_SDD_RTL) > $(dir $@)synth.log 2>&1 \
+	  || { tail -20 $(dir $@)synth.log; exit 1; }
+
+.PHONY: annex_sdd-synth
+annex_sdd-synth: $(ANNEX_SDD_NETLIST)
+
+# ----------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------
+
+# The layout flow takes the netlist in place of its own synthesis. Its
+# results are cleared first, because the flow does not follow changes of
+# the hook scripts.
+ANNEX_SDD_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ANNEX_SDD_ROOT)/flow/annex_sdd/config.mk \
+  WORK_HOME=$(ANNEX_SDD_WORK) NUM_CORES=4 SDC_FILE=$(ANNEX_SDD_SDC) \
+  SDD_TILE_LEF=$(SDD_TILE_LEF) SDD_TILE_LIB_SLOW=$(SDD_TILE_LIB_SLOW) \
+  SDD_TILE_LIB_FAST=$(SDD_TILE_LIB_FAST) \
+  -o $(ANNEX_SDD_RESULTS)/1_2_yosys.v -o $(ANNEX_SDD_RESULTS)/1_2_yosys.sdc
+
+.PHONY: annex_sdd-place
+annex_sdd-place: $(ANNEX_SDD_NETLIST)
+	rm -rf $(ANNEX_SDD_WORK)/results $(ANNEX_SDD_WORK)/logs $(ANNEX_SDD_WORK)/reports $(ANNEX_SDD_WORK)/objects
+	mkdir -p $(ANNEX_SDD_RESULTS)
+	cp $(ANNEX_SDD_NETLIST) $(ANNEX_SDD_RESULTS)/1_2_yosys.v
+	cp $(ANNEX_SDD_SDC) $(ANNEX_SDD_RESULTS)/1_2_yosys.sdc
+	$(ANNEX_SDD_FLOW) place place_repair_timing
