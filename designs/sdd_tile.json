@@ -13,6 +13,7 @@
     "rtl/sdd_pattern_decoder.sv",
     "rtl/sdd_candidate_select.sv",
     "rtl/sdd_symbol_map.sv",
+    "rtl/sdd_symbol_cover.sv",
     "rtl/sdd_extrinsic.sv",
     "rtl/sdd_reliability.sv",
     "rtl/sdd_tile_output.sv",
@@ -43,10 +44,12 @@
       "rtl/sdd_apb_feedthrough.sv",
       "rtl/annex_sdd.sv",
       "model/sdd_ref_pkg.sv",
+      "tb/sdd_apb_bus.sv",
+      "tb/sdd_tb_pkg.sv",
       "tb/sdd_apb_neighbour.sv",
       "tb/annex_sdd_tb.sv"
     ],
-    "inc": [],
+    "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,
     "instance": "dut.g_tile[0].u_tile",

@@ -1,0 +1,30 @@
+# ----------------------------------------------------------------------
+# annex_sdd_shift.sdc    Annex-SDD macro constraints, scan shift
+# ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------
+
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold  8  [get_clocks clk]
+
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 30 [get_clocks pclk]
+set_clock_uncertainty -hold  8  [get_clocks pclk]
+
+# ----------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------
+
+# Shift mode: every flop takes SI and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# ----------------------------------------------------------------------
+# Drivers and ports
+# ----------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+
+source constraints/annex_sdd_ports.sdc

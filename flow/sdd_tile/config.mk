@@ -1,0 +1,90 @@
+# ----------------------------------------------------------------------
+# config.mk    Decoder tile layout settings
+# ----------------------------------------------------------------------
+
+TILE_FLOW    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(TILE_FLOW)/../..)
+
+include $(PROJECT_ROOT)/tools/tools.mk
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = sdd_tile
+export DESIGN_NICKNAME = sdd_tile
+export WORK_HOME      ?= $(PROJECT_ROOT)/build/sdd_tile
+export NUM_CORES       = 8
+
+# ----------------------------------------------------------------------
+# Netlist, constraints and libraries
+# ----------------------------------------------------------------------
+
+# The constraints read their shared part by a path from the project's
+# root, so the flow is run from there.
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/sdd_tile.v
+export SDC_FILE            = $(PROJECT_ROOT)/constraints/sdd_tile_func.sdc
+export TILE_SDC            = $(SDC_FILE)
+export TILE_VIEWS_SDC      = $(PROJECT_ROOT)/constraints/sdd_tile_views.sdc
+
+# RVT comes first, so tie cells, fill, taps and hold buffers are RVT.
+export ASAP7_USE_VT      = RVT LVT SLVT
+export CORNER            = WC
+export CORNERS           = slow fast
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
+
+# The platform's list, and the flops that have no scan twin. It is an
+# override because the platform sets the list after this file is read.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
+  DFFHQx4* DFFASRHQN* DFFLQ* DHL* DLL*
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+# Outline in whole sites (0.054 um) and rows (0.27 um): 1140 sites by 228
+# rows, with a core of 1100 by 220 inset by 1.08 um for pin access. The
+# placed and repaired tile fills 52% of the core.
+export DIE_AREA  = 0 0 61.56 61.56
+export CORE_AREA = 1.08 1.08 60.48 60.48
+
+export PRE_FLOORPLAN_TCL  = $(TILE_FLOW)/repair.tcl
+export FOOTPRINT_TCL      = $(TILE_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(TILE_FLOW)/floorplan.tcl
+
+# The pin script keeps the south pins between the M5 straps.
+export PDN_TCL           = $(TILE_FLOW)/pdn.tcl
+export TILE_STRAP_PITCH  = 5.4
+export TILE_STRAP_OFFSET = 2.7
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M5
+export MIN_CLK_ROUTING_LAYER = M4
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+export POST_GLOBAL_PLACE_TCL  = $(TILE_FLOW)/scan_stitch.tcl
+
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TILE_FLOW)/repair.tcl
+export TNS_END_PERCENT                  = 100
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# Port registers must stay within 30 ps of the mean arrival, so the tree
+# may not buy timing with skew. Clock pin slew is held to 60 ps at TT,
+# which is about 75 ps at SS.
+export CTS_MAX_SKEW      = 30
+export CTS_MAX_SINK_SLEW = 75
+export CTS_ARGS          = -sink_clustering_enable -repair_clock_nets $(CTS_LIMIT_ARGS)
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TILE_FLOW)/cts.tcl
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 6

@@ -1,0 +1,10 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_or_note
+annex_sdd-1,annex_sdd,place_repair,0,0,,0.0979,,70963.8,21355,stand-in tile 77.976 um; development SDC; placed WNS -241.9
+annex_sdd-2,annex_sdd,place_repair,0,0,,0.0997,,49660.2,29618,tile abstract 61.02 um; scan_en timed in function; placed WNS -392.4
+annex_sdd-3,annex_sdd,place_repair,0,0,,0.0991,,50424.2,20770,tile abstract 61.56 um; outline 355.05 x 142.02; placed WNS -113.3
+annex_sdd-4,annex_sdd,place_repair,0,0,,0.0985,,50424.2,17345,as annex_sdd-3 with M6 and M7 wire RC; not adopted
+sdd_tile-1,sdd_tile,place_repair,64.7,0,15.8,,,1824.8,12514,first tile RTL body; trial outline 64.152 x 64.26 um; ideal clocks; barred cells in repair
+sdd_tile-2,sdd_tile,place_repair,44.3,0,15.7,,,1821.4,12483,outline 61.56 x 61.56 um at 52.2%; barred cells fixed; ideal clocks
+sdd_tile-3,sdd_tile,route,35.3,0,7.0,0,0,1954.4,13669,sign-off timing on 6_final.def; clock latency 238.6 ps at SS
+sdd_tile-4,sdd_tile,place_repair,45.2,0,15.7,,,1826.6,12466,tile RTL newer than 7eca31a; 52.3%; ideal clocks; early sign-off PARTIAL
+sdd_tile-4,sdd_tile,route,48.4,0,7.8,0,0,1916.4,13314,tile RTL newer than 7eca31a; sign-off timing on 6_final.def; clock latency 206 ps at SS
