@@ -25,3 +25,7 @@ EQUIVALENCE := eqcheck --config
 
 # Simulation
 SIMULATE := poppy sim
+
+# Equivalence of a level's database netlist with its RTL:
+#   $(EQUIVALENCE_OF) LEVEL DATABASE CLOCK..
+EQUIVALENCE_OF := $(TOOLS_DIR)/equivalence.sh
