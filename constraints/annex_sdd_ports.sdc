@@ -95,6 +95,11 @@ set_output_delay -clock apb_feedthrough -min 0    -add_delay $apb_responses
 create_generated_clock -name pclk_s -source [get_ports pclk] -divide_by 1 [get_ports pclk_s]
 set_clock_uncertainty -setup 30 [get_clocks pclk_s]
 set_clock_uncertainty -hold  8  [get_clocks pclk_s]
+
+# pclk_s is a buffered wire from pclk, not a tree, so its latency is
+# propagated from the start: an ideal pclk_s would hide the lead that the
+# forward data must keep.
+set_propagated_clock [get_clocks pclk_s]
 set_output_delay -clock pclk_s -max -100 $apb_forward_outputs
 set_output_delay -clock pclk_s -min -30  $apb_forward_outputs
 set_output_delay -clock apb_feedthrough -max 9700 -add_delay $apb_forward_outputs

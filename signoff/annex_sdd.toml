@@ -25,6 +25,58 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
 # ----------------------------------------------------------------------
+# Clocks and ports beyond the specification's limits
+# ----------------------------------------------------------------------
+
+# Virtual clock of the APB feedthrough and the forwarded APB clock
+[[timing.clock]]
+name           = "apb_feedthrough"
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name           = "pclk_s"
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name     = "in_*"
+modes    = ["shift"]
+input_ns = [0.0, 0.330]
+
+[[timing.port]]
+name      = "out_*"
+modes     = ["shift"]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name      = "apb_n_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+# Feedthrough pins: the south responses arrive 100 ps after the edge at
+# the copy's north pins, and forward outputs lead the next copy's clock.
+[[timing.port]]
+name      = "apb_s_*"
+input_ns  = [0.0, 0.1]
+output_ns = [-0.03, 9.6]
+
+[[timing.port]]
+name      = "p*_s"
+output_ns = [0.0, 9.7]
+
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+# ----------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------
 

@@ -154,8 +154,23 @@ set setup_file $::env(REPORTS_DIR)/3_place_check_setup.rpt
 check_setup -verbose -unconstrained_endpoints > $setup_file
 set setup_text [read [set channel [open $setup_file]]]
 close $channel
-if {[regexp {There (?:is|are) (\d+) unconstrained endpoint} $setup_text -> count]} {
-  lappend failures "$count unconstrained endpoints, listed in $setup_file"
+# The forwarded clock's port is the source of its generated clock, so the
+# timer lists it among the endpoints; its delay is bounded by the forward
+# data that are checked against it.
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
+}
+set unconstrained {}
+foreach line [split $setup_text "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Warning* $name] || $name in $clock_sources} continue
+  lappend unconstrained $name
+}
+if {[llength $unconstrained] > 0} {
+  lappend failures "[llength $unconstrained] unconstrained endpoints, listed in $setup_file"
 }
 
 # ----------------------------------------------------------------------

@@ -1,0 +1,131 @@
+# ----------------------------------------------------------------------
+# Makefile    Annex-SDD build, checks and hand-off views
+# ----------------------------------------------------------------------
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+
+include tools/tools.mk
+include tools/annex_sdd.mk
+
+ROOT       := $(abspath .)
+TILE_WORK  := $(ROOT)/build/sdd_tile
+TOP_WORK   := $(ROOT)/build/annex_sdd
+TILE_BASE  := $(TILE_WORK)/results/asap7/sdd_tile/base
+TOP_BASE   := $(TOP_WORK)/results/asap7/annex_sdd/base
+ASAP7_LEF  := $(FLOW_HOME)/platforms/asap7/lef
+CELL_LEFS  := $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
+
+# A stage is redone when the content of its inputs changes: each stamp
+# file is rewritten only when the checksum of its inputs differs.
+define content_stamp
+$(shell mkdir -p build/stamps && cat $(2) | sha256sum > build/stamps/$(1).new && \
+  (cmp -s build/stamps/$(1).new build/stamps/$(1).sha || mv build/stamps/$(1).new build/stamps/$(1).sha))build/stamps/$(1).sha
+endef
+
+TILE_RTL_STAMP  := $(call content_stamp,sdd_tile_rtl,$(call design_files,sdd_tile) designs/sdd_tile.json constraints/sdd_tile_*.sdc tools/synth.tcl)
+TILE_FLOW_STAMP := $(call content_stamp,sdd_tile_flow,flow/sdd_tile/* flow/common/* tools/tools.mk tools/hooks/*)
+
+TILE_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/sdd_tile/config.mk WORK_HOME=$(TILE_WORK) NUM_CORES=8
+
+.PHONY: all function sdd_tile-synth sdd_tile-place sdd_tile-placed-views sdd_tile-route sdd_tile-views \
+        sdd_tile-equivalence sdd_tile-early annex_sdd-early check-floorplan ci clean
+
+all: ci
+
+# ----------------------------------------------------------------------
+# RTL function: lock, design, bench
+# ----------------------------------------------------------------------
+
+FUNCTION_CHECKS ?= lock,design,bench
+
+function:
+	signoff run signoff/annex_sdd.toml --only $(FUNCTION_CHECKS) -j 4 --out build/signoff/annex_sdd.function
+	signoff run signoff/sdd_tile.toml --only $(FUNCTION_CHECKS) -j 4 --out build/signoff/sdd_tile.function
+
+# ----------------------------------------------------------------------
+# Tile: synthesis, placement, views
+# ----------------------------------------------------------------------
+
+$(TILE_WORK)/synth/sdd_tile.v: $(TILE_RTL_STAMP)
+	mkdir -p $(dir $@)
+	$(SYNTHESIZE) sdd_tile constraints/sdd_tile_func.sdc $(dir $@) $(call design_files,sdd_tile) \
+	  > $(dir $@)synth.log 2>&1 || { tail -20 $(dir $@)synth.log; exit 1; }
+
+sdd_tile-synth: $(TILE_WORK)/synth/sdd_tile.v
+
+# The flow keeps no record of its hook scripts, so its results are
+# cleared whenever the netlist or the flow's files change.
+$(TILE_WORK)/placed.def: $(TILE_WORK)/synth/sdd_tile.v $(TILE_FLOW_STAMP)
+	rm -rf $(TILE_WORK)/results $(TILE_WORK)/logs $(TILE_WORK)/reports $(TILE_WORK)/objects
+	$(TILE_FLOW) place_repair_timing > $(TILE_WORK)/place.log 2>&1 || { tail -30 $(TILE_WORK)/place.log; exit 1; }
+	$(TILE_FLOW) $(TILE_BASE)/3_6_place_repair_timing.odb.def >> $(TILE_WORK)/place.log 2>&1
+	cp $(TILE_BASE)/3_6_place_repair_timing.odb.def $@
+
+sdd_tile-place: $(TILE_WORK)/placed.def
+
+# Abstract and slow, typical and fast timing views of the placed tile,
+# for the top's placement before the tile is routed
+sdd_tile-placed-views: $(TILE_WORK)/placed.def
+	for corner in slow typical fast; do \
+	  $(TILE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/sdd_tile/views.tcl CORNERS=$$corner VIEW_STAGE=3_6_place_repair_timing \
+	    > $(TILE_WORK)/views_$$corner.log 2>&1 || { tail -20 $(TILE_WORK)/views_$$corner.log; exit 1; }; \
+	done
+
+sdd_tile-route: $(TILE_WORK)/placed.def
+	$(TILE_FLOW) finish > $(TILE_WORK)/route.log 2>&1 || { tail -30 $(TILE_WORK)/route.log; exit 1; }
+	$(TILE_FLOW) $(TILE_BASE)/6_final.def >> $(TILE_WORK)/route.log 2>&1
+
+sdd_tile-views: sdd_tile-route
+	for corner in slow typical fast; do \
+	  $(TILE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/sdd_tile/views.tcl CORNERS=$$corner \
+	    > $(TILE_WORK)/views_$$corner.log 2>&1 || { tail -20 $(TILE_WORK)/views_$$corner.log; exit 1; }; \
+	done
+
+sdd_tile-equivalence: $(TILE_WORK)/placed.def
+	$(EQUIVALENCE_OF) sdd_tile $(TILE_BASE)/3_6_place_repair_timing.odb clk
+
+sdd_tile-early: $(TILE_WORK)/placed.def
+	signoff run signoff/sdd_tile.toml --early $(TILE_WORK)/placed.def --out build/signoff/sdd_tile.early
+
+# ----------------------------------------------------------------------
+# Top: placement is in the tool layer's annex_sdd.mk
+# ----------------------------------------------------------------------
+
+$(TOP_WORK)/placed.def: annex_sdd-place
+	cp $(TOP_BASE)/3_place.def $@
+
+annex_sdd-early: $(TOP_WORK)/placed.def
+	signoff run signoff/annex_sdd.toml --early $(TOP_WORK)/placed.def --out build/signoff/annex_sdd.early
+
+# ----------------------------------------------------------------------
+# Floorplan and scan targets
+# ----------------------------------------------------------------------
+
+check_floorplan = CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_CONFIG=flow/$(1)/config.mk CHECK_LEFS="$(3)" \
+  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+check-floorplan:
+	$(call check_floorplan,sdd_tile,$(TILE_WORK)/placed.def,$(CELL_LEFS)) | grep -v '^\[INFO'
+	$(call check_floorplan,annex_sdd,$(TOP_WORK)/placed.def,$(CELL_LEFS) $(ASAP7_LEF)/fakeregfile_128x64.lef $(TILE_WORK)/views/sdd_tile.lef) | grep -v '^\[INFO'
+
+# The check must reject a tile whose clock pin has left the south edge
+check-floorplan-fault:
+	awk '/^PINS/ { pins = 1 } /^END PINS/ { pins = 0 } \
+	  pins && /- clk / { clock = 1 } \
+	  clock && /FIXED|PLACED/ { sub(/\( [0-9]+ [0-9]+ \)/, "( 30000 61512 )"); clock = 0 } { print }' \
+	  $(TILE_WORK)/placed.def > build/stamps/fault_clock_north.def
+	if $(call check_floorplan,sdd_tile,build/stamps/fault_clock_north.def,$(CELL_LEFS)) | grep -E '^(FAIL|[0-9]+ passed)'; then \
+	  echo "check-floorplan passed a tile with its clock pin on the north edge"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------
+
+ci: function sdd_tile-equivalence sdd_tile-early sdd_tile-placed-views annex_sdd-early check-floorplan check-floorplan-fault
+
+clean:
+	rm -rf build/sdd_tile build/annex_sdd build/signoff build/stamps
