@@ -22,7 +22,7 @@ design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('d
 # file is rewritten only when the checksum of its inputs differs.
 define content_stamp
 $(shell mkdir -p build/stamps && cat $(2) | sha256sum > build/stamps/$(1).new && \
-  (cmp -s build/stamps/$(1).new build/stamps/$(1).sha || mv build/stamps/$(1).new build/stamps/$(1).sha))build/stamps/$(1).sha
+  (cmp -s build/stamps/$(1).new build/stamps/$(1).sha && rm build/stamps/$(1).new || mv build/stamps/$(1).new build/stamps/$(1).sha))build/stamps/$(1).sha
 endef
 
 TILE_RTL_STAMP  := $(call content_stamp,sdd_tile_rtl,$(call design_files,sdd_tile) designs/sdd_tile.json constraints/sdd_tile_*.sdc tools/synth.tcl)
@@ -51,7 +51,7 @@ function:
 
 $(TILE_WORK)/synth/sdd_tile.v: $(TILE_RTL_STAMP)
 	mkdir -p $(dir $@)
-	$(SYNTHESIZE) sdd_tile constraints/sdd_tile_func.sdc $(dir $@) $(call design_files,sdd_tile) \
+	$(SYNTHESIZE) sdd_tile constraints/sdd_tile_func.sdc $(dir $@) -margin 80 -threads 8 $(call design_files,sdd_tile) \
 	  > $(dir $@)synth.log 2>&1 || { tail -20 $(dir $@)synth.log; exit 1; }
 
 sdd_tile-synth: $(TILE_WORK)/synth/sdd_tile.v
@@ -61,7 +61,7 @@ sdd_tile-synth: $(TILE_WORK)/synth/sdd_tile.v
 $(TILE_WORK)/placed.def: $(TILE_WORK)/synth/sdd_tile.v $(TILE_FLOW_STAMP)
 	rm -rf $(TILE_WORK)/results $(TILE_WORK)/logs $(TILE_WORK)/reports $(TILE_WORK)/objects
 	$(TILE_FLOW) place_repair_timing > $(TILE_WORK)/place.log 2>&1 || { tail -30 $(TILE_WORK)/place.log; exit 1; }
-	$(TILE_FLOW) $(TILE_BASE)/3_6_place_repair_timing.odb.def >> $(TILE_WORK)/place.log 2>&1
+	$(TILE_FLOW) 3_6_place_repair_timing.odb.def >> $(TILE_WORK)/place.log 2>&1
 	cp $(TILE_BASE)/3_6_place_repair_timing.odb.def $@
 
 sdd_tile-place: $(TILE_WORK)/placed.def
@@ -76,7 +76,8 @@ sdd_tile-placed-views: $(TILE_WORK)/placed.def
 
 sdd_tile-route: $(TILE_WORK)/placed.def
 	$(TILE_FLOW) finish > $(TILE_WORK)/route.log 2>&1 || { tail -30 $(TILE_WORK)/route.log; exit 1; }
-	$(TILE_FLOW) $(TILE_BASE)/6_final.def >> $(TILE_WORK)/route.log 2>&1
+	$(TILE_FLOW) 6_final.odb.def >> $(TILE_WORK)/route.log 2>&1
+	cp $(TILE_BASE)/6_final.odb.def $(TILE_BASE)/6_final.def
 
 sdd_tile-views: sdd_tile-route
 	for corner in slow typical fast; do \
@@ -94,10 +95,9 @@ sdd_tile-early: $(TILE_WORK)/placed.def
 # Top: placement is in the tool layer's annex_sdd.mk
 # ----------------------------------------------------------------------
 
-$(TOP_WORK)/placed.def: annex_sdd-place
-	cp $(TOP_BASE)/3_place.def $@
-
-annex_sdd-early: $(TOP_WORK)/placed.def
+# After annex_sdd-place
+annex_sdd-early:
+	cp $(TOP_BASE)/3_place.def $(TOP_WORK)/placed.def
 	signoff run signoff/annex_sdd.toml --early $(TOP_WORK)/placed.def --out build/signoff/annex_sdd.early
 
 # ----------------------------------------------------------------------
@@ -111,14 +111,14 @@ check-floorplan:
 	$(call check_floorplan,sdd_tile,$(TILE_WORK)/placed.def,$(CELL_LEFS)) | grep -v '^\[INFO'
 	$(call check_floorplan,annex_sdd,$(TOP_WORK)/placed.def,$(CELL_LEFS) $(ASAP7_LEF)/fakeregfile_128x64.lef $(TILE_WORK)/views/sdd_tile.lef) | grep -v '^\[INFO'
 
-# The check must reject a tile whose clock pin has left the south edge
+# The check must reject a tile whose clock pin has moved to the west edge
 check-floorplan-fault:
 	awk '/^PINS/ { pins = 1 } /^END PINS/ { pins = 0 } \
 	  pins && /- clk / { clock = 1 } \
-	  clock && /FIXED|PLACED/ { sub(/\( [0-9]+ [0-9]+ \)/, "( 30000 61512 )"); clock = 0 } { print }' \
-	  $(TILE_WORK)/placed.def > build/stamps/fault_clock_north.def
-	if $(call check_floorplan,sdd_tile,build/stamps/fault_clock_north.def,$(CELL_LEFS)) | grep -E '^(FAIL|[0-9]+ passed)'; then \
-	  echo "check-floorplan passed a tile with its clock pin on the north edge"; exit 1; \
+	  clock && /FIXED|PLACED/ { sub(/\( [0-9]+ [0-9]+ \)/, "( 12 30000 )"); clock = 0 } { print }' \
+	  $(TILE_WORK)/placed.def > build/stamps/fault_clock_west.def
+	if $(call check_floorplan,sdd_tile,build/stamps/fault_clock_west.def,$(CELL_LEFS)) | grep -E '^(FAIL|[0-9]+ passed)'; then \
+	  echo "check-floorplan passed a tile with its clock pin on the west edge"; exit 1; \
 	fi
 
 # ----------------------------------------------------------------------

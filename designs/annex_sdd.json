@@ -3,10 +3,10 @@
   "files": [
     "rtl/sdd_pkg.sv",
     "rtl/sdd_tile_pkg.sv",
-    "rtl/sdd_clock_gate.sv",
     "rtl/sdd_sync.sv",
     "rtl/sdd_reset_sync.sv",
     "rtl/sdd_sram_128x64.sv",
+    "rtl/sdd_clock_gate.sv",
     "rtl/sdd_stage_register.sv",
     "rtl/sdd_tile_input.sv",
     "rtl/sdd_syndrome.sv",
@@ -16,6 +16,7 @@
     "rtl/sdd_pattern_decoder.sv",
     "rtl/sdd_candidate_select.sv",
     "rtl/sdd_symbol_map.sv",
+    "rtl/sdd_symbol_cover.sv",
     "rtl/sdd_extrinsic.sv",
     "rtl/sdd_reliability.sv",
     "rtl/sdd_tile_output.sv",

@@ -20,9 +20,9 @@ module sdd_bypass_reliability
   for (genvar t = 0; t < SYMBOLS; t++) begin : g_symbol
 
     // below[v]: some magnitude of the symbol is at most v
-    logic [LEVELS-1:0] below;
+    logic [LEVELS-2:0] below;
 
-    for (genvar v = 0; v < LEVELS; v++) begin : g_level
+    for (genvar v = 0; v < LEVELS - 1; v++) begin : g_level
       logic [SYMBOL_BITS-1:0] hit;
       for (genvar b = 0; b < SYMBOL_BITS; b++) begin : g_bit
         localparam int POSITION = data_position(SYMBOL_BITS*t + b);
@@ -35,7 +35,7 @@ module sdd_bypass_reliability
     logic [(1 << EXT_BITS)-1:0] under;
     logic [THRESHOLDS-1:0]      reached;
 
-    assign under = {{((1 << EXT_BITS) - LEVELS - 1){1'b1}}, below, 1'b0};
+    assign under = {{((1 << EXT_BITS) - LEVELS){1'b1}}, below, 1'b0};
 
     for (genvar c = 0; c < THRESHOLDS; c++) begin : g_threshold
       assign reached[c] = ~under[threshold[c]];

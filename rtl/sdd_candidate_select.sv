@@ -10,12 +10,14 @@ module sdd_candidate_select
   input  logic                               scan_en,
   input  logic                               load,
   input  logic                               parity,
+  input  logic [CFG_BITS-1:0]                settings,
   input  logic [LRP_COUNT*MAG_BITS-1:0]      lrp_level,
-  input  logic [CANDIDATES*LRP_COUNT-1:0]    error_on_lrp,
+  input  logic [CANDIDATES-1:0]              on_first_lrp,
   input  logic [CANDIDATES*MAG_BITS-1:0]     error_level,
   output logic [CANDIDATES*SUM_BITS-1:0]     metric,
   output logic [CANDIDATE_BITS-1:0]          best,
-  output logic [SUM_BITS-1:0]                best_metric
+  output logic [THRESHOLDS*(SUM_BITS+1)-1:0] bound,
+  output logic                               failed
 );
 
   // ----------------------------------------------------------------------
@@ -33,8 +35,8 @@ module sdd_candidate_select
     logic [SUM_BITS-1:0]  total;
 
     for (genvar i = 0; i < LRP_COUNT; i++) begin : g_lrp
-      assign removed[i] = in_test_set(parity, q, i) & error_on_lrp[LRP_COUNT*q + i];
-      assign kept[i]    = in_test_set(parity, q, i) & ~error_on_lrp[LRP_COUNT*q + i];
+      assign removed[i] = in_test_set(parity, q, i) & error_on_lrp(on_first_lrp, q, i);
+      assign kept[i]    = in_test_set(parity, q, i) & ~error_on_lrp(on_first_lrp, q, i);
     end
 
     always_comb begin
@@ -64,12 +66,12 @@ module sdd_candidate_select
   // ----------------------------------------------------------------------
 
   // Every pair is compared once; the lower index wins on equal metric.
-  logic [ERROR_PAIRS-1:0] first_preferred;
-  logic [CANDIDATES-1:0]  wins;
+  logic [CANDIDATES-1:0] first_preferred [CANDIDATES];
+  logic [CANDIDATES-1:0] wins;
 
   for (genvar b = 1; b < CANDIDATES; b++) begin : g_second
     for (genvar a = 0; a < b; a++) begin : g_first
-      assign first_preferred[pair_index(a, b)] = metric[SUM_BITS*a +: SUM_BITS] <= metric[SUM_BITS*b +: SUM_BITS];
+      assign first_preferred[a][b] = metric[SUM_BITS*a +: SUM_BITS] <= metric[SUM_BITS*b +: SUM_BITS];
     end
   end
 
@@ -78,10 +80,10 @@ module sdd_candidate_select
 
     for (genvar a = 0; a < CANDIDATES; a++) begin : g_other
       if (a < q) begin : g_lower
-        assign beats[a] = ~first_preferred[pair_index(a, q)];
+        assign beats[a] = ~first_preferred[a][q];
       end
       else if (a > q) begin : g_higher
-        assign beats[a] = first_preferred[pair_index(q, a)];
+        assign beats[a] = first_preferred[q][a];
       end
       else begin : g_self
         assign beats[a] = 1'b1;
@@ -90,6 +92,8 @@ module sdd_candidate_select
 
     assign wins[q] = &beats;
   end
+
+  logic [SUM_BITS-1:0] best_metric;
 
   always_comb begin
     best        = '0;
@@ -101,5 +105,23 @@ module sdd_candidate_select
       end
     end
   end
+
+  // ----------------------------------------------------------------------
+  // Limits
+  // ----------------------------------------------------------------------
+
+  // bound[c]: a candidate is far from the best when its metric reaches
+  // the best metric plus threshold c
+  logic [EXT_BITS-1:0] threshold [THRESHOLDS];
+
+  assign threshold[0] = settings[CFG_T1 +: EXT_BITS];
+  assign threshold[1] = settings[CFG_T2 +: EXT_BITS];
+  assign threshold[2] = settings[CFG_T3 +: EXT_BITS];
+
+  for (genvar c = 0; c < THRESHOLDS; c++) begin : g_bound
+    assign bound[(SUM_BITS+1)*c +: SUM_BITS+1] = {1'b0, best_metric} + (SUM_BITS + 1)'(threshold[c]);
+  end
+
+  assign failed = LIMIT_BITS'(best_metric) > settings[LIMIT_LSB +: LIMIT_BITS];
 
 endmodule

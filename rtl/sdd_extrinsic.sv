@@ -8,18 +8,17 @@ module sdd_extrinsic
 (
   input  logic [CANDIDATES*POSITION_BITS-1:0] error_position,
   input  logic [CANDIDATES*SUM_BITS-1:0]      metric,
-  input  logic [CANDIDATES*LRP_COUNT-1:0]     error_on_lrp,
-  input  logic [ERROR_PAIRS-1:0]              errors_equal,
+  input  logic [CANDIDATES-1:0]               on_first_lrp,
+  input  logic [CANDIDATES-1:1]               on_first_error,
   input  logic                                parity,
   input  logic [CFG_BITS-1:0]                 settings,
   input  logic [CANDIDATE_BITS-1:0]           best,
-  input  logic [SUM_BITS-1:0]                 best_metric,
+  input  logic [THRESHOLDS*(SUM_BITS+1)-1:0]  bound,
   output logic [SLOTS*THRESHOLDS-1:0]         slot_reached,
   output logic [LRP_COUNT-1:0]                flip_lrp,
   output logic [POSITION_BITS-1:0]            flip_position,
   output logic                                flip_error,
-  output logic                                corrected,
-  output logic                                failed
+  output logic                                corrected
 );
 
   // Event slots: the least-reliable positions r0.. first, then the error
@@ -50,7 +49,7 @@ module sdd_extrinsic
   // member[x][q]: candidate q differs from the hard decisions at slot x
   for (genvar q = 0; q < CANDIDATES; q++) begin : g_candidate
     for (genvar i = 0; i < LRP_COUNT; i++) begin : g_lrp
-      assign member[i][q] = in_test_set(parity, q, i) ^ error_on_lrp[LRP_COUNT*q + i];
+      assign member[i][q] = in_test_set(parity, q, i) ^ error_on_lrp(on_first_lrp, q, i);
     end
 
     for (genvar a = 0; a < CANDIDATES; a++) begin : g_error
@@ -58,17 +57,14 @@ module sdd_extrinsic
       logic                 same;
 
       for (genvar i = 0; i < LRP_COUNT; i++) begin : g_lrp
-        assign tested[i] = in_test_set(parity, q, i) & error_on_lrp[LRP_COUNT*a + i];
+        assign tested[i] = in_test_set(parity, q, i) & error_on_lrp(on_first_lrp, a, i);
       end
 
       if (a == q) begin : g_own
         assign same = 1'b1;
       end
-      else if (a < q) begin : g_below
-        assign same = errors_equal[pair_index(a, q)];
-      end
-      else begin : g_above
-        assign same = errors_equal[pair_index(q, a)];
+      else begin : g_other
+        assign same = errors_equal(on_first_error, a, q);
       end
 
       assign member[LRP_COUNT + a][q] = (|tested) ^ same;
@@ -81,13 +77,10 @@ module sdd_extrinsic
 
   // far[c][q]: metric of q minus the best metric reaches threshold c
   for (genvar c = 0; c < THRESHOLDS; c++) begin : g_threshold
-    logic [SUM_BITS:0] bound;
-
-    assign bound           = {1'b0, best_metric} + (SUM_BITS + 1)'(threshold[c]);
     assign beta_reached[c] = beta >= threshold[c];
 
     for (genvar q = 0; q < CANDIDATES; q++) begin : g_candidate
-      assign far[c][q] = {1'b0, metric[SUM_BITS*q +: SUM_BITS]} >= bound;
+      assign far[c][q] = {1'b0, metric[SUM_BITS*q +: SUM_BITS]} >= bound[(SUM_BITS+1)*c +: SUM_BITS+1];
     end
   end
 
@@ -116,8 +109,10 @@ module sdd_extrinsic
     best_error_is_lrp = 1'b0;
     for (int q = 0; q < CANDIDATES; q++) begin
       if (chosen[q]) begin
-        flip_position     = error_position[POSITION_BITS*q +: POSITION_BITS];
-        best_error_is_lrp = |error_on_lrp[LRP_COUNT*q +: LRP_COUNT];
+        flip_position = error_position[POSITION_BITS*q +: POSITION_BITS];
+        for (int i = 0; i < LRP_COUNT; i++) begin
+          best_error_is_lrp = best_error_is_lrp | error_on_lrp(on_first_lrp, q, i);
+        end
       end
     end
   end
@@ -128,6 +123,5 @@ module sdd_extrinsic
 
   assign flip_error = ~best_error_is_lrp;
   assign corrected  = flip_error | (|flip_lrp);
-  assign failed     = LIMIT_BITS'(best_metric) > settings[LIMIT_LSB +: LIMIT_BITS];
 
 endmodule

@@ -31,9 +31,10 @@ module sdd_lrp_extract
   // ----------------------------------------------------------------------
 
   for (genvar j = 0; j < CODE_BITS; j++) begin : g_leaf
-    for (genvar v = 0; v < LEVELS; v++) begin : g_level
+    for (genvar v = 0; v < LEVELS - 1; v++) begin : g_level
       assign below[CODE_BITS + j][v] = available[j] & (magnitude[MAG_BITS*j +: MAG_BITS] <= MAG_BITS'(v));
     end
+    assign below[CODE_BITS + j][LEVELS-1] = available[j];
     assign index[CODE_BITS + j] = '0;
   end
 

@@ -8,14 +8,18 @@ module sdd_pattern_decoder
 (
   input  logic                                 clk,
   input  logic                                 scan_en,
+  input  logic                                 prepare,
   input  logic [CODEWORD_CYCLES-1:0]           phase,
+  input  logic [POSITION_BITS-1:0]             early_syndrome,
+  input  logic                                 early_parity,
+  input  logic [LRP_COUNT*POSITION_BITS-1:0]   early_lrp_position,
   input  logic [CODE_BITS*MAG_BITS-1:0]        magnitude,
   input  logic [POSITION_BITS-1:0]             syndrome,
   input  logic                                 parity,
   input  logic [LRP_COUNT*POSITION_BITS-1:0]   lrp_position,
   output logic [CANDIDATES*POSITION_BITS-1:0]  error_position,
-  output logic [CANDIDATES*LRP_COUNT-1:0]      error_on_lrp,
-  output logic [ERROR_PAIRS-1:0]               errors_equal,
+  output logic [CANDIDATES-1:0]                on_first_lrp,
+  output logic [CANDIDATES-1:1]                on_first_error,
   output logic [CANDIDATES*MAG_BITS-1:0]       error_level
 );
 
@@ -28,28 +32,20 @@ module sdd_pattern_decoder
   // Error positions
   // ----------------------------------------------------------------------
 
+  // Meetings of error positions with r0 and with the error position of
+  // candidate 0 give all the others (see error_on_lrp, errors_equal).
+  logic [POSITION_BITS-1:0] first_lrp;
+  logic [POSITION_BITS-1:0] first_error;
+
+  assign first_lrp   = lrp_position[POSITION_BITS-1:0];
+  assign first_error = error_position[POSITION_BITS-1:0];
+
   for (genvar q = 0; q < CANDIDATES; q++) begin : g_candidate
-    logic [POSITION_BITS-1:0] error;
+    assign error_position[POSITION_BITS*q +: POSITION_BITS] = error_of(syndrome, parity, lrp_position, q);
+    assign on_first_lrp[q]                                  = error_position[POSITION_BITS*q +: POSITION_BITS] == first_lrp;
 
-    always_comb begin
-      error = syndrome;
-      for (int i = 0; i < LRP_COUNT; i++) begin
-        if (in_test_set(parity, q, i)) begin
-          error = error ^ lrp_position[POSITION_BITS*i +: POSITION_BITS];
-        end
-      end
-    end
-
-    for (genvar i = 0; i < LRP_COUNT; i++) begin : g_lrp
-      assign error_on_lrp[LRP_COUNT*q + i] = error == lrp_position[POSITION_BITS*i +: POSITION_BITS];
-    end
-
-    assign error_position[POSITION_BITS*q +: POSITION_BITS] = error;
-  end
-
-  for (genvar b = 1; b < CANDIDATES; b++) begin : g_second
-    for (genvar a = 0; a < b; a++) begin : g_first
-      assign errors_equal[pair_index(a, b)] = error_position[POSITION_BITS*a +: POSITION_BITS] == error_position[POSITION_BITS*b +: POSITION_BITS];
+    if (q > 0) begin : g_error
+      assign on_first_error[q] = error_position[POSITION_BITS*q +: POSITION_BITS] == first_error;
     end
   end
 
@@ -57,23 +53,36 @@ module sdd_pattern_decoder
   // Magnitude lookups
   // ----------------------------------------------------------------------
 
-  // Unit u looks up candidate LOOKUP_UNITS*c + u in phase c. Phase 0 thus
-  // serves the lowest candidates, whose test sets leave out any position
-  // found late. Levels of phases before the last are held until the next
-  // stage loads.
+  // Unit u looks up candidate LOOKUP_UNITS*c + u in phase c, from a
+  // position registered one cycle earlier. The positions of phase 0 are
+  // prepared while the decode stage loads, from the input register side;
+  // the lowest candidates need only the first least-reliable positions,
+  // which are held by then. Levels of phases before the last are held
+  // until the next stage loads.
   logic [LOOKUP_UNITS*MAG_BITS-1:0] unit_level;
 
   for (genvar u = 0; u < LOOKUP_UNITS; u++) begin : g_unit
+    logic [POSITION_BITS-1:0] next_position;
     logic [POSITION_BITS-1:0] lookup_position;
 
     always_comb begin
-      lookup_position = '0;
-      for (int c = 0; c < CODEWORD_CYCLES; c++) begin
+      next_position = error_of(early_syndrome, early_parity, early_lrp_position, u);
+      for (int c = 0; c < CODEWORD_CYCLES - 1; c++) begin
         if (phase[c]) begin
-          lookup_position = error_position[POSITION_BITS*(LOOKUP_UNITS*c + u) +: POSITION_BITS];
+          next_position = error_position[POSITION_BITS*(LOOKUP_UNITS*(c + 1) + u) +: POSITION_BITS];
         end
       end
     end
+
+    sdd_stage_register #(
+      .WIDTH (POSITION_BITS)
+    ) u_position (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .load    (prepare | (|phase[CODEWORD_CYCLES-2:0])),
+      .d       (next_position),
+      .q       (lookup_position)
+    );
 
     assign unit_level[MAG_BITS*u +: MAG_BITS] = magnitude[MAG_BITS*lookup_position +: MAG_BITS];
   end

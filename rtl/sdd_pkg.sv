@@ -14,7 +14,7 @@ package sdd_pkg;
   localparam int REL_BITS      = 2;
 
   // Chase search
-  localparam int TEST_PATTERNS = 16;
+  localparam int TEST_PATTERNS = 32;
   localparam int LRP_COUNT     = $clog2(TEST_PATTERNS);
   localparam int METRIC_BITS   = 7;
   localparam int EXT_BITS      = 4;
@@ -35,7 +35,7 @@ package sdd_pkg;
   localparam int CFG_T3        = 13;
   localparam int CFG_LIMIT     = 17;
 
-  localparam logic [CFG_BITS-1:0] CFG_DEFAULT = {7'd24, 4'd10, 4'd6, 4'd3, 4'd12, 1'b0};
+  localparam logic [CFG_BITS-1:0] CFG_DEFAULT = {7'd10, 4'd10, 4'd6, 4'd3, 4'd12, 1'b0};
 
   // Latency in clk edges
   localparam int TILE_LATENCY   = 18;

@@ -6,11 +6,11 @@ module sdd_reliability
   import sdd_pkg::*;
   import sdd_tile_pkg::*;
 (
-  input  logic [SLOTS*4-1:0]          slot_symbol,
-  input  logic [SYMBOLS-1:0]          covered,
-  input  logic [SLOTS*THRESHOLDS-1:0] slot_reached,
-  input  logic [CFG_BITS-1:0]         settings,
-  output logic [SYMBOLS*REL_BITS-1:0] reliability
+  input  logic [SLOTS*SYMBOL_INDEX_BITS-1:0] slot_symbol,
+  input  logic [SYMBOLS-1:0]                 covered,
+  input  logic [SLOTS*THRESHOLDS-1:0]        slot_reached,
+  input  logic [CFG_BITS-1:0]                settings,
+  output logic [SYMBOLS*REL_BITS-1:0]        reliability
 );
 
   // The symbol minimum reaches a threshold when every bit of the symbol
@@ -34,7 +34,7 @@ module sdd_reliability
     logic [THRESHOLDS-1:0] reached;
 
     for (genvar x = 0; x < SLOTS; x++) begin : g_slot
-      assign member[x] = slot_symbol[4*x +: 4] == 4'(t);
+      assign member[x] = slot_symbol[SYMBOL_INDEX_BITS*x +: SYMBOL_INDEX_BITS] == SYMBOL_INDEX_BITS'(t);
     end
 
     for (genvar c = 0; c < THRESHOLDS; c++) begin : g_threshold

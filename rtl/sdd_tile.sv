@@ -5,21 +5,21 @@
 module sdd_tile
   import sdd_pkg::*;
 (
-  input  logic                   clk,
-  input  logic                   rst_n,
+  input logic clk,
+  input logic rst_n,
 
   // Codeword in
-  input  logic [CW_BITS-1:0]     cw_llr,
-  input  logic                   cw_load,
-  input  logic [CFG_BITS-1:0]    cw_cfg,
+  input logic [CW_BITS-1:0]  cw_llr,
+  input logic                cw_load,
+  input logic [CFG_BITS-1:0] cw_cfg,
 
   // Result out
   output logic [RESULT_BITS-1:0] res_data,
 
   // Scan
-  input  logic                   scan_en,
-  input  logic [1:0]             scan_in,
-  output logic [1:0]             scan_out
+  input  logic       scan_en,
+  input  logic [1:0] scan_in,
+  output logic [1:0] scan_out
 );
 
   import sdd_tile_pkg::*;
@@ -34,6 +34,9 @@ module sdd_tile
   localparam int BEST_EDGE      = SELECT_EDGE + 2;
   localparam int EXTRINSIC_EDGE = SELECT_EDGE + 3;
   localparam int PAYLOAD_EDGE   = 3 * CODEWORD_CYCLES;
+
+  // Hold stages between the payload and the result register; the result
+  // register must load after the payload stage (TILE_LATENCY > PAYLOAD_EDGE).
   localparam int PAYLOAD_HOLDS  = (TILE_LATENCY - PAYLOAD_EDGE - 1) / CODEWORD_CYCLES;
 
   // ----------------------------------------------------------------------
@@ -54,7 +57,7 @@ module sdd_tile
   end
 
   // cw_load at most once in any four cycles
-  assert property (@(posedge clk) disable iff (!rst_n) cw_load |-> ~|stage_valid[CODEWORD_CYCLES-2:0]);
+  load_spacing : assert property (@(posedge clk) disable iff (!rst_n) cw_load |-> ~|stage_valid[CODEWORD_CYCLES-2:0]);
 
   assign scan_out = '0;
 
@@ -112,19 +115,19 @@ module sdd_tile
   // Decode stage: test-pattern error positions and lookups
   // ----------------------------------------------------------------------
 
-  logic [DATA_BITS-1:0]                 decode_data;
-  logic [CFG_BITS-1:0]                  decode_settings;
-  logic [POSITION_BITS-1:0]             decode_syndrome;
-  logic                                 decode_parity;
-  logic [EARLY_LRPS*POSITION_BITS-1:0]  decode_early_position;
-  logic [EARLY_LRPS*MAG_BITS-1:0]       decode_early_level;
-  logic [SYMBOLS*REL_BITS-1:0]          decode_bypass_reliability;
-  logic [LRP_COUNT*POSITION_BITS-1:0]   decode_lrp_position;
-  logic [LRP_COUNT*MAG_BITS-1:0]        decode_lrp_level;
-  logic [CANDIDATES*POSITION_BITS-1:0]  decode_error_position;
-  logic [CANDIDATES*LRP_COUNT-1:0]      decode_error_on_lrp;
-  logic [ERROR_PAIRS-1:0]               decode_errors_equal;
-  logic [CANDIDATES*MAG_BITS-1:0]       decode_error_level;
+  logic [DATA_BITS-1:0]                decode_data;
+  logic [CFG_BITS-1:0]                 decode_settings;
+  logic [POSITION_BITS-1:0]            decode_syndrome;
+  logic                                decode_parity;
+  logic [EARLY_LRPS*POSITION_BITS-1:0] decode_early_position;
+  logic [EARLY_LRPS*MAG_BITS-1:0]      decode_early_level;
+  logic [SYMBOLS*REL_BITS-1:0]         decode_bypass_reliability;
+  logic [LRP_COUNT*POSITION_BITS-1:0]  decode_lrp_position;
+  logic [LRP_COUNT*MAG_BITS-1:0]       decode_lrp_level;
+  logic [CANDIDATES*POSITION_BITS-1:0] decode_error_position;
+  logic [CANDIDATES-1:0]               decode_on_first_lrp;
+  logic [CANDIDATES-1:1]               decode_on_first_error;
+  logic [CANDIDATES*MAG_BITS-1:0]      decode_error_level;
 
   sdd_stage_register #(
     .WIDTH (DATA_BITS + CODE_BITS*MAG_BITS + CFG_BITS + POSITION_BITS + 1 + EARLY_LRPS*(POSITION_BITS + MAG_BITS) + SYMBOLS*REL_BITS)
@@ -132,8 +135,22 @@ module sdd_tile
     .clk     (clk),
     .scan_en (scan_en),
     .load    (stage_valid[DECODE_EDGE-1]),
-    .d       ({input_data, input_magnitude, input_settings, input_syndrome, input_parity, search_position[EARLY_LRPS*POSITION_BITS-1:0], search_level[EARLY_LRPS*MAG_BITS-1:0], input_bypass_reliability}),
-    .q       ({decode_data, decode_magnitude, decode_settings, decode_syndrome, decode_parity, decode_early_position, decode_early_level, decode_bypass_reliability})
+    .d       ({input_data,
+               input_magnitude,
+               input_settings,
+               input_syndrome,
+               input_parity,
+               search_position[EARLY_LRPS*POSITION_BITS-1:0],
+               search_level[EARLY_LRPS*MAG_BITS-1:0],
+               input_bypass_reliability}),
+    .q       ({decode_data,
+               decode_magnitude,
+               decode_settings,
+               decode_syndrome,
+               decode_parity,
+               decode_early_position,
+               decode_early_level,
+               decode_bypass_reliability})
   );
 
   // Late positions come straight from the search, held there
@@ -147,21 +164,37 @@ module sdd_tile
   end
 
   sdd_pattern_decoder u_pattern_decoder (
-    .clk            (clk),
-    .scan_en        (scan_en),
-    .phase          (stage_valid[DECODE_EDGE +: CODEWORD_CYCLES]),
-    .magnitude      (decode_magnitude),
-    .syndrome       (decode_syndrome),
-    .parity         (decode_parity),
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .prepare            (stage_valid[DECODE_EDGE-1]),
+    .phase              (stage_valid[DECODE_EDGE +: CODEWORD_CYCLES]),
+    .early_syndrome     (input_syndrome),
+    .early_parity       (input_parity),
+    .early_lrp_position (search_position),
+    .magnitude          (decode_magnitude),
+    .syndrome           (decode_syndrome),
+    .parity             (decode_parity),
+    .lrp_position       (decode_lrp_position),
+    .error_position     (decode_error_position),
+    .on_first_lrp       (decode_on_first_lrp),
+    .on_first_error     (decode_on_first_error),
+    .error_level        (decode_error_level)
+  );
+
+  logic [SLOTS*SYMBOL_INDEX_BITS-1:0] decode_slot_symbol;
+  logic [CANDIDATES-1:0]              decode_error_distinct;
+
+  sdd_symbol_map u_symbol_map (
     .lrp_position   (decode_lrp_position),
     .error_position (decode_error_position),
-    .error_on_lrp   (decode_error_on_lrp),
-    .errors_equal   (decode_errors_equal),
-    .error_level    (decode_error_level)
+    .on_first_lrp   (decode_on_first_lrp),
+    .on_first_error (decode_on_first_error),
+    .slot_symbol    (decode_slot_symbol),
+    .error_distinct (decode_error_distinct)
   );
 
   // ----------------------------------------------------------------------
-  // Select stage: metrics, best candidate, event symbols
+  // Select stage: metrics, best candidate, symbol coverage
   // ----------------------------------------------------------------------
 
   logic [DATA_BITS-1:0]                select_data;
@@ -171,63 +204,85 @@ module sdd_tile
   logic [LRP_COUNT*MAG_BITS-1:0]       select_lrp_level;
   logic [SYMBOLS*REL_BITS-1:0]         select_bypass_reliability;
   logic [CANDIDATES*POSITION_BITS-1:0] select_error_position;
-  logic [CANDIDATES*LRP_COUNT-1:0]     select_error_on_lrp;
-  logic [ERROR_PAIRS-1:0]              select_errors_equal;
+  logic [CANDIDATES-1:0]               select_on_first_lrp;
+  logic [CANDIDATES-1:1]               select_on_first_error;
   logic [CANDIDATES*MAG_BITS-1:0]      select_error_level;
+  logic [SLOTS*SYMBOL_INDEX_BITS-1:0]  select_slot_symbol;
+  logic [CANDIDATES-1:0]               select_error_distinct;
 
   sdd_stage_register #(
-    .WIDTH (DATA_BITS + CFG_BITS + 1 + LRP_COUNT*(POSITION_BITS + MAG_BITS) + SYMBOLS*REL_BITS + CANDIDATES*(POSITION_BITS + LRP_COUNT + MAG_BITS) + ERROR_PAIRS)
+    .WIDTH (DATA_BITS + CFG_BITS + 1 + LRP_COUNT*(POSITION_BITS + MAG_BITS) + SYMBOLS*REL_BITS
+            + CANDIDATES*(POSITION_BITS + MAG_BITS + 3) - 1 + SLOTS*SYMBOL_INDEX_BITS)
   ) u_select_stage (
     .clk     (clk),
     .scan_en (scan_en),
     .load    (stage_valid[SELECT_EDGE-1]),
-    .d       ({decode_data, decode_settings, decode_parity, decode_lrp_position, decode_lrp_level, decode_bypass_reliability, decode_error_position, decode_error_on_lrp, decode_errors_equal, decode_error_level}),
-    .q       ({select_data, select_settings, select_parity, select_lrp_position, select_lrp_level, select_bypass_reliability, select_error_position, select_error_on_lrp, select_errors_equal, select_error_level})
+    .d       ({decode_data,
+               decode_settings,
+               decode_parity,
+               decode_lrp_position,
+               decode_lrp_level,
+               decode_bypass_reliability,
+               decode_error_position,
+               decode_on_first_lrp,
+               decode_on_first_error,
+               decode_error_level,
+               decode_slot_symbol,
+               decode_error_distinct}),
+    .q       ({select_data,
+               select_settings,
+               select_parity,
+               select_lrp_position,
+               select_lrp_level,
+               select_bypass_reliability,
+               select_error_position,
+               select_on_first_lrp,
+               select_on_first_error,
+               select_error_level,
+               select_slot_symbol,
+               select_error_distinct})
   );
 
-  logic [CANDIDATES*SUM_BITS-1:0] metric;
-  logic [CANDIDATE_BITS-1:0]      search_best;
-  logic [SUM_BITS-1:0]            search_best_metric;
-  logic [SLOTS*4-1:0]             slot_symbol;
-  logic [SYMBOLS-1:0]             search_covered;
+  logic [CANDIDATES*SUM_BITS-1:0]     metric;
+  logic [CANDIDATE_BITS-1:0]          search_best;
+  logic [THRESHOLDS*(SUM_BITS+1)-1:0] search_bound;
+  logic                               search_failed;
+  logic [SYMBOLS-1:0]                 search_covered;
 
   sdd_candidate_select u_candidate_select (
     .clk          (clk),
     .scan_en      (scan_en),
     .load         (stage_valid[METRIC_EDGE-1]),
     .parity       (select_parity),
+    .settings     (select_settings),
     .lrp_level    (select_lrp_level),
-    .error_on_lrp (select_error_on_lrp),
+    .on_first_lrp (select_on_first_lrp),
     .error_level  (select_error_level),
     .metric       (metric),
     .best         (search_best),
-    .best_metric  (search_best_metric)
+    .bound        (search_bound),
+    .failed       (search_failed)
   );
 
-  sdd_symbol_map u_symbol_map (
-    .clk            (clk),
-    .scan_en        (scan_en),
-    .load           (stage_valid[METRIC_EDGE-1]),
-    .lrp_position   (select_lrp_position),
-    .error_position (select_error_position),
-    .error_on_lrp   (select_error_on_lrp),
-    .errors_equal   (select_errors_equal),
-    .slot_symbol    (slot_symbol),
+  sdd_symbol_cover u_symbol_cover (
+    .slot_symbol    (select_slot_symbol),
+    .error_distinct (select_error_distinct),
     .covered        (search_covered)
   );
 
-  logic [CANDIDATE_BITS-1:0] best;
-  logic [SUM_BITS-1:0]       best_metric;
-  logic [SYMBOLS-1:0]        covered;
+  logic [CANDIDATE_BITS-1:0]          best;
+  logic [THRESHOLDS*(SUM_BITS+1)-1:0] bound;
+  logic                               failed;
+  logic [SYMBOLS-1:0]                 covered;
 
   sdd_stage_register #(
-    .WIDTH (CANDIDATE_BITS + SUM_BITS + SYMBOLS)
+    .WIDTH (CANDIDATE_BITS + THRESHOLDS*(SUM_BITS+1) + 1 + SYMBOLS)
   ) u_best_stage (
     .clk     (clk),
     .scan_en (scan_en),
     .load    (stage_valid[BEST_EDGE-1]),
-    .d       ({search_best, search_best_metric, search_covered}),
-    .q       ({best, best_metric, covered})
+    .d       ({search_best, search_bound, search_failed, search_covered}),
+    .q       ({best, bound, failed, covered})
   );
 
   // ----------------------------------------------------------------------
@@ -239,39 +294,36 @@ module sdd_tile
   logic [POSITION_BITS-1:0]    tested_flip_position;
   logic                        tested_flip_error;
   logic                        tested_corrected;
-  logic                        tested_failed;
   logic [SLOTS*THRESHOLDS-1:0] slot_reached;
   logic [LRP_COUNT-1:0]        flip_lrp;
   logic [POSITION_BITS-1:0]    flip_position;
   logic                        flip_error;
   logic                        corrected;
-  logic                        failed;
 
   sdd_extrinsic u_extrinsic (
     .error_position (select_error_position),
     .metric         (metric),
-    .error_on_lrp   (select_error_on_lrp),
-    .errors_equal   (select_errors_equal),
+    .on_first_lrp   (select_on_first_lrp),
+    .on_first_error (select_on_first_error),
     .parity         (select_parity),
     .settings       (select_settings),
     .best           (best),
-    .best_metric    (best_metric),
+    .bound          (bound),
     .slot_reached   (tested_slot_reached),
     .flip_lrp       (tested_flip_lrp),
     .flip_position  (tested_flip_position),
     .flip_error     (tested_flip_error),
-    .corrected      (tested_corrected),
-    .failed         (tested_failed)
+    .corrected      (tested_corrected)
   );
 
   sdd_stage_register #(
-    .WIDTH (SLOTS*THRESHOLDS + LRP_COUNT + POSITION_BITS + 3)
+    .WIDTH (SLOTS*THRESHOLDS + LRP_COUNT + POSITION_BITS + 2)
   ) u_extrinsic_stage (
     .clk     (clk),
     .scan_en (scan_en),
     .load    (stage_valid[EXTRINSIC_EDGE-1]),
-    .d       ({tested_slot_reached, tested_flip_lrp, tested_flip_position, tested_flip_error, tested_corrected, tested_failed}),
-    .q       ({slot_reached, flip_lrp, flip_position, flip_error, corrected, failed})
+    .d       ({tested_slot_reached, tested_flip_lrp, tested_flip_position, tested_flip_error, tested_corrected}),
+    .q       ({slot_reached, flip_lrp, flip_position, flip_error, corrected})
   );
 
   // ----------------------------------------------------------------------
@@ -283,7 +335,7 @@ module sdd_tile
   logic [PAYLOAD_BITS-1:0]     payload_held [PAYLOAD_HOLDS+1];
 
   sdd_reliability u_reliability (
-    .slot_symbol  (slot_symbol),
+    .slot_symbol  (select_slot_symbol),
     .covered      (covered),
     .slot_reached (slot_reached),
     .settings     (select_settings),

@@ -10,34 +10,34 @@ package sdd_tile_pkg;
   // Sizes
   // ----------------------------------------------------------------------
 
-  localparam int POSITION_BITS   = $clog2(CODE_BITS);
-  localparam int LEVELS          = 1 << MAG_BITS;
-  localparam int THRESHOLDS      = 3;
-  localparam int CODEWORD_CYCLES = 4;
+  localparam int POSITION_BITS     = $clog2(CODE_BITS);
+  localparam int LEVELS            = 1 << MAG_BITS;
+  localparam int THRESHOLDS        = 3;
+  localparam int SYMBOL_INDEX_BITS = $clog2(SYMBOLS + 1);
+  localparam int CODEWORD_CYCLES   = 4;
 
   // Each odd-weight pattern pair k = 2q, 2q+1 gives one candidate q.
-  localparam int CANDIDATES      = TEST_PATTERNS / 2;
-  localparam int CANDIDATE_BITS  = $clog2(CANDIDATES);
-  localparam int ERROR_PAIRS     = CANDIDATES * (CANDIDATES - 1) / 2;
-  localparam int SLOTS           = LRP_COUNT + CANDIDATES;
-  localparam int LOOKUP_UNITS    = CANDIDATES / CODEWORD_CYCLES;
+  localparam int CANDIDATES        = TEST_PATTERNS / 2;
+  localparam int CANDIDATE_BITS    = $clog2(CANDIDATES);
+  localparam int SLOTS             = LRP_COUNT + CANDIDATES;
+  localparam int LOOKUP_UNITS      = CANDIDATES / CODEWORD_CYCLES;
 
   // Least-reliable positions found from the input register, one per cycle,
   // and those found one cycle later from the decode stage
-  localparam int EARLY_LRPS      = (LRP_COUNT < CODEWORD_CYCLES) ? LRP_COUNT : CODEWORD_CYCLES;
-  localparam int LATE_LRPS       = LRP_COUNT - EARLY_LRPS;
+  localparam int EARLY_LRPS        = (LRP_COUNT < CODEWORD_CYCLES) ? LRP_COUNT : CODEWORD_CYCLES;
+  localparam int LATE_LRPS         = LRP_COUNT - EARLY_LRPS;
 
   // Largest metric: LRP_COUNT flips and an error position at magnitude 7
-  localparam int SUM_BITS        = $clog2((LRP_COUNT + 1) * (LEVELS - 1) + 1);
+  localparam int SUM_BITS          = $clog2((LRP_COUNT + 1) * (LEVELS - 1) + 1);
 
   // Payload of the output stages: data, reliabilities, corrected, uncorrectable
-  localparam int PAYLOAD_BITS    = RESULT_BITS - 1;
+  localparam int PAYLOAD_BITS      = RESULT_BITS - 1;
 
   // Settings fields
-  localparam int BYPASS_BIT      = CFG_BYPASS;
-  localparam int BETA_LSB        = CFG_BETA;
-  localparam int LIMIT_LSB       = CFG_LIMIT;
-  localparam int LIMIT_BITS      = CFG_BITS - CFG_LIMIT;
+  localparam int BYPASS_BIT        = CFG_BYPASS;
+  localparam int BETA_LSB          = CFG_BETA;
+  localparam int LIMIT_LSB         = CFG_LIMIT;
+  localparam int LIMIT_BITS        = CFG_BITS - CFG_LIMIT;
 
   // ----------------------------------------------------------------------
   // Code tables
@@ -64,23 +64,23 @@ package sdd_tile_pkg;
   endfunction
 
   // Symbol of each position, SYMBOLS for a parity position
-  function automatic logic [CODE_BITS*4-1:0] symbol_table();
-    logic [CODE_BITS*4-1:0] table_bits;
+  function automatic logic [CODE_BITS*SYMBOL_INDEX_BITS-1:0] symbol_table();
+    logic [CODE_BITS*SYMBOL_INDEX_BITS-1:0] table_bits;
     int count;
     count = 0;
     for (int position = 0; position < CODE_BITS; position++) begin
       if (is_data_position(position)) begin
-        table_bits[4*position +: 4] = 4'(count / SYMBOL_BITS);
+        table_bits[SYMBOL_INDEX_BITS*position +: SYMBOL_INDEX_BITS] = SYMBOL_INDEX_BITS'(count / SYMBOL_BITS);
         count++;
       end
       else begin
-        table_bits[4*position +: 4] = 4'(SYMBOLS);
+        table_bits[SYMBOL_INDEX_BITS*position +: SYMBOL_INDEX_BITS] = SYMBOL_INDEX_BITS'(SYMBOLS);
       end
     end
     return table_bits;
   endfunction
 
-  localparam logic [CODE_BITS*4-1:0] SYMBOL_TABLE = symbol_table();
+  localparam logic [CODE_BITS*SYMBOL_INDEX_BITS-1:0] SYMBOL_TABLE = symbol_table();
 
   // ----------------------------------------------------------------------
   // Test patterns
@@ -98,9 +98,38 @@ package sdd_tile_pkg;
     return 1'(candidate >> (lrp - 1));
   endfunction
 
-  // Bit of errors_equal for candidates a < b
-  function automatic int pair_index(int first, int second);
-    return second * (second - 1) / 2 + first;
+  // Error position of candidate q: syndrome of the test pattern
+  function automatic logic [POSITION_BITS-1:0] error_of(
+    logic [POSITION_BITS-1:0]           syndrome,
+    logic                               parity,
+    logic [LRP_COUNT*POSITION_BITS-1:0] lrp_position,
+    int                                 candidate
+  );
+    logic [POSITION_BITS-1:0] error;
+    error = syndrome;
+    for (int i = 0; i < LRP_COUNT; i++) begin
+      if (in_test_set(parity, candidate, i)) begin
+        error = error ^ lrp_position[POSITION_BITS*i +: POSITION_BITS];
+      end
+    end
+    return error;
+  endfunction
+
+  // The error positions of two candidates differ by the sum of the
+  // positions in the symmetric difference of their test sets, which only
+  // depends on the XOR of their indices. So candidate q meets r_i exactly
+  // when candidate q ^ lrp_toggle(i) meets r0, and candidates a and b meet
+  // exactly when candidates 0 and a ^ b do.
+  function automatic int lrp_toggle(int lrp);
+    return (lrp == 0) ? 0 : 1 << (lrp - 1);
+  endfunction
+
+  function automatic logic error_on_lrp(logic [CANDIDATES-1:0] on_first_lrp, int candidate, int lrp);
+    return on_first_lrp[candidate ^ lrp_toggle(lrp)];
+  endfunction
+
+  function automatic logic errors_equal(logic [CANDIDATES-1:1] on_first_error, int first, int second);
+    return on_first_error[first ^ second];
   endfunction
 
 endpackage

@@ -367,35 +367,34 @@ proc output_net {inst pin} {
 }
 
 # The next chain element seen from a net: the scan_out port, a scan flop's
-# SI or a tile's scan_in, looked for first on the net itself and then
-# behind up to four buffers or inverters (a flop's QN also feeds logic).
-proc chain_step {net port depth} {
-  if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] $port] >= 0} {
-    return [list end {}]
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    set pin [[$iterm getMTerm] getName]
-    if {[string match SDF* $master] && $pin eq "SI"} {
-      return [list flop $inst]
+# SI or a tile's scan_in, looked for breadth first through buffers and
+# inverters (repair buffers long scan wires, and a QN also feeds logic).
+proc chain_step {start_net port} {
+  set queue [list $start_net]
+  set seen [dict create]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] $port] >= 0} {
+      return [list end {}]
     }
-    if {$master eq "sdd_tile" && [regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
-      return [list tile [output_net $inst "scan_out\[$bit\]"]]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDF* $master] && $pin eq "SI"} {
+        return [list flop $inst]
+      }
+      if {$master eq "sdd_tile" && [regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
+        return [list tile [output_net $inst "scan_out\[$bit\]"]]
+      }
+      if {[regexp {^(BUF|INV|HB)} $master]} {
+        lappend queue [output_net $inst Y]
+      }
     }
-  }
-  if {$depth == 0} {
-    return {}
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
-    set found [chain_step [output_net $inst Y] $port [expr {$depth - 1}]]
-    if {$found ne ""} {
-      return $found
-    }
+    if {[dict size $seen] > 5000} break
   }
   return {}
 }
@@ -415,7 +414,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set length 0
   set reached 0
   while {$net ne "NULL" && $length < 100000} {
-    lassign [chain_step $net $port 4] kind item
+    lassign [chain_step $net $port] kind item
     if {$kind eq "end"} {
       set reached 1
       break

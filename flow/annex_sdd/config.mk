@@ -51,11 +51,11 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
 # Floorplan
 # ----------------------------------------------------------------------
 
-# Outline 355.050 x 142.020 um (6575 sites by 526 rows, 2.5 : 1), the
-# least that holds the regions around a tile of 61.56 um. The core is
+# Outline 415.800 x 166.320 um (7700 sites by 616 rows, 2.5 : 1), the
+# least that holds the regions around a tile of 76.68 um. The core is
 # inset by 10 sites and 2 rows on every side.
-export DIE_AREA  = 0 0 355.05 142.02
-export CORE_AREA = 0.54 0.54 354.51 141.48
+export DIE_AREA  = 0 0 415.8 166.32
+export CORE_AREA = 0.54 0.54 415.26 165.78
 
 export FOOTPRINT_TCL       = $(FLOW_DESIGN_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DESIGN_DIR)/scan_swap.tcl

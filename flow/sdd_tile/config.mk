@@ -41,11 +41,12 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
 # Floorplan
 # ----------------------------------------------------------------------
 
-# Outline in whole sites (0.054 um) and rows (0.27 um): 1140 sites by 228
-# rows, with a core of 1100 by 220 inset by 1.08 um for pin access. The
-# placed and repaired tile fills 52% of the core.
-export DIE_AREA  = 0 0 61.56 61.56
-export CORE_AREA = 1.08 1.08 60.48 60.48
+# Outline in whole sites (0.054 um) and rows (0.27 um): 1420 sites by 284
+# rows, with a core of 1380 by 276 inset by 1.08 um for pin access. At 32
+# test patterns synthesis gives 2523 um2, which placement and repair grow
+# by about 16% to 2920 um2, 52% of the 5553 um2 core.
+export DIE_AREA  = 0 0 76.68 76.68
+export CORE_AREA = 1.08 1.08 75.6 75.6
 
 export PRE_FLOORPLAN_TCL  = $(TILE_FLOW)/repair.tcl
 export FOOTPRINT_TCL      = $(TILE_FLOW)/pins.tcl
