@@ -3,10 +3,11 @@
 # ----------------------------------------------------------------------
 
 # gatesyn tools/synth.tcl TOP SDC OUT_DIR [-vt {RVT LVT SLVT}] [-threads 8]
-#   [-lib MACRO.lib] [-blackbox MODULE] RTL_FILES..
+#   [-margin PS] [-lib MACRO.lib] [-blackbox MODULE] RTL_FILES..
 lassign $argv top sdc out_dir
 set flavours    {RVT LVT SLVT}
 set threads     8
+set margin      0
 set rtl_files   {}
 set macro_libs  {}
 set black_boxes {}
@@ -16,6 +17,7 @@ while {[llength $words] > 0} {
   switch -- $word {
     -vt       { set words [lassign $words flavours] }
     -threads  { set words [lassign $words threads] }
+    -margin   { set words [lassign $words margin] }
     -lib      { set words [lassign $words lib]; lappend macro_libs $lib }
     -blackbox { set words [lassign $words module]; lappend black_boxes $module }
     default   { lappend rtl_files $word }
@@ -81,6 +83,13 @@ read_rtl -top $top -ignore_assertions {*}$rtl_files
 link_design $top
 
 read_sdc -read_dir /opt/signoff $sdc
+
+# Setup margin on the core clock for synthesis alone. Without it the tool
+# spends every spare picosecond on area, and placement wires and scan
+# flops then eat the rest.
+if {$margin > 0} {
+  set_clock_uncertainty -setup [expr {30 + $margin}] [get_clocks clk]
+}
 
 # ----------------------------------------------------------------------
 # Build and reports
