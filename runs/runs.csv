@@ -8,3 +8,5 @@ sdd_tile-2,sdd_tile,place_repair,44.3,0,15.7,,,1821.4,12483,outline 61.56 x 61.5
 sdd_tile-3,sdd_tile,route,35.3,0,7.0,0,0,1954.4,13669,sign-off timing on 6_final.def; clock latency 238.6 ps at SS
 sdd_tile-4,sdd_tile,place_repair,45.2,0,15.7,,,1826.6,12466,tile RTL newer than 7eca31a; 52.3%; ideal clocks; early sign-off PARTIAL
 sdd_tile-4,sdd_tile,route,48.4,0,7.8,0,0,1916.4,13314,tile RTL newer than 7eca31a; sign-off timing on 6_final.def; clock latency 206 ps at SS
+sdd_tile-5,sdd_tile,place_repair,53.8,0,15.5,,,2831.9,21392,32 test patterns; outline 76.68 x 76.68 um; ideal clocks
+annex_sdd-5,annex_sdd,place_repair,-101.5,-4682.3,,,,69155.9,,outline 415.8 x 166.32 um; broadcast +270.3 collector +344.7; worst is the APB feedthrough window
