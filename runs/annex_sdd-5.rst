@@ -17,7 +17,7 @@ channels (3 x 9.72 um) and the east region with the collector strip,
 five SRAM columns with their routing gaps and the output strip (at least
 67.6 um). The sum is 415.48 um; at 2.5 : 1 in whole sites and an even
 number of rows the least outline is 7700 sites by 616 rows, 415.8 x
-166.32 um (69,156 um2, about). The height holds two tile rows and the 9.72 um
+166.32 um (69,156 um2). The height holds two tile rows and the 9.72 um
 channel (604 rows) with 6 rows of margin at each edge. This is the
 plan's first estimate of about 415 x 166 um.
 
