@@ -64,16 +64,31 @@
     "top": "annex_sdd_tb",
     "files": [
       "model/sdd_ref_pkg.sv",
+      "tb/sdd_apb_bus.sv",
+      "tb/sdd_tb_pkg.sv",
       "tb/sdd_apb_neighbour.sv",
       "tb/annex_sdd_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=load +seed=2",
+      "+test=load +seed=10",
+      "+test=bypass +seed=3",
+      "+test=directed +seed=4",
+      "+test=core_reset +seed=5",
+      "+test=core_reset +seed=11",
+      "+test=double_reset +seed=6",
+      "+test=double_reset +seed=12",
+      "+test=apb_reset +seed=7",
+      "+test=registers +seed=8",
+      "+test=neighbour +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

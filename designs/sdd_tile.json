@@ -21,9 +21,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941}
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "annex_sdd_tb",
     "files": [
@@ -49,17 +57,47 @@
       "tb/sdd_apb_neighbour.sv",
       "tb/annex_sdd_tb.sv"
     ],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.g_tile[0].u_tile",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=load +seed=2",
+      "+test=load +seed=10",
+      "+test=bypass +seed=3",
+      "+test=directed +seed=4",
+      "+test=core_reset +seed=5",
+      "+test=core_reset +seed=11",
+      "+test=double_reset +seed=6",
+      "+test=double_reset +seed=12",
+      "+test=apb_reset +seed=7",
+      "+test=registers +seed=8",
+      "+test=neighbour +seed=9"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/sdd_ref_pkg.sv",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/sdd_tile/config.mk", "sdc": ["constraints/sdd_tile_func.sdc"]},
-  "goal": {"figure": "bench_coded_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Flexible High-Speed CODEC, Final Report Task 6"]}
+  "flow": {
+    "config": "flow/sdd_tile/config.mk",
+    "sdc": [
+      "constraints/sdd_tile_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_coded_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Flexible High-Speed CODEC, Final Report Task 6"
+    ]
+  }
 }
