@@ -10,3 +10,6 @@ sdd_tile-4,sdd_tile,place_repair,45.2,0,15.7,,,1826.6,12466,tile RTL newer than 
 sdd_tile-4,sdd_tile,route,48.4,0,7.8,0,0,1916.4,13314,tile RTL newer than 7eca31a; sign-off timing on 6_final.def; clock latency 206 ps at SS
 sdd_tile-5,sdd_tile,place_repair,53.8,0,15.5,,,2831.9,21392,32 test patterns; outline 76.68 x 76.68 um; ideal clocks
 annex_sdd-5,annex_sdd,place_repair,-101.5,-4682.3,,,,69155.9,,outline 415.8 x 166.32 um; broadcast +270.3 collector +344.7; worst is the APB feedthrough window
+sdd_tile-6,sdd_tile,route,25.6,0,8.8,0,0,2941.2,22491,RVT clock tree; flow extraction; clock latency 239.3 ps at SS over the 220 ps budget
+sdd_tile-7,sdd_tile,route,35.1,0,10.0,0,0,2897.5,21836,LVT clock tree; flow extraction; clock latency 178.0 ps at SS; views written
+sdd_tile-7,sdd_tile,signoff,44.6,0,10.0,0,0,2898.0,21848,whole sign-off of 6_final.def; FAIL on coverage mutants gatesim record (pending); clock latency 177.0 ps at SS

@@ -83,7 +83,13 @@ export TNS_END_PERCENT                  = 100
 # which is about 75 ps at SS.
 export CTS_MAX_SKEW      = 30
 export CTS_MAX_SINK_SLEW = 75
-export CTS_ARGS          = -sink_clustering_enable -repair_clock_nets $(CTS_LIMIT_ARGS)
+
+# The tree is built of LVT buffers. With the RVT ones that the libraries
+# offer first it reached 239 ps at SS against the tile's 220 ps budget,
+# and LVT takes about 60 ps off (sdd_tile-6).
+CLOCK_BUFFERS := $(foreach drive,4 4f 5 6f 8 10 12 12f 16f 24,BUFx$(drive)_ASAP7_75t_L)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CLOCK_BUFFERS)} \
+  $(CTS_LIMIT_ARGS)
 
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TILE_FLOW)/cts.tcl
