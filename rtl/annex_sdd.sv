@@ -100,6 +100,7 @@ module annex_sdd
   sdd_feeder u_feeder (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .reset_pin_n  (rst_n),
     .scan_en      (scan_en),
     .llr          (beat_llr),
     .valid        (beat_valid),
@@ -161,6 +162,7 @@ module annex_sdd
   sdd_collector u_collector (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .reset_pin_n         (rst_n),
     .tile_result         (tile_result),
     .start_in            (collector_start),
     .row_data            (row_data),
@@ -171,14 +173,15 @@ module annex_sdd
   );
 
   sdd_deinterleaver u_deinterleaver (
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .row_data  (row_data),
-    .row_start (row_start),
-    .row_valid (row_valid),
-    .out_data  (out_data),
-    .out_valid (out_valid),
-    .out_start (out_start)
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .reset_pin_n (rst_n),
+    .row_data    (row_data),
+    .row_start   (row_start),
+    .row_valid   (row_valid),
+    .out_data    (out_data),
+    .out_valid   (out_valid),
+    .out_start   (out_start)
   );
 
   // ----------------------------------------------------------------------

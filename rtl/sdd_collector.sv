@@ -7,6 +7,7 @@ module sdd_collector
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              reset_pin_n,
 
   // Tile results and the delayed start mark
   input  logic [TILES-1:0][RESULT_BITS-1:0] tile_result,
@@ -85,7 +86,9 @@ module sdd_collector
     end
   end
 
-  // Result checks
+  // Result checks. They wait for the reset pin as well as the internal
+  // reset, because registers start random and the internal reset reaches
+  // them only some edges after the pin.
   logic [1:0][PAIRS-1:0] tile_valid;
 
   always_comb begin
@@ -94,12 +97,12 @@ module sdd_collector
     end
   end
 
-  one_even_result : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(tile_valid[0]));
+  one_even_result : assert property (@(posedge clk) disable iff (reset_pin_n !== 1'b1 || rst_n !== 1'b1) $onehot0(tile_valid[0]));
 
-  one_odd_result : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(tile_valid[1]));
+  one_odd_result : assert property (@(posedge clk) disable iff (reset_pin_n !== 1'b1 || rst_n !== 1'b1) $onehot0(tile_valid[1]));
 
-  rows_agree : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) row_valid_bits[0] == row_valid_bits[1]);
+  rows_agree : assert property (@(posedge clk) disable iff (reset_pin_n !== 1'b1 || rst_n !== 1'b1) row_valid_bits[0] == row_valid_bits[1]);
 
-  start_with_result : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) row_start |-> row_valid);
+  start_with_result : assert property (@(posedge clk) disable iff (reset_pin_n !== 1'b1 || rst_n !== 1'b1) row_start |-> row_valid);
 
 endmodule

@@ -7,6 +7,7 @@ module sdd_deinterleaver
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                reset_pin_n,
 
   // Row from the collector
   input  logic [ROW_BITS-1:0] row_data,
@@ -66,7 +67,9 @@ module sdd_deinterleaver
   // registers. It is free during reset, when no read data is used.
   assign read_address = row_valid ? pointer_plus_one[ADDRESS_BITS-1:0] : pointer[ADDRESS_BITS-1:0];
 
-  plus_one_follows : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pointer_plus_one == pointer + 1'b1);
+  // The check waits for the reset pin too: registers start random, and the
+  // internal reset reaches them some edges after the pin.
+  plus_one_follows : assert property (@(posedge clk) disable iff (reset_pin_n !== 1'b1 || rst_n !== 1'b1) pointer_plus_one == pointer + 1'b1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -7,6 +7,7 @@ module sdd_feeder
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 reset_pin_n,
   input  logic                 scan_en,
 
   // Registered beat
@@ -74,6 +75,13 @@ module sdd_feeder
   always_ff @(posedge bus_b_clk) begin
     bus_b_llr    <= llr[2*CW_BITS-1:CW_BITS];
     bus_b_config <= config_stamp;
+  end
+
+  // Each tile loads at most once in any four cycles. The check waits for
+  // the reset pin as well, because registers start random.
+  for (genvar tile = 0; tile < TILES; tile++) begin : g_spacing
+    load_spacing : assert property (@(posedge clk) disable iff (reset_pin_n !== 1'b1 || rst_n !== 1'b1)
+      tile_load[tile] |-> !$past(tile_load[tile], 1) && !$past(tile_load[tile], 2) && !$past(tile_load[tile], 3));
   end
 
 endmodule

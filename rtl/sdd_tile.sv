@@ -56,9 +56,6 @@ module sdd_tile
     end
   end
 
-  // cw_load at most once in any four cycles
-  load_spacing : assert property (@(posedge clk) disable iff (!rst_n) cw_load |-> ~|stage_valid[CODEWORD_CYCLES-2:0]);
-
   assign scan_out = '0;
 
   // ----------------------------------------------------------------------

@@ -465,9 +465,11 @@ module annex_sdd_tb;
   // Start-up
   // ====================================================================
 
+  // Both resets are low from time 0, since registers start random and no
+  // check of the design waits for anything else
   task automatic start_up();
-    rst_n    = 1'b1;
-    presetn  = 1'b1;
+    rst_n    = 1'b0;
+    presetn  = 1'b0;
     in_valid = 1'b0;
     in_llr   = '0;
     in_start = 1'b0;
