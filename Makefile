@@ -28,7 +28,8 @@ endef
 TILE_RTL_STAMP  := $(call content_stamp,sdd_tile_rtl,$(call design_files,sdd_tile) designs/sdd_tile.json constraints/sdd_tile_*.sdc tools/synth.tcl)
 TILE_FLOW_STAMP := $(call content_stamp,sdd_tile_flow,flow/sdd_tile/* flow/common/* tools/tools.mk tools/hooks/*)
 
-TILE_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/sdd_tile/config.mk WORK_HOME=$(TILE_WORK) NUM_CORES=8
+TILE_CORES ?= 8
+TILE_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/sdd_tile/config.mk WORK_HOME=$(TILE_WORK) NUM_CORES=$(TILE_CORES)
 
 .PHONY: all function sdd_tile-synth sdd_tile-place sdd_tile-placed-views sdd_tile-route sdd_tile-views \
         sdd_tile-equivalence sdd_tile-early annex_sdd-early check-floorplan ci clean
@@ -67,10 +68,13 @@ $(TILE_WORK)/placed.def: $(TILE_WORK)/synth/sdd_tile.v $(TILE_FLOW_STAMP)
 sdd_tile-place: $(TILE_WORK)/placed.def
 
 # Abstract and slow, typical and fast timing views of the placed tile,
-# for the top's placement before the tile is routed
+# for the top's placement before the tile is routed. CI, which routes no
+# tile, writes them where the routed views would stand.
+PLACED_VIEWS ?= $(TILE_WORK)/views_placed
 sdd_tile-placed-views: $(TILE_WORK)/placed.def
 	for corner in slow typical fast; do \
 	  $(TILE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/sdd_tile/views.tcl CORNERS=$$corner VIEW_STAGE=3_6_place_repair_timing \
+	    VIEW_DIR=$(PLACED_VIEWS) \
 	    > $(TILE_WORK)/views_$$corner.log 2>&1 || { tail -20 $(TILE_WORK)/views_$$corner.log; exit 1; }; \
 	done
 
@@ -120,6 +124,18 @@ check-floorplan-fault:
 	if $(call check_floorplan,sdd_tile,build/stamps/fault_clock_west.def,$(CELL_LEFS)) | grep -E '^(FAIL|[0-9]+ passed)'; then \
 	  echo "check-floorplan passed a tile with its clock pin on the west edge"; exit 1; \
 	fi
+
+# ----------------------------------------------------------------------
+# Layout pictures
+# ----------------------------------------------------------------------
+
+picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=build/stamps/$(2).png PICTURE_LEFS="$(3)" \
+  openroad -exit -no_init -no_splash flow/common/picture.tcl > build/stamps/$(2)_picture.log 2>&1 && \
+  convert build/stamps/$(2).png -resize 400x400 -colors 64 PNG8:doc/pictures/$(2).png
+
+pictures:
+	$(call picture,$(TILE_BASE)/6_final.def,sdd_tile,)
+	$(call picture,$(TOP_BASE)/6_final.def,annex_sdd,$(TILE_WORK)/views/sdd_tile.lef $(ASAP7_LEF)/fakeregfile_128x64.lef)
 
 # ----------------------------------------------------------------------
 # Continuous integration

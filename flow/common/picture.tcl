@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------
 
 # QT_QPA_PLATFORM=offscreen PICTURE_DEF=6_final.def PICTURE_PNG=out.png
-#   [PICTURE_WIDTH=600] openroad -exit -no_init picture.tcl
+#   [PICTURE_LEFS="macro LEFs"] [PICTURE_WIDTH=600] openroad -exit -no_init picture.tcl
 #
 # Without -gui: under -gui with the offscreen platform no image is written.
 
@@ -11,6 +11,11 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+if {[info exists ::env(PICTURE_LEFS)]} {
+  foreach lef $::env(PICTURE_LEFS) {
+    read_lef $lef
+  }
 }
 read_def $::env(PICTURE_DEF)
 

@@ -4,13 +4,13 @@
 
 # make -f $FLOW_HOME/Makefile DESIGN_CONFIG=flow/sdd_tile/config.mk run
 #   RUN_SCRIPT=flow/sdd_tile/views.tcl CORNERS=slow|typical|fast
-#   [VIEW_STAGE=6_final]
+#   [VIEW_STAGE=6_final] [VIEW_DIR=folder]
 #
 # One corner a session: with several loaded, each view gets the slow
 # clock to output, which hides hold misses at the top.
 set stage       [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "6_final"}]
 set view_corner [lindex $::env(CORNERS) 0]
-set views       $::env(WORK_HOME)/views
+set views       [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$::env(WORK_HOME)/views"}]
 file mkdir $views
 
 source $::env(SCRIPTS_DIR)/util.tcl
