@@ -156,14 +156,14 @@ outputs. They leave the top most of the period for the broadcast and the row OR 
 Port          Dir  Width  Edge   Budget         Function
 ============  ===  =====  =====  =============  ==================================================
 ``clk``       in   1      South                 Core clock, at the middle of the edge
-``rst_n``     in   1      West   600 ps input   Synchronous reset from a top register, active low
+``rst_n``     in   1      South  600 ps input   Synchronous reset from a top register, active low
 ``cw_llr``    in   512    West   600 ps input   LLR i at ``[4i +: 4]``, in the format of section 3
 ``cw_load``   in   1      West   600 ps input   Load strobe, high at most once in any four cycles
 ``cw_cfg``    in   24     West   600 ps input   Configuration stamp
 ``res_data``  out  147    East   650 ps output  Result register
-``scan_en``   in   1      West   600 ps input   Clock-gate test enable, 0 in ``func``
-``scan_in``   in   2      West   600 ps input   Scan chain inputs
-``scan_out``  out  2      East   650 ps output  Scan chain outputs, tied to 0 in the RTL
+``scan_en``   in   1      South  600 ps input   Clock-gate test enable, 0 in ``func``
+``scan_in``   in   2      South  600 ps input   Scan chain inputs
+``scan_out``  out  2      South  650 ps output  Scan chain outputs, tied to 0 in the RTL
 ============  ===  =====  =====  =============  ==================================================
 
 The tile loads ``cw_llr`` and ``cw_cfg`` at the edge where ``cw_load`` is high, and
@@ -181,10 +181,10 @@ Bits   Field   Default
 8:5    T1      3
 12:9   T2      6
 16:13  T3      10
-23:17  LIMIT   24
+23:17  LIMIT   10
 =====  ======  =======
 
-The default stamp is 0x314C78. The fields of ``res_data`` are listed below, and follow
+The default stamp is 0x154C78. The fields of ``res_data`` are listed below, and follow
 the rules of the Annex-SDD specification, section 3.
 
 =======  ==============================================
@@ -209,7 +209,7 @@ Offset  Register       Access  Bits   Field                    Reset
 ======  =============  ======  =====  =======================  ====================
 0x000   ID             RO      31:16  Identifier               0x5DD0
                                15:8   Revision                 0x01
-                               7:0    ``TEST_PATTERNS``        0x10 (16)
+                               7:0    ``TEST_PATTERNS``        0x20 (32)
 0x004   CTRL           RW      0      BYPASS                   0
 0x008   THRESH         RW      3:0    T1                       3
                                7:4    T2                       6
@@ -221,23 +221,44 @@ Offset  Register       Access  Bits   Field                    Reset
 0x018   UNCORRECTABLE  RO      31:0   Uncorrectable codewords  0 after a core reset
 0x01C   CLEAR          WO      0      Clear CORRECTED          Reads 0
                                1      Clear UNCORRECTABLE      Reads 0
-0x020   LIMIT          RW      6:0    LIMIT                    24
+0x020   LIMIT          RW      6:0    LIMIT                    10
 ======  =============  ======  =====  =======================  ====================
 
-The whole-word reset values are 0x5DD0_0110 for ID, 0x0000_0000 for CTRL, 0x0000_0A63
-for THRESH, 0x0000_000C for BETA and 0x0000_0018 for LIMIT.
+The whole-word reset values are 0x5DD0_0120 for ID, 0x0000_0000 for CTRL, 0x0000_0A63
+for THRESH, 0x0000_000C for BETA and 0x0000_000A for LIMIT. The best metric of a
+codeword never exceeds 14, so a LIMIT of 14 or more flags no codeword as uncorrectable
+(Annex-SDD specification, section 3.3).
 
 Unused bits read 0 and writes to them are ignored. A write to a read-only register is
 ignored and completes without error. CLEAR reads 0, and writing 1 to one of its bits
-clears that counter. An offset not in the table ends with PSLVERR and read data 0, and a
-write to it changes nothing.
+clears that counter. An offset not in the table is refused with PSLVERR (section 7).
 
 CTRL, THRESH, BETA and LIMIT are reset by the APB reset and reach the core as the stamp
-of the Annex-SDD specification, section 7.2. CORE_READY is 1 while the core is out of
-reset, seen through a two-flop synchronizer. CONFIG_PENDING is 1 from a write to CTRL,
+of the Annex-SDD specification, section 7.2. CONFIG_PENDING is 1 from a write to CTRL,
 THRESH, BETA or LIMIT, from an APB reset or from a core reset, until the core holds the
 register values. The counters saturate at 0xFFFF_FFFF and are cleared only by the core
 reset and by CLEAR. Bypassed codewords are not counted.
+
+CORE_READY and the core's part of CONFIG_PENDING come from the core domain through
+two-flop synchronizers on ``pclk``. A STATUS read whose start edge S (section 7) is the
+fourth ``pclk`` edge after the core edge that changes the source, or later, returns the
+new value. A read whose S is the second such edge or earlier returns the old value, and
+one at the third edge may return either. The sources change at the core edges below,
+with ``rst_n`` falling before core edge E and rising before core edge F as in section
+8.1. The last column gives the same bound in time from the change of ``rst_n``.
+
+===================  ====================================  =========  ================
+Change               Source                                Core edge  Read from
+===================  ====================================  =========  ================
+CORE_READY to 0      Internal core reset asserted          E + 1      42 ns after fall
+CORE_READY to 1      Internal core reset released          F + 3      44 ns after rise
+CONFIG_PENDING to 1  Resend request set by the core reset  E + 2      43 ns after fall
+===================  ====================================  =========  ================
+
+The resend request stays set until the core has loaded a stamp again, so CONFIG_PENDING
+shows every core reset, however short. CORE_READY may miss one. The internal reset lasts
+F - E + 2 core cycles, and a reset that is shorter than one ``pclk`` period may never
+show in CORE_READY.
 
 7 APB protocol
 ==============
@@ -250,26 +271,64 @@ inputs of the lowest copy must be tied to 0.
 
 An access starts at the ``pclk`` edge S that sees ``apb_n_psel[0]`` = 1 while the copy
 is idle and not completing an access. In a normal transfer S is the edge that ends the
-setup phase. The wait states are listed below.
+setup phase. The copy takes ``apb_n_pwrite``, ``apb_n_paddr`` and ``apb_n_pwdata`` at S
+and does not use ``apb_n_penable``. The access completes at the edge that samples
+``apb_n_pready`` = 1, and its wait states are the cycles from S + 1 to that edge. The
+outcome of every kind of access is listed below, with both clocks running at their
+nominal periods and no APB reset during the access.
 
-==================================================  ========================  ===========
-Access                                              Completes at              Wait states
-==================================================  ========================  ===========
-Read of CORRECTED or UNCORRECTABLE, write of CLEAR  S + 12 at the latest,     Up to 11
-                                                    with both clocks running
-Every other access, unmapped offsets included       S + 1                     None
-==================================================  ========================  ===========
++----------------------------------+--------------------------------+-------------+---------+-----------------+
+| Access                           | Condition                      | Completes   | PSLVERR | Read data       |
+|                                  |                                | at          |         |                 |
++==================================+================================+=============+=========+=================+
+| Read of ID, CTRL, THRESH, BETA,  |                                | S + 1       | 0       | Register value, |
+| STATUS, LIMIT or CLEAR           |                                |             |         | 0 for CLEAR     |
++----------------------------------+--------------------------------+-------------+---------+-----------------+
+| Write of CTRL, THRESH, BETA or   |                                | S + 1       | 0       | 0               |
+| LIMIT                            |                                |             |         |                 |
++----------------------------------+--------------------------------+-------------+---------+-----------------+
+| Write of ID, STATUS, CORRECTED   | Ignored                        | S + 1       | 0       | 0               |
+| or UNCORRECTABLE                 |                                |             |         |                 |
++----------------------------------+--------------------------------+-------------+---------+-----------------+
+| Read or write of an offset not   | Ignored                        | S + 1       | 1       | 0               |
+| in the register map              |                                |             |         |                 |
++----------------------------------+--------------------------------+-------------+---------+-----------------+
+| Read of CORRECTED or             | A STATUS read starting at S    | S + 1       | 1       | 0               |
+| UNCORRECTABLE, or write of       | would return CORE_READY = 0    |             |         |                 |
+| CLEAR, with any data, 0          +--------------------------------+-------------+---------+-----------------+
+| included                         | Setup phase in the cycle after | S + 6       | 0       | Snapshot        |
+|                                  | the completing edge of another |             |         |                 |
+|                                  | counter read or CLEAR that the |             |         |                 |
+|                                  | core answered                  |             |         |                 |
+|                                  +--------------------------------+-------------+---------+-----------------+
+|                                  | Any other start                | S + 5       | 0       | Snapshot        |
+|                                  +--------------------------------+-------------+---------+-----------------+
+|                                  | Meets a core reset             | S + 6 at    | 1, or 0 | 0, or the       |
+|                                  |                                | the latest  |         | snapshot taken  |
+|                                  |                                |             |         | before it       |
++----------------------------------+--------------------------------+-------------+---------+-----------------+
 
-A counter read or CLEAR waits while ``clk`` is stopped with the core out of reset, and
-completes once the clock runs again.
+A counter read or CLEAR can take one ``pclk`` cycle more where a synchronizer resolves
+late, so S + 7 bounds every such access. One that starts while ``clk`` is stopped with
+the core out of reset waits, and completes once the clock runs again.
 
-PSLVERR is set, with read data 0, for an offset not in the register map. It is also set
-for a read of CORRECTED or UNCORRECTABLE or a write of CLEAR while CORE_READY is 0, or
-when the core enters reset during the handshake, and such a CLEAR has no effect.
+The core takes the snapshot of both counters, or applies the clear, at the core edge
+that raises its acknowledge. That is the third core edge after ``pclk`` edge S + 1, or
+the fourth where the request synchronizer resolves late, so it always falls between
+``pclk`` edges S + 1 and S + 2. For an access set up right after another that the core
+answered, every ``pclk`` edge here is one edge later. A codeword is counted at
+the second core edge after its ``out_valid`` edge. A snapshot therefore includes every
+codeword whose ``out_valid`` edge comes before ``pclk`` edge S + 1 and none whose edge
+comes after ``pclk`` edge S + 2, and a CLEAR removes the first and keeps the second.
+
+PSLVERR is set, with read data 0, for every access to an offset not in the register
+map, and for a counter read or CLEAR that the core does not answer. That is the case
+when CORE_READY reads 0 at S, when it falls during the handshake, and when the request
+is still pending as the core leaves a reset. Such a CLEAR has no effect.
 
 While ``presetn`` holds the APB logic in reset, the copy does not answer and the
-feedthroughs still pass. An access whose setup phase fell in reset is answered after the
-release, one wait state later than usual.
+feedthroughs still pass. An access whose setup phase fell in reset starts at the first
+edge out of reset (section 8.1).
 
 8 Resets and conflicts
 ======================
@@ -290,8 +349,10 @@ before F, as in the Annex-SDD specification, section 8.
 | ``out_*``   | ``out_valid``, ``out_data`` and              | The output of the beat sampled at F + 4, |
 |             | ``out_start`` are 0 from E + 2               | at F + 26                                |
 +-------------+----------------------------------------------+------------------------------------------+
-| ``apb_n_*`` | This copy does not answer from E + 2, and    | An access that starts at F + 4, or one   |
-|             | the feedthroughs pass                        | already waiting, completes at F + 5      |
+| ``apb_n_*`` | This copy does not answer from E + 2, and    | An access whose setup phase ends at      |
+|             | the feedthroughs pass                        | F + 4, or one already waiting, starts at |
+|             |                                              | S = F + 4 and completes as section 7     |
+|             |                                              | gives, at F + 5 for a plain register     |
 +-------------+----------------------------------------------+------------------------------------------+
 
 8.2 Conflicts
@@ -315,9 +376,9 @@ Where two requests can meet on one address or resource, the outcome is as listed
 | CLEAR in the cycle of a        | The counter loads that cycle's increment, so no event is lost. A       |
 | counter increment              | counter whose CLEAR bit is 0 is unaffected.                            |
 +--------------------------------+------------------------------------------------------------------------+
-| Counter read while codewords   | Both counters are copied at one core edge. A codeword whose            |
-| are being counted              | ``out_valid`` edge comes at least 8 core cycles before the start edge  |
-|                                | S of the read is included, and a later one may be.                     |
+| Counter read while codewords   | Each read takes its own snapshot of both counters at one core edge,    |
+| are being counted              | and section 7 gives which codewords it includes. Two reads in a row    |
+|                                | may therefore count different sets of codewords.                       |
 +--------------------------------+------------------------------------------------------------------------+
 | Counter read or CLEAR that     | The access ends with PSLVERR and data 0, or completes with the         |
 | meets a core reset             | snapshot taken before the reset. The counters are 0 after the reset    |
@@ -327,15 +388,19 @@ Where two requests can meet on one address or resource, the outcome is as listed
 | Access in the first cycle      | As in the table above. The registers read their defaults, and          |
 | after an APB reset             | CONFIG_PENDING reads 1 until the core holds them.                      |
 +--------------------------------+------------------------------------------------------------------------+
+| Counter read or CLEAR in       | The APB reset drops the access. A master that still holds the select   |
+| flight at an APB reset         | after the release starts it again at F + 4, as section 8.1 gives, so a |
+|                                | CLEAR that the core had already applied is applied a second time and   |
+|                                | the codewords counted between the two are lost. The counters are not   |
+|                                | reset.                                                                 |
++--------------------------------+------------------------------------------------------------------------+
 | Access in the first cycle      | Plain registers answer normally. Counter reads and CLEAR end with      |
 | after a core reset             | PSLVERR until CORE_READY reads 1.                                      |
 +--------------------------------+------------------------------------------------------------------------+
-| Reads while the core is in     | Plain registers answer normally. A read that starts at the fourth      |
-| reset                          | ``pclk`` edge after core edge E + 2, or later, returns CONFIG_PENDING  |
-|                                | = 1 until the core holds the register values again. CORE_READY reads 0 |
-|                                | from the same edge while the reset lasts, but a core reset shorter     |
-|                                | than about two ``pclk`` periods may not show in it. Counter reads and  |
-|                                | CLEAR end with PSLVERR.                                                |
+| Reads while the core is in     | Plain registers answer normally, and STATUS follows the core reset as  |
+| reset                          | section 6 gives. CONFIG_PENDING = 0 from a read that starts before the |
+|                                | bound of section 6 does not show that the core holds the register      |
+|                                | values. Counter reads and CLEAR end with PSLVERR.                      |
 +--------------------------------+------------------------------------------------------------------------+
 | Register write while the core  | Accepted with no wait state by the APB registers, and sent to the core |
 | is in reset                    | after its release.                                                     |

@@ -29,7 +29,7 @@ The main figures of the macro are listed below.
 ==============  ================================================================================
 Item            Value
 ==============  ================================================================================
-Code            Extended Hamming (128,120), 16 test patterns
+Code            Extended Hamming (128,120), 32 test patterns
 Input           Two codewords per cycle as 4-bit sign-magnitude LLRs, with valid and block mark
 Output          24 RS symbols per cycle, each 10 data bits and a 2-bit reliability, with valid
                 and block mark
@@ -37,8 +37,10 @@ Core clock      1.0625 GHz (941 ps) at SS, 0.63 V, 100 C
 APB clock       100 MHz, asynchronous to the core
 Throughput      272.05 Gb/s coded, against 226.7 Gb/s for the lane (section 4.4)
 Decode latency  22 cycles against a limit of 28, the same in bypass (section 4.3)
-Outline         About 415 x 166 um, an estimate until RTL freeze (section 11.1)
-Cells           About 206,000, eight tiles of about 24,000 and about 14,000 of the top
+Outline         415.8 x 166.32 um, the current derivation, to be fixed at RTL freeze
+                (section 11.1)
+Cells           About 206,000 estimated, eight tiles of about 24,000 and about 14,000 of the
+                top. The trial synthesis of the tile gave 20,767 cells (section 3).
 ==============  ================================================================================
 
 The macro is built in two levels. Eight instances of one hardened tile each decode one
@@ -51,7 +53,7 @@ use them.
 Item       Name
 =========  ================================================================================
 Top level  ``annex_sdd``
-Tile       ``sdd_tile``, eight instances ``u_tile0`` to ``u_tile7``
+Tile       ``sdd_tile``, eight instances ``g_tile[t].u_tile`` for tile t = 0 to 7
 Package    ``sdd_pkg``, with ``TEST_PATTERNS``, ``TILE_LATENCY`` and ``DECODE_LATENCY``
 Clocks     ``clk`` (core) and ``pclk`` (APB), as ports and constraint clocks
 Modes      ``func`` and ``shift``
@@ -61,8 +63,8 @@ Wrappers   ``sdd_clock_gate`` (ICG), ``sdd_sync`` (two flops), ``sdd_reset_sync`
 =========  ================================================================================
 
 The ports, the register map and the APB protocol are specified in the Annex-SDD
-interface document. No figure in this document is measured. All are derived from the
-requirements and the PDK, and are rechecked against the first placed runs.
+interface document. The figures in this document are derived from the requirements and
+the PDK, except where a run is named with them.
 
 2 Code
 ======
@@ -109,8 +111,22 @@ Symbol  Positions           Symbol  Positions
 ==========
 
 This section defines the result for one codeword. The number of test patterns,
-``TEST_PATTERNS``, is 16 as built and may be set to 8 or 32 after trial synthesis
-without a change in throughput or latency. L is its base-2 logarithm (3, 4 or 5).
+``TEST_PATTERNS``, is 32, and L (``LRP_COUNT``) is its base-2 logarithm, 5. The count was
+chosen at the first synthesis of the tile as the one whose size comes nearest the
+estimate of 24,000 cells a tile. The same RTL was synthesized at each count the
+requirements accept, with an 80 ps setup margin, and gave the figures below (run
+sdd_tile-5).
+
+========  ======  ==========  ==================
+Patterns  Cells   Area (um2)  Slack at synthesis
+========  ======  ==========  ==================
+8         9,810   1,322.0     +88 ps
+16        12,461  1,646.7     +104 ps
+32        20,767  2,573.6     +80 ps
+========  ======  ==========  ==================
+
+The count changes area and power, but neither throughput nor latency, and the rules
+below hold for each of them.
 
 3.1 Least-reliable positions and test patterns
 ----------------------------------------------
@@ -137,9 +153,9 @@ p_k  s_k    Candidate                                         Flip set F_k
 
 The candidate word is c_k = h XOR F_k. Its metric M_k is the sum of m[j] over the
 positions in F_k, held in 7 bits, and an invalid candidate takes the metric 127. F_k
-holds at most L + 1 positions of magnitude 7 or less, so a valid metric never exceeds 35
-with 16 patterns (42 with 32), and 127 only ever marks an invalid candidate. Half of the
-patterns change p, so at least half of the candidates are valid for every input.
+holds at most L + 1 positions of magnitude 7 or less, so a valid metric never exceeds
+6 x 7 = 42, and 127 only ever marks an invalid candidate. Half of the patterns change p,
+so at least half of the candidates are valid for every input.
 
 3.3 Selection and the failure limit
 -----------------------------------
@@ -151,8 +167,12 @@ The codeword is uncorrectable when M* is greater than LIMIT. It then leaves with
 hard decisions h at the data positions, every reliability 0, uncorrectable = 1 and
 corrected = 0. Otherwise the data bits are d at the data positions and
 uncorrectable = 0. Corrected is 1 when F_k* is not empty, that is when d differs from h
-at any of the 128 positions, parity positions included. A LIMIT of 42 or more makes no
-codeword uncorrectable.
+at any of the 128 positions, parity positions included.
+
+The best metric never exceeds 14. With p = 1, pattern 0 is valid with F_0 = {e_0}, so
+M* is at most 7. With p = 0, pattern 1, which flips r_0 alone, has p_1 = 1 and is valid
+with F_1 = {r_0} with e_1 toggled, so M* is at most 7 + 7. A LIMIT of 14 or more
+therefore flags no codeword, and the default LIMIT is 10 (section 7.1).
 
 3.4 Extrinsic values and symbol reliability
 -------------------------------------------
@@ -230,9 +250,11 @@ The tile and the top's start delay line both use it. A stage added later for wir
 goes on the path of every tile and on the start line, so that both tiles of every pair
 still finish together and no row carries two results in one cycle.
 
-The broadcast from the dispatch register to the farthest tile (about 300 um) and the
-collection from the farthest tile through three OR stages (about 340 um) each take one
-cycle, with repeaters in the channels.
+The broadcast from the dispatch register in the west region to the west edge of tile
+column 3 (about 265 um) and the collection from the east edge of tile column 0 through
+three OR stages to the collector strip (about 260 um) each take one cycle, with
+repeaters in the channels. At placement, with ideal clocks, the broadcast had 270.3 ps
+of setup slack at SS and the collection 344.7 ps (run annex_sdd-5).
 
 4.3 Latency
 -----------
@@ -257,35 +279,79 @@ area and power, but not throughput.
 5 Tile
 ======
 
-The tile decodes one codeword under the rules of section 3 in exactly ``TILE_LATENCY``
-edges. It may share hardware over its four cycles, but every path is a single-cycle
-path, with no multicycle exception. The planned split of the work is listed below. It
-adds up to 17 cycles, and the remaining stage of the 18 goes where synthesis shows it is
-needed. Only the total is fixed.
+5.1 Candidates
+--------------
 
-=====================  ==========================================================  ======
-Unit                   Function                                                    Cycles
-=====================  ==========================================================  ======
-Input                  Hard decisions, magnitudes, minimum magnitude of each       1
-                       symbol for bypass
-Least-reliable search  The L smallest pairs (m[j], j), by level counts and a       4
-                       first-k select
-Syndrome               s and p, beside the search                                  2
-Test-pattern decoders  s_k, p_k, e_k, validity and metric of every pattern         3
-Selection              Best candidate, lowest index on a tie                       2
-Extrinsic              Competitor metric at each event position, clipped           4
-                       difference
-Reliability            Minimum over each symbol, quantization                      2
-Output                 Decision, bypass multiplexer, flags, result register        1
-=====================  ==========================================================  ======
+The requirements speak of 16 test-pattern decoders. The tile has ``TEST_PATTERNS``/2 of
+them, 16 with 32 patterns, and decoder q serves the pattern pair 2q and 2q + 1, which
+differ only in r_0. The two patterns of a pair differ in p_k, and decoder q takes the
+one with p_k = 1, whose word h XOR T_k has odd weight. That candidate is always valid,
+with one error position e_q.
+
+The other pattern of the pair has p_k = 0 and the syndrome e_q XOR r_0. It is valid only
+when e_q = r_0, and its flip set is then F_q itself, so it gives the same word with the
+same metric. The best candidate, the decision and every competitor are therefore the
+same as with all ``TEST_PATTERNS`` decoders of section 3, and a tie between pairs is
+still won by the lower pattern index. An invalid candidate takes the metric 127, which
+never wins and is never a competitor, so that metric never reaches the selection. The
+tile holds its metrics in 6 bits, enough for the largest valid metric of 42.
+
+5.2 Pipeline
+------------
+
+The tile decodes one codeword in exactly ``TILE_LATENCY`` edges. It shares hardware
+over the four cycles between loads, but every path is a single-cycle path, with no
+multicycle exception. The stages are listed below, with edges counted from the edge
+that loads the tile input register (edge 2 of section 4.2).
+
+=======  ========================================  ========================================
+Edge     Register loaded                           Work in the cycles before
+=======  ========================================  ========================================
+0        Input register, ``cw_llr`` and
+         ``cw_cfg``
+1 to 3   r_0, r_1 and r_2                          One least-reliable extraction a cycle, a
+                                                   tournament over the positions not yet
+                                                   taken
+4        Decode stage: data bits, magnitudes,      Extraction of r_3, syndrome tree, bypass
+         stamp, s and p, r_0 to r_3, bypass        reliability of each symbol
+         reliabilities
+5        r_4                                       Extraction of r_4 from the decode stage
+5 to 8   Magnitudes at the error positions, four   Error position of each candidate,
+         candidates a cycle, then the select       magnitude lookups, symbol of each event
+         stage at edge 8                           slot
+9        Candidate metrics                         Sum over each flip set
+10       Best candidate, failure flag, symbol      Pairwise compare, lowest index on a tie,
+         coverage                                  M* > LIMIT
+11       Extrinsic stage: threshold tests of each  Competitors of each slot against M* plus
+         event slot, decision flips                T1, T2 and T3
+12       Payload: data, reliabilities, corrected   Symbol reliability, decision, bypass and
+         and uncorrectable                         failure multiplexers
+16       Hold stage
+18       Result register ``res_data``
+=======  ========================================  ========================================
+
+The payload is complete at edge 12. It waits in one hold stage for the result register,
+which keeps the latency at the 18 edges that the top and its start delay line are built
+for.
+
+5.3 Extrinsic values
+--------------------
 
 Every candidate differs from h only at the L least-reliable positions and at its own
-error position. These event positions number at most L + ``TEST_PATTERNS``, which is 20
-with 16 patterns, and a position outside them has no competitor. The tile therefore
-computes ext for each event slot from its membership in every F_k, takes the minimum of
-each symbol over the slots that fall in it, and adds BETA to the minimum of every symbol
-that has a data bit outside the event set, found from a 128-bit coverage mask. This
-gives exactly the rule of section 3.4.
+error position. These event positions number at most L + ``TEST_PATTERNS``/2, which is
+21 with 32 patterns, and a position outside them has no competitor. The tile keeps one
+event slot for each of them, r_0 to r_(L-1) first and then e_0 to e_15, and counts a
+repeated position once.
+
+The extrinsic value is only ever compared with T1, T2 and T3, and the clip to 15 never
+changes the outcome of a comparison with a 4-bit threshold. Each slot therefore reports,
+for each threshold, whether the metric of every competitor reaches M* plus that
+threshold, or, without a competitor, whether BETA reaches it. A symbol reaches a
+threshold when every slot in it does and, if any of its ten data bits is no event
+position, BETA does as well. This gives exactly the rule of section 3.4.
+
+5.4 Loads and results
+---------------------
 
 The tile loads ``cw_llr`` and ``cw_cfg`` at the edge where ``cw_load`` is high, and
 every setting of that codeword comes from that stamp. The result register ``res_data``
@@ -356,8 +422,8 @@ is 0 during the fill.
 
 The core holds its own copy of the configuration as a 24-bit stamp of bypass, BETA, T1,
 T2, T3 and LIMIT, in the ``cw_cfg`` layout of the Annex-SDD interface, section 5. The
-core copy resets to the register defaults (0x314C78). Every codeword carries the stamp
-sampled at its dispatch.
+core copy resets to the register defaults, which are bypass 0, BETA 12, T1 3, T2 6,
+T3 10 and LIMIT 10 (0x154C78). Every codeword carries the stamp sampled at its dispatch.
 
 7.2 Transfer from the registers
 -------------------------------
@@ -368,15 +434,15 @@ too. The shadow reaches the core over a four-phase request and acknowledge hands
 with held data. The steps of each side are listed below. Seen means through a two-flop
 synchronizer into the reading clock.
 
-====  ===============================  ==============================================================
-Side  State or condition               Action
-====  ===============================  ==============================================================
-APB   IDLE, with dirty or resend seen  hold <= shadow stamp, dirty <= 0, req <= 1, go to WAIT_ACK
-APB   WAIT_ACK, with ack seen          req <= 0, go to WAIT_DROP
-APB   WAIT_DROP, with ack seen low     Go to IDLE
-Core  req seen and ack = 0             stamp <= hold (all 24 bits at one edge), ack <= 1, resend <= 0
-Core  req seen low                     ack <= 0
-====  ===============================  ==============================================================
+====  ================================  ==============================================================
+Side  State or condition                Action
+====  ================================  ==============================================================
+APB   IDLE, with dirty or resend seen   hold <= shadow stamp, dirty <= 0, req <= 1, go to WAIT_ACK
+APB   WAIT_ACK, with ack seen           req <= 0, go to WAIT_DROP
+APB   WAIT_DROP, with ack seen low      Go to IDLE
+Core  req seen, ack = 0, not in reset   stamp <= hold (all 24 bits at one edge), ack <= 1, resend <= 0
+Core  req seen low                      ack <= 0
+====  ================================  ==============================================================
 
 The core's resend register resets to 1 and is cleared only on the core edge that loads a
 complete stamp. The APB side keeps sending while it sees the request. A core reset of
@@ -384,9 +450,15 @@ any length, even one that comes again during a transfer, therefore ends with the
 the register values. STATUS.CONFIG_PENDING is 1 while dirty is set, while the state is
 not IDLE, or while the resend request is seen.
 
+The core's acknowledge register and its request synchronizer have no reset. A transfer
+in flight at a core reset therefore stays in its handshake, the core loads it once it
+leaves reset, and that load also clears the resend request. A transfer that the core had
+already acknowledged finishes normally, and the resend follows it.
+
 A write during a transfer does not disturb it. The transfer completes with the older
 value, dirty then starts another with the newer one, and the core ends on the last value
-written. While CONFIG_PENDING reads 1, a codeword may be decoded with the old or the new
+written. A write at the edge that starts a transfer leaves dirty set, so it is sent
+next. While CONFIG_PENDING reads 1, a codeword may be decoded with the old or the new
 stamp, but always with one whole stamp.
 
 7.3 Counters
@@ -395,18 +467,23 @@ stamp, but always with one whole stamp.
 CORRECTED and UNCORRECTABLE are 32-bit counters in the core domain. They saturate at
 0xFFFF_FFFF and are reset by the core reset only. Every deinterleaver write adds the
 number of corrected (0 to 2) and of uncorrectable (0 to 2) codewords of its beat. The
-flags travel west in a pipeline, so a codeword is counted at most 8 core cycles after
-its write. When a clear and an increment fall in the same cycle, the counter loads that
-cycle's increment and no event is lost.
+flags pass two registers on their way west, so a codeword is counted at the second core
+edge after its write. When a clear and an increment fall in the same cycle, the counter
+loads that cycle's increment and no event is lost.
 
 A counter read sends a snapshot request over a handshake of the same form as
-section 7.2. The core copies both counters into held snapshot registers at one edge and
-acknowledges, and the APB side returns the held value. A write to CLEAR carries its two
-bits over the same handshake, and the core clears the selected counters at the edge
-where it acknowledges. An access that meets a core reset ends with PSLVERR (Annex-SDD
-interface, section 7). The APB side raises a new request only while it sees the
-acknowledge low, so an acknowledge left over from such an access never answers a later
-one.
+section 7.2. The core copies both counters into held snapshot registers at the edge
+where it acknowledges, and the APB side returns the held value. A write to CLEAR carries
+its two bits over the same handshake, and the core clears the selected counters at the
+edge where it acknowledges. A CLEAR with both bits 0 runs the handshake and clears
+nothing.
+
+The core's acknowledge and its request synchronizer have no reset here either. A request
+that is still high when the core leaves reset is answered with an error bit, held with
+the snapshots, and clears nothing. An access that meets a core reset therefore ends with
+PSLVERR (Annex-SDD interface, section 7). After each answer the APB side waits one more
+cycle and then for the acknowledge to be seen low before it raises a new request, so an
+acknowledge left over from an abandoned access never answers a later one.
 
 8 Resets
 ========
@@ -498,8 +575,8 @@ Direction            Signals                                       Scheme
                      bits)                                         request is high
 ``clk`` to ``pclk``  Configuration acknowledge, resend request,    ``sdd_sync``
                      counter acknowledge, core ready
-``clk`` to ``pclk``  Counter snapshots (2 x 32 bits)               Held data, stable from the
-                                                                   acknowledge to the next request
+``clk`` to ``pclk``  Counter snapshots (2 x 32 bits) and their     Held data, stable from the
+                     error bit                                     acknowledge to the next request
 Asynchronous         ``rst_n`` to ``clk``, ``presetn`` to          ``sdd_reset_sync``
                      ``pclk``
 ===================  ============================================  ==================================
@@ -536,84 +613,107 @@ worth a gate.
 11.1 Outline
 ------------
 
-The outline has an aspect ratio of 2.5 to 1, with the long side east to west. Its first
-estimate follows from the tile. About 3,100 um2 of tile cells after repair at 52%
-utilization make a tile of about 6,000 um2, or 78 x 77 um. Two rows of four tiles with
-10 um channels make an array 4 x 78 + 3 x 10 = 342 um wide and 2 x 77 + 10 = 164 um
-high. With 1 um at the north and south edges the outline is 166 um high, so it is
-2.5 x 166 = 415 um wide (68,890 um2). That leaves 73 um for the west region (12 um) and
-the east region (61 um).
+The outline has an aspect ratio of 2.5 to 1, with the long side east to west. It is
+built from whole rows of 0.27 um and whole sites of 0.054 um, and an even number of rows
+R with 12.5 R sites gives exactly 2.5 to 1. The figures below are the current derivation
+for the 32-pattern tile (runs sdd_tile-5 and annex_sdd-5). They are fixed at RTL freeze,
+which has not been declared yet.
 
-This outline is an estimate until RTL freeze. It is then fixed from the tile's
-synthesized area at 52% utilization, in whole rows of 0.27 um and whole sites of
-0.054 um, with region widths that add up exactly. An even number of rows R with 12.5 R
-sites gives exactly 2.5 to 1, for example 614 rows by 7,675 sites (165.78 x 414.45 um).
-A 10 um channel is 37 rows or 185 sites (9.99 um).
+The tile is sized first. The project's synthesis script, with all three threshold
+voltages, gives 19,732 cells of 2,523 um2 at 32 patterns, and placement and repair add
+about 16%, so about 2,920 um2 is expected. At 52% utilization that needs a core of
+5,553 um2, which is 1,380 sites by 276 rows (74.52 um square). The core is inset by 1.08 um for pin access, so the tile is 76.68 x 76.68 um
+(1,420 sites by 284 rows). The placed and repaired tile holds 2,831.9 um2 of cells,
+51.4% of its core (run sdd_tile-5).
+
+The width follows from the regions of section 11.2. The east region needs at least
+66.64 um: a collector strip as wide as an SRAM routing gap (4.32 um), five SRAM columns
+of 8.36 um with four gaps of 4.32 um, and an output strip of 3.24 um. With the west
+region and the tile array the macro needs at least 414.51 um, which at 2.5 to 1 takes
+614.1 rows. The least even number of rows is 616, so the outline is 7,700 sites by 616
+rows, 415.8 x 166.32 um (69,156 um2), and the east region takes the remaining
+67.932 um. In height, two tile rows of 284 rows and a row channel of 36 rows (9.72 um)
+take 604 rows, which leaves 6 rows (1.62 um) at the north and at the south edge.
 
 11.2 Regions
 ------------
 
-The regions are listed below from west to east.
+The regions are listed below from west to east. Their widths add up to the outline
+exactly.
 
-==========  ============  ==============================================================
-Region      Width         Contents
-==========  ============  ==============================================================
-West        About 12 um   LLR input pins and input registers, dispatch registers, reset
-                          synchronizers, and the APB block with the counters in the
-                          north-west
-Tile array  About 342 um  Eight tiles in two rows of four, and channels with the bus
-                          repeaters, the row OR gates and the clock trunk
-East        About 61 um   Collector, deinterleaver logic, output registers, ten SRAMs
-                          and output pins, with the keep-out in the north-east corner
-==========  ============  ==============================================================
+==========  =========  =====  ==============================================================
+Region      Width      Sites  Contents
+==========  =========  =====  ==============================================================
+West        11.988 um  222    LLR input pins and input registers, dispatch registers, reset
+                              synchronizers, and the APB block with the counters in the
+                              north-west
+Tile array  335.88 um  6,220  Four tile columns of 76.68 um and three channels of 9.72 um,
+                              with the bus repeaters, the row OR gates and the clock trunk
+East        67.932 um  1,258  Collector strip (5.562 um), five SRAM columns with routing
+                              gaps of 4.33 um, output strip (3.25 um), and the keep-out in
+                              the north-east corner
+==========  =========  =====  ==============================================================
 
 The west region is the tightest. Its 2,107 input, dispatch and stamp registers take
-about 770 um2 as SDFHx1 scan flops (1.35 x 0.27 um), which is 39% of a 12 x 166 um strip
-before the APB block and the counters are added. Its width is the first dimension to
-check at RTL freeze.
+about 770 um2 as SDFHx1 scan flops (1.35 x 0.27 um), which is 39% of its
+11.988 x 166.32 um strip before the APB block and the counters are added. Its width is
+the first dimension to check at RTL freeze.
 
 11.3 Tiles
 ----------
 
 The even tiles form the north row, placed R0, and the odd tiles the south row, placed
 MX. Pair p stands in column p counted from the west, with tile 2p north and tile 2p + 1
-south. Each tile has its clock pin at the middle of its south edge. The mirrored south
-row turns that pin to the north, so both rows face the channel between them. Tile data
-inputs are on the west edge and results on the east edge, on M4. The 537 input pins of
-``cw_llr``, ``cw_load`` and ``cw_cfg`` on a 77 um edge take one M4 track in three.
-Channels between tiles are at most 10 um wide.
+south. The columns start at x = 11.988, 98.388, 184.788 and 271.188 um, and the rows at
+y = 88.02 um (north) and 1.62 um (south), with the row channel between 78.3 and
+88.02 um. Channels between tiles are 9.72 um wide, against a limit of 10 um.
+
+Each tile has ``clk``, ``rst_n``, ``scan_en`` and its scan pins on the south edge on M5,
+between the supply straps, with ``clk`` at the middle. The mirrored south row turns
+these pins to the north, so both rows face the channel between them. Tile data inputs
+are on the west edge and results on the east edge, on M4. The 537 input pins of
+``cw_llr``, ``cw_load`` and ``cw_cfg`` spread over the 74.52 um between the core's edges
+take one M4 track in three.
 
 11.4 SRAMs
 ----------
 
-The ten SRAMs stand in the east region in five columns and two rows, bank 0 north and
-bank 1 south. SRAM column c holds the row bits of column c in section 6.3. The SRAMs are
-placed R0, so that their pins, on the west edge of the macro on M4, face west toward the
-collector. They stay clear of the keep-out.
+The ten SRAMs stand in the east region in five columns, bank 0 north of the row channel
+(y = 88.02 to 121.62 um) and bank 1 south of it (y = 44.7 to 78.3 um). Bank 0 is placed
+MX and bank 1 R0, so that both banks have their clock and address pins next to the
+channel, and every SRAM has its pins on its west edge. SRAM column c holds the row bits
+of column c in section 6.3 and starts at x = 353.43 + 12.69c um. The pins of column 0
+face the collector strip and those of every other column a routing gap. No cell is
+placed in the gaps, in a band of one gap's width beside column 0, or in the output strip
+beside the SRAMs. Bank 0 ends 29.6 um below the keep-out.
 
 11.5 Pins
 ---------
 
 The pins are placed by edge as listed below.
 
-=====  ========================================  ======  ====================================
-Edge   Ports                                     Layers  Position
-=====  ========================================  ======  ====================================
-West   ``clk``, ``rst_n``, ``in_llr``,           M4, M6  ``clk`` at the middle of the edge,
-       ``in_valid``, ``in_start``, ``scan_en``,          facing the channel between the tile
-       ``scan_in``, ``scan_out`` (1,063 pins)            rows
-East   ``out_data``, ``out_valid``,              M4, M6  Below the keep-out
-       ``out_start`` (290 pins)
-North  ``pclk``, ``presetn`` and the ``apb_n``   M7      x from about 4 to 28 um
-       ports (90 pins)
-South  ``pclk_s``, ``presetn_s`` and the         M7      Each at the x of its north twin of
-       ``apb_s`` ports (90 pins)                         the same name and index
-=====  ========================================  ======  ====================================
+=====  ========================================  ======  =========================================
+Edge   Ports                                     Layer   Position
+=====  ========================================  ======  =========================================
+West   ``clk``, ``rst_n``, ``in_llr``,           M4      ``clk`` at the middle of the edge, facing
+       ``in_valid``, ``in_start``, ``scan_en``,          the row channel, with the other controls
+       ``scan_in``, ``scan_out`` (1,063 pins)            and the scan pins beside it. The LLRs of
+                                                         slot 0 face the north tile row and those
+                                                         of slot 1 the south row.
+East   ``out_data``, ``out_valid``,              M4      ``out_valid`` at the middle, slot 0
+       ``out_start`` (290 pins)                          symbols north of it and slot 1 symbols
+                                                         south of it, all below the keep-out
+North  ``pclk``, ``presetn`` and the ``apb_n``   M5      Five M5 tracks apart, centred on
+       ports (90 pins)                                   x = 16 um, inside x = 4 to 28 um
+South  ``pclk_s``, ``presetn_s`` and the         M5      Each at the x of its north twin of the
+       ``apb_s`` ports (90 pins)                         same name and index
+=====  ========================================  ======  =========================================
 
-The 1,063 west pins on 166 um need one pin every 0.156 um, about one track in six over
-M4 and M6 together. The APB pins are on M7, which passes over the tiles. The select
-shift (``apb_s_psel`` = {1'b0, ``apb_n_psel[7:1]``}) is a jog inside the copy, and every
-south pin faces the north pin of the same name and index, so stacked copies connect by
+The 512 LLR pins of a slot are spread over the height of their tile row, one every
+0.149 um, about one M4 track in three, in the order of the tile's ``cw_llr`` pins so
+that the input and dispatch registers need no crossing. The select shift
+(``apb_s_psel`` = {1'b0, ``apb_n_psel[7:1]``}) is a jog inside the copy, and every south
+pin faces the north pin of the same name and index, so stacked copies connect by
 abutment.
 
 11.6 Layers and keep-out
@@ -724,21 +824,23 @@ estimates.
 15 Budgets
 ==========
 
-The budgets below are derived in the sections given and are rechecked against the first
-placed runs.
+The budgets below are derived in the sections given. The figures of the tile come from
+the runs named there.
 
 ===============  ============================================================  =======
 Budget           Value                                                         Section
 ===============  ============================================================  =======
-Cells            Tile about 24,000 at 16 test patterns, top about 14,000 of    1
-                 its own, about 206,000 in all
-Tile area        About 3,100 um2 of cells after repair, about 6,000 um2 at     11.1
-                 52% utilization
-Channels         At most 10 um                                                 11.3
+Cells            Estimate of about 24,000 a tile and about 14,000 of the top,  3
+                 about 206,000 in all. The trial synthesis of the tile gave
+                 20,767 cells at 32 test patterns.
+Tile area        About 2,920 um2 of cells after repair in a core of 5,553 um2  11.1
+                 (52%), tile 76.68 x 76.68 um
+Outline          415.8 x 166.32 um, 7,700 sites by 616 rows                    11.1
+Channels         9.72 um, limit 10 um                                          11.3
 Broadcast        Dispatch register to the farthest tile input register, about  4.2
-                 300 um, in one cycle
+                 265 um, in one cycle
 Collection       Farthest tile result register to the collector row register,  4.2
-                 about 340 um through three OR stages, in one cycle
+                 about 260 um through three OR stages, in one cycle
 Decode latency   22 cycles, limit 28                                           4.3
 Throughput       272.05 Gb/s, the lane needs 226.7 Gb/s                        4.4
 Clock insertion  Trunk about 320 ps, tile tree at most 220 ps, limit 595 ps    12
