@@ -41,10 +41,11 @@ all: ci
 # ----------------------------------------------------------------------
 
 FUNCTION_CHECKS ?= lock,design,bench
+SIGNOFF_CORES   ?= 4
 
 function:
-	signoff run signoff/annex_sdd.toml --only $(FUNCTION_CHECKS) -j 4 --out build/signoff/annex_sdd.function
-	signoff run signoff/sdd_tile.toml --only $(FUNCTION_CHECKS) -j 4 --out build/signoff/sdd_tile.function
+	signoff run signoff/annex_sdd.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/annex_sdd.function
+	signoff run signoff/sdd_tile.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/sdd_tile.function
 
 # ----------------------------------------------------------------------
 # Tile: synthesis, placement, views
