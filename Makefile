@@ -7,6 +7,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include tools/annex_sdd.mk
+include scripts/checks.mk
 
 ROOT       := $(abspath .)
 TILE_WORK  := $(ROOT)/build/sdd_tile
@@ -137,6 +138,33 @@ picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=build/stamps/$(
 pictures:
 	$(call picture,$(TILE_BASE)/6_final.def,sdd_tile,)
 	$(call picture,$(TOP_BASE)/6_final.def,annex_sdd,$(TILE_WORK)/views/sdd_tile.lef $(ASAP7_LEF)/fakeregfile_128x64.lef)
+
+# ----------------------------------------------------------------------
+# Sign-off: every level from a clean checkout to GDS, the command, and the
+# project's own checks
+# ----------------------------------------------------------------------
+
+.PHONY: signoff annex_sdd-layout handoff
+
+annex_sdd-layout: sdd_tile-views
+	$(MAKE) -f tools/annex_sdd.mk annex_sdd-place annex_sdd-cts annex_sdd-route annex_sdd-final
+
+signoff: sdd_tile-views annex_sdd-layout
+	signoff run signoff/sdd_tile.toml -j $(SIGNOFF_CORES) || true
+	signoff run signoff/annex_sdd.toml -j $(SIGNOFF_CORES) || true
+	$(MAKE) own-checks
+	grep -h '"verdict"' build/signoff/sdd_tile/report.json build/signoff/annex_sdd/report.json
+
+# Hand-off views of the macro for the DSP team
+HANDOFF := build/handoff
+
+handoff: macro-views macro-lef
+	mkdir -p $(HANDOFF)
+	cp $(TOP_BASE)/6_final.gds $(HANDOFF)/annex_sdd.gds
+	cp build/signoff/annex_sdd/layout/final.v $(HANDOFF)/annex_sdd.v
+	cp build/signoff/annex_sdd/parasitics/*.spef $(HANDOFF)/
+	cp constraints/annex_sdd_func.sdc constraints/annex_sdd_shift.sdc constraints/annex_sdd_ports.sdc $(HANDOFF)/
+	cp $(CHECK_MACRO_VIEWS)/annex_sdd_*.lib $(CHECK_MACRO_LEF) $(HANDOFF)/
 
 # ----------------------------------------------------------------------
 # Continuous integration

@@ -1,0 +1,175 @@
+.. ----------------------------------------------------------------------
+.. verification.rst    Annex-SDD checks beyond the sign-off command
+.. ----------------------------------------------------------------------
+
+======================
+Annex-SDD Verification
+======================
+
+1 Own checks
+============
+
+The sign-off command judges each level on its own. The targets that span both levels,
+or that it does not measure, are covered by short scripts of the project in
+``scripts/``. Each prints one ``PASS`` or ``FAIL`` line for every item it judges and
+closes with ``N passed, N failed``, and it exits with 1 when any item failed. A missing
+input, a crash or a run without its closing line fails as well. ``make own-checks``
+runs them all, and ``make own-checks-faults`` runs the fault case of each, in which the
+check is fed a bad input and must fail on the item named below. The commands of the
+simulator and the timer that the checks use are set in ``tools/checks.mk``.
+
+1.1 Checks and status
+---------------------
+
+The checks, their inputs and the data they were last run on are listed below. The
+routed tile is sdd_tile-7 and the routed top annex_sdd-9, and the flat runs take both
+levels' netlists and parasitics from the sign-off's export of these layouts. The top's
+sign-off report was not yet written, so the IR sum could not run.
+
+=================  ==============================  =======================  ============================================  ==========================
+Check              Reads                           Target                   Status                                        Run
+=================  ==============================  =======================  ============================================  ==========================
+Scan shift         Netlists written from both      ``scan-shift``           Passed: tile chains of 1337 and 1338 flops,   sdd_tile-7, annex_sdd-9
+                   levels' databases                                        top chains of 1519 to 1521 flops and the APB
+                                                                            chain of 100
+Reset to known     RTL of the macro and its tiles  ``reset-x``              Passed: 2437 ``clk`` cycles with 1974 output  RTL as committed, seed 1
+outputs                                                                     beats and 227 ``pclk`` cycles with 35
+                                                                            answers, no unknown control output
+SLVT share         Final DEF of both levels        ``slvt-share``           Passed: 0.72% of 209,037 cells (tile 0.86%,   sdd_tile-7, annex_sdd-9
+                                                                            top 0)
+Clock tree         Routed netlists and parasitics  ``clock-tree``           Passed: insertion 370.8 ps (SS) and 224.3 ps  sdd_tile-7, annex_sdd-9
+                   of both levels, flat                                     (FF), skew 31.4 ps (SS) and 19.9 ps (FF)
+                                                                            over 24,337 clock pins
+Flat timing        Routed netlists and parasitics  ``flat-timing``          Passed in both modes: setup +17.2 ps (SS, an  sdd_tile-7, annex_sdd-9
+                   of both levels, flat, both                               APB feedthrough), hold +32.0 ps (SS) and
+                   modes                                                    +7.8 ps (FF)
+Tile utilization   Final DEF of both levels, tile  ``tile-channels``        Passed: tile 52.62%, widest channel 9.72 um   sdd_tile-7, annex_sdd-9
+and channels       abstract
+APB feedthrough    Top netlist and parasitics,     ``apb-feedthrough``      Passed: slowest forward path 162.1 ps,        sdd_tile-7, annex_sdd-9
+                   flat                                                     response OR 114.2 ps and ``pclk_s`` 73.5 ps
+                                                                            (SS). ``pclk_s`` leads by 69.3 to 90.4 ps
+                                                                            (SS) and 35.8 to 48.8 ps (FF)
+APB stack          Arc tables of the feedthrough   ``apb-stack``            Passed: read of copy 7 at the DSP 1897.4 ps   sdd_tile-7, annex_sdd-9
+                   check                                                    after ``pclk`` (SS). Write at copy 7 with
+                                                                            setup slack 3884.3 ps (SS) and hold slack
+                                                                            297.0 ps (FF)
+LEF abutment       Abstract written from the       ``lef-abutment``         Passed: 90 south pins meet their north twins  annex_sdd-9
+                   top's database
+IR sum             Both levels' sign-off reports   ``ir-sum``               Failed: no report of the top. Tile 0.133%     sdd_tile-7 sign-off
+                                                                            (VDD) and 0.139% (VSS)
+Timing views       Macro views written from the    ``liberty-vs-layout``    Passed: 5988 arcs at each corner within 2.0   Views of annex_sdd-9 with
+                   routed top, flat port timing                             ps (SS, TT and FF)                            the tile views of
+                                                                                                                          sdd_tile-7
+=================  ==============================  =======================  ============================================  ==========================
+
+The checks take their inputs from the make variables below, whose defaults point at the
+builds of the two levels. Any of them can be set on the command line, for example to
+time the flow's own netlist and parasitics before the sign-off has run.
+
+======================  =============================================================
+Variable                Default
+======================  =============================================================
+``CHECK_TILE_DB``       ``build/sdd_tile/results/asap7/sdd_tile/base/6_final.odb``
+``CHECK_TOP_DB``        ``build/annex_sdd/results/asap7/annex_sdd/base/6_final.odb``
+``CHECK_TILE_DEF``      The tile's ``6_final.def`` beside its database
+``CHECK_TOP_DEF``       The top's ``6_final.def`` beside its database
+``CHECK_TILE_VIEWS``    ``build/sdd_tile/views``
+``CHECK_TILE_FINAL_V``  ``build/signoff/sdd_tile/layout/final.v``
+``CHECK_TOP_FINAL_V``   ``build/signoff/annex_sdd/layout/final.v``
+``CHECK_TILE_SPEFS``    ``build/signoff/sdd_tile/parasitics/CORNER.spef``
+``CHECK_TOP_SPEFS``     ``build/signoff/annex_sdd/parasitics/CORNER.spef``
+``CHECK_MACRO_VIEWS``   ``build/checks/views``, where the macro's views are written
+======================  =============================================================
+
+``CORNER`` in a parasitics file name stands for SS, TT or FF. The sign-off reports are
+read from ``build/signoff/sdd_tile`` and ``build/signoff/annex_sdd``.
+
+1.2 Method
+----------
+
+**Scan shift.** The chains are traced in the netlist from each ``scan_in`` to its
+``scan_out``, through buffers, inverters and the tiles' chains, which gives each chain's
+length and polarity. A scan flop has only the inverted output QN, so a chain inverts
+once for each flop and once for each inverter on it. The simulation holds ``scan_en`` at
+1 and the resets inactive, starts every flop unknown, shifts a random pattern into
+every chain for the longest chain's length plus 96 cycles, and requires each
+``scan_out`` to give its pattern back after exactly the chain's length, with the
+chain's polarity. At the top, every tile instance is simulated from the tile's own
+stitched netlist, since the tile's RTL has no chains. The kit's cell models have no
+delay, so the simulation's copy of them gives each flop output 20 ps, which keeps a
+shifted bit from racing through a flop behind a deeper branch of the clock tree.
+
+**Reset.** The RTL of the macro, tiles included, runs in four states for 2400 ``clk``
+cycles. ``in_llr``, ``apb_n_pwdata`` and ``scan_in`` are unknown throughout, and
+``apb_n_paddr`` and ``apb_n_pwrite`` are unknown between accesses. The south responses
+are tied low, as at the lowest copy. Both resets are asserted from the start, then each
+domain is reset once more alone in mid-traffic. From the second edge after the first
+edge that sees its reset, every output of a domain that is not data must be known. That
+is the edge from which the outputs are driven to 0 in reset (Annex-SDD interface,
+section 8.1), so the check is stricter than one that starts after the release.
+``out_data`` must be known while ``out_valid`` is 0, and ``apb_n_prdata`` while
+``apb_n_pready`` is 0.
+
+**Flat timing and clock tree.** Both levels' routed netlists are linked, with the
+tile's netlist in all eight instances and its parasitics read into each. A run fails
+when more than 1% of the cells drive a net without parasitics. Flat timing reads the
+committed constraints of each mode and takes the worst setup and hold slack over all
+path groups. Clock insertion is the arrival of the rising ``clk`` edge at every register
+and SRAM clock pin, counted from the ``clk`` pin without derate, and skew is the spread
+of those arrivals.
+
+**Tile utilization.** The band is 52% +- 4 points. Placement aims at 52%, and repair,
+the clock tree and hold repair add cells afterwards, about 5% of the cell area in
+sdd_tile-4 (1826.6 um2 placed, 1916.4 um2 routed). The band holds that growth and still
+flags an outline that no longer follows the tile's logic. Fill and decap cells are not
+counted.
+
+**APB feedthrough and stack.** Each feedthrough is measured from pin to pin without
+derate, with every input driven by a BUFx2_ASAP7_75t_R and every output loaded with
+4 fF. The lead of ``pclk_s`` is taken from the earliest forward signal against the
+latest clock and from the latest against the earliest, over the 53 forward signals of
+the bus. ``presetn_s`` is held to the forward limit but not to the lead. The stack check
+chains seven copies' arcs as the Annex-SDD specification, section 13, derives: each
+feedthrough with a derate of 1.05 late and 0.95 early, the copy's own response and its
+own input slacks as the functional constraints time them. ``apb_n_psel[0]`` of copy 7
+passes ``psel[7]`` to ``psel[1]`` of the copies above it.
+
+**Timing views.** The views are written one corner a session, from the functional
+constraints without their driving cells. The routed macro is timed flat with each clock
+ideal at its pin, inputs and clocks switching in 20 ps and outputs loaded with 4 fF, and
+the views are looked up at the same values. Setup and hold are compared with the
+constraints' derates, and clock to output and the feedthrough arcs without, because a
+timer derates a view's delay arcs but not its checks. ``rst_n`` and ``presetn`` are left
+out, since the constraints bound them with a delay of their own.
+
+**IR sum.** The drop of each supply net is read from both levels' sign-off reports (the
+items ``drop/NET`` of the check ir) and added, since the tile's drop stacks on the
+top's.
+
+1.3 Fault cases
+---------------
+
+Each check has a fault target, which builds the bad input listed below from the current
+data and requires the named item to fail.
+
+===========================  =================================================================  =====================================
+Target                       Bad input                                                          Item that must fail
+===========================  =================================================================  =====================================
+``scan-shift-fault``         Tile netlist with the first scan flop's ``SE`` tied low            ``scan_shift/chainN``
+``reset-x-fault``            Deinterleaver RTL whose ``out_valid`` register has no reset        ``reset_x/core``
+``slvt-share-fault``         Tile DEF with every RVT cell turned SLVT                           ``slvt_share/macro``
+``clock-tree-fault``         Tile parasitics with every capacitance 20 times larger, at SS      ``clock_tree/insertion`` or ``skew``
+``flat-timing-fault``        The same parasitics                                                ``flat_timing/setup/func/SS``
+``tile-channels-fault``      Top DEF with tile 7 moved 1 um east                                ``tile_channels/channels``
+``apb-feedthrough-fault``    Arc table with ``pclk_s`` 0.9 ns behind ``pclk`` at SS             ``apb_feedthrough/clock/limit/SS``
+``apb-stack-fault``          Arc table with every response OR stage at 0.7 ns at SS             ``apb_stack/read_setup/SS``
+``lef-abutment-fault``       Abstract with ``apb_s_paddr[3]`` moved 0.144 um east               ``lef_abutment/aligned``
+``ir-sum-fault``             Reports with 0.95% and 2.15% on VSS                                ``ir_sum/VSS``
+``liberty-vs-layout-fault``  The slow view offered as the fast one                              ``liberty_vs_layout/.../FF``
+===========================  =================================================================  =====================================
+
+Each fault case was seen to fail as required on sdd_tile-7 and annex_sdd-9, with the
+top's parasitics then taken from its flow's extraction, on which every check but the IR
+sum passes. With the heavy tile parasitics, for example, the flat insertion grew from
+361.1 to 954.2 ps, the skew from 31.4 to 624.4 ps and the worst setup slack from +18.0
+to -3508.4 ps at SS.

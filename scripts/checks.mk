@@ -1,0 +1,377 @@
+# ----------------------------------------------------------------------
+# checks.mk    Own checks of the macro and their fault cases
+# ----------------------------------------------------------------------
+
+include tools/checks.mk
+
+comma := ,
+
+CHECKS_WORK  ?= build/checks
+CHECKS_FAULT := $(CHECKS_WORK)/faults
+CHECK_ASAP7  := $(FLOW_HOME)/platforms/asap7
+
+# ----------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------
+
+CHECK_TILE_RESULTS ?= build/sdd_tile/results/asap7/sdd_tile/base
+CHECK_TOP_RESULTS  ?= build/annex_sdd/results/asap7/annex_sdd/base
+CHECK_TILE_DB      ?= $(CHECK_TILE_RESULTS)/6_final.odb
+CHECK_TOP_DB       ?= $(CHECK_TOP_RESULTS)/6_final.odb
+CHECK_TILE_DEF     ?= $(CHECK_TILE_RESULTS)/6_final.def
+CHECK_TOP_DEF      ?= $(CHECK_TOP_RESULTS)/6_final.def
+CHECK_TILE_VIEWS   ?= build/sdd_tile/views
+CHECK_TILE_SIGNOFF ?= build/signoff/sdd_tile
+CHECK_TOP_SIGNOFF  ?= build/signoff/annex_sdd
+CHECK_TILE_FINAL_V ?= $(CHECK_TILE_SIGNOFF)/layout/final.v
+CHECK_TOP_FINAL_V  ?= $(CHECK_TOP_SIGNOFF)/layout/final.v
+CHECK_TILE_SPEFS   ?= $(CHECK_TILE_SIGNOFF)/parasitics/CORNER.spef
+CHECK_TOP_SPEFS    ?= $(CHECK_TOP_SIGNOFF)/parasitics/CORNER.spef
+CHECK_MACRO_VIEWS  ?= $(CHECKS_WORK)/views
+CHECK_MACRO_LEF    ?= $(CHECK_MACRO_VIEWS)/annex_sdd.lef
+CHECK_FUNC_SDC     ?= constraints/annex_sdd_func.sdc
+CHECK_SHIFT_SDC    ?= constraints/annex_sdd_shift.sdc
+RESET_X_SEED       ?= 1
+
+CHECK_CELL_LEFS = $(foreach vt,R L SL,$(CHECK_ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Liberty files of a corner (SS, TT or FF), the SRAM's typical view last.
+# The releases are the platform's own, since the kit holds a second
+# release of some groups.
+check_lib_releases = AO:211120 INVBUF:220122 OA:211120 SEQ:220123 SIMPLE:211120
+check_libs = $(foreach vt,R L SL,$(foreach entry,$(check_lib_releases), \
+  $(wildcard $(CHECK_ASAP7)/lib/NLDM/asap7sc7p5t_$(firstword $(subst :, ,$(entry)))_$(vt)VT_$(1)_nldm_$(lastword $(subst :, ,$(entry))).lib*))) \
+  $(CHECK_ASAP7)/lib/NLDM/fakeregfile_128x64.lib
+
+# Both levels' routed netlists and parasitics of a corner, linked flat.
+# CORNER in a parasitics file name stands for SS, TT or FF.
+flat_env = CHECK_SDC= CHECK_TOP= CHECK_CORNER=$(1) CHECK_LIBS="$(strip $(call check_libs,$(1)))" \
+  CHECK_TOP_NETLIST=$(CHECK_TOP_FINAL_V) CHECK_TOP_SPEF=$(subst CORNER,$(1),$(CHECK_TOP_SPEFS)) \
+  CHECK_TILE_NETLIST=$(CHECK_TILE_FINAL_V) CHECK_TILE_SPEF=$(subst CORNER,$(1),$(CHECK_TILE_SPEFS))
+flat_files = $(CHECK_TOP_FINAL_V) $(CHECK_TILE_FINAL_V) \
+  $(foreach corner,$(1),$(subst CORNER,$(corner),$(CHECK_TOP_SPEFS) $(CHECK_TILE_SPEFS)))
+
+# A missing input fails the target with its name
+require = @for file in $(1); do [ -e "$$file" ] || { echo "FAIL $@: $$file does not exist"; echo "0 passed, 1 failed"; exit 1; }; done
+
+run_check = scripts/run_check.sh
+expect_failure = scripts/expect_failure.sh
+
+OWN_CHECKS = scan-shift reset-x slvt-share clock-tree flat-timing tile-channels \
+  apb-feedthrough apb-stack lef-abutment ir-sum liberty-vs-layout
+
+.PHONY: own-checks own-checks-faults $(OWN_CHECKS) $(addsuffix -fault,$(OWN_CHECKS)) \
+  check-netlists macro-lef macro-views apb-arcs
+
+# Every check runs, and the target fails if any of them failed.
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	[ -z "$$failed" ] || { echo "own checks failed:$$failed"; exit 1; }
+
+own-checks-faults:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check-fault"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check-fault || failed="$$failed $$check-fault"; \
+	done; \
+	[ -z "$$failed" ] || { echo "fault cases failed:$$failed"; exit 1; }
+
+# ----------------------------------------------------------------------
+# Scan shift through every chain
+# ----------------------------------------------------------------------
+
+SCAN_TILE_NETLIST := $(CHECKS_WORK)/netlists/sdd_tile.v
+SCAN_TOP_NETLIST  := $(CHECKS_WORK)/netlists/annex_sdd.v
+
+scan_shift = python3 scripts/scan_shift.py --cell-models $(CHECK_ASAP7)/verilog/stdcell \
+  --simulate '$(CHECK_SIMULATE_NETLIST)'
+scan_shift_tile = $(scan_shift) --top sdd_tile --chains 2 --hold rst_n=1
+scan_shift_top  = $(scan_shift) --top annex_sdd --chains 17 --clocks clk$(comma)pclk \
+  --hold rst_n=1 --hold presetn=1 --model rtl/macros/fakeregfile_128x64.sv
+
+# The top's chains pass through the tiles' own stitched netlist, since
+# the tile's RTL has no chains.
+check-netlists:
+	$(call require,$(CHECK_TILE_DB) $(CHECK_TOP_DB))
+	mkdir -p $(CHECKS_WORK)/netlists
+	NETLIST_DB=$(CHECK_TILE_DB) NETLIST_OUT=$(SCAN_TILE_NETLIST) $(CHECK_TIMER) scripts/write_netlist.tcl \
+	  > $(SCAN_TILE_NETLIST).log 2>&1 || { tail -5 $(SCAN_TILE_NETLIST).log; exit 1; }
+	NETLIST_DB=$(CHECK_TOP_DB) NETLIST_OUT=$(SCAN_TOP_NETLIST) $(CHECK_TIMER) scripts/write_netlist.tcl \
+	  > $(SCAN_TOP_NETLIST).log 2>&1 || { tail -5 $(SCAN_TOP_NETLIST).log; exit 1; }
+
+scan-shift: check-netlists
+	@status=0; \
+	$(run_check) $(CHECKS_WORK)/scan-shift-tile.log $(scan_shift_tile) --netlist $(SCAN_TILE_NETLIST) \
+	  --work $(CHECKS_WORK)/scan_tile || status=1; \
+	$(run_check) $(CHECKS_WORK)/scan-shift-top.log $(scan_shift_top) --netlist $(SCAN_TOP_NETLIST) \
+	  --netlist $(SCAN_TILE_NETLIST) --work $(CHECKS_WORK)/scan_top || status=1; \
+	exit $$status
+
+# The first scan flop of the tile netlist with its scan enable tied low
+scan-shift-fault: check-netlists
+	mkdir -p $(CHECKS_FAULT)
+	perl -pe 'if (!$$done && s/\.SE\([^)]*\)/.SE(1'"'"'b0)/) { $$done = 1 }' $(SCAN_TILE_NETLIST) \
+	  > $(CHECKS_FAULT)/sdd_tile_scan_enable_low.v
+	@$(expect_failure) $@ 'scan_shift/chain[0-9]+' $(CHECKS_FAULT)/scan-shift.log \
+	  $(scan_shift_tile) --netlist $(CHECKS_FAULT)/sdd_tile_scan_enable_low.v --work $(CHECKS_FAULT)/scan_tile
+
+# ----------------------------------------------------------------------
+# Known control outputs after reset, RTL in four states
+# ----------------------------------------------------------------------
+
+# The clock gate wrapper instantiates the kit's ICG, whose model is read
+# from the platform.
+reset_x_files = { echo $(CHECK_ASAP7)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v; \
+  python3 -c "import json; [print(f) for f in json.load(open('designs/annex_sdd.json'))['files']]"; \
+  echo rtl/macros/fakeregfile_128x64.sv; echo scripts/reset_x_tb.sv; }
+
+reset-x:
+	mkdir -p $(CHECKS_WORK)/reset_x
+	$(reset_x_files) > $(CHECKS_WORK)/reset_x/files.f
+	@$(run_check) $(CHECKS_WORK)/reset-x.log $(call CHECK_SIMULATE_RTL,reset_x_tb,$(CHECKS_WORK)/reset_x/files.f,$(RESET_X_SEED))
+
+# The output valid register without its reset
+reset-x-fault:
+	mkdir -p $(CHECKS_FAULT)/reset_x
+	sed 's/out_valid <= write;/out_valid <= write | out_valid;/' rtl/sdd_deinterleaver.sv > $(CHECKS_FAULT)/reset_x/sdd_deinterleaver.sv
+	@grep -q 'write | out_valid' $(CHECKS_FAULT)/reset_x/sdd_deinterleaver.sv || \
+	  { echo "FAIL $@: the output valid register of rtl/sdd_deinterleaver.sv was not found"; exit 1; }
+	$(reset_x_files) | sed 's|^rtl/sdd_deinterleaver.sv$$|$(CHECKS_FAULT)/reset_x/sdd_deinterleaver.sv|' \
+	  > $(CHECKS_FAULT)/reset_x/files.f
+	@$(expect_failure) $@ 'reset_x/core' $(CHECKS_FAULT)/reset-x.log \
+	  $(call CHECK_SIMULATE_RTL,reset_x_tb,$(CHECKS_FAULT)/reset_x/files.f,$(RESET_X_SEED))
+
+# ----------------------------------------------------------------------
+# SLVT share of the whole macro
+# ----------------------------------------------------------------------
+
+slvt-share:
+	$(call require,$(CHECK_TOP_DEF) $(CHECK_TILE_DEF))
+	@$(run_check) $(CHECKS_WORK)/slvt-share.log python3 scripts/slvt_share.py \
+	  --top-def $(CHECK_TOP_DEF) --tile-def $(CHECK_TILE_DEF)
+
+# A tile whose RVT cells all became SLVT
+slvt-share-fault:
+	$(call require,$(CHECK_TOP_DEF) $(CHECK_TILE_DEF))
+	mkdir -p $(CHECKS_FAULT)
+	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(CHECK_TILE_DEF) > $(CHECKS_FAULT)/sdd_tile_slvt.def
+	@$(expect_failure) $@ 'slvt_share/macro' $(CHECKS_FAULT)/slvt-share.log python3 scripts/slvt_share.py \
+	  --top-def $(CHECK_TOP_DEF) --tile-def $(CHECKS_FAULT)/sdd_tile_slvt.def
+
+# ----------------------------------------------------------------------
+# Clock insertion and skew, and setup and hold, flat
+# ----------------------------------------------------------------------
+
+clock-tree:
+	$(call require,$(call flat_files,SS FF))
+	@status=0; \
+	env $(call flat_env,SS) CHECK_SDC=$(CHECK_FUNC_SDC) \
+	  $(run_check) $(CHECKS_WORK)/clock-tree-SS.log $(CHECK_TIMER) scripts/clock_tree.tcl || status=1; \
+	env $(call flat_env,FF) CHECK_SDC=$(CHECK_FUNC_SDC) \
+	  $(run_check) $(CHECKS_WORK)/clock-tree-FF.log $(CHECK_TIMER) scripts/clock_tree.tcl || status=1; \
+	exit $$status
+
+flat_timing = env $(call flat_env,$(1)) CHECK_MODE=$(2) CHECK_SDC=$(3) \
+  $(run_check) $(CHECKS_WORK)/flat-timing-$(2)-$(1).log $(CHECK_TIMER) scripts/flat_timing.tcl
+
+flat-timing:
+	$(call require,$(call flat_files,SS FF))
+	@status=0; \
+	$(call flat_timing,SS,func,$(CHECK_FUNC_SDC)) || status=1; \
+	$(call flat_timing,SS,shift,$(CHECK_SHIFT_SDC)) || status=1; \
+	$(call flat_timing,FF,func,$(CHECK_FUNC_SDC)) || status=1; \
+	$(call flat_timing,FF,shift,$(CHECK_SHIFT_SDC)) || status=1; \
+	exit $$status
+
+# Tile parasitics twenty times too large, at SS
+heavy_tile_spef = $(CHECKS_FAULT)/sdd_tile_heavy_SS.spef
+write_heavy_tile_spef = mkdir -p $(CHECKS_FAULT) && \
+  perl -pe 'if (/^\*CAP/) { $$c = 1 } elsif (/^\*(RES|CONN|END|D_NET)/) { $$c = 0 } \
+  elsif ($$c && /^\d+\s/) { s/([\d.eE+-]+)(\s*)$$/($$1 * 20) . $$2/e }' \
+  $(subst CORNER,SS,$(CHECK_TILE_SPEFS)) > $(heavy_tile_spef)
+
+clock-tree-fault:
+	$(call require,$(call flat_files,SS))
+	$(write_heavy_tile_spef)
+	@$(expect_failure) $@ 'clock_tree/(insertion|skew)/SS' $(CHECKS_FAULT)/clock-tree.log \
+	  env $(call flat_env,SS) CHECK_TILE_SPEF=$(heavy_tile_spef) CHECK_SDC=$(CHECK_FUNC_SDC) \
+	  $(CHECK_TIMER) scripts/clock_tree.tcl
+
+flat-timing-fault:
+	$(call require,$(call flat_files,SS))
+	$(write_heavy_tile_spef)
+	@$(expect_failure) $@ 'flat_timing/setup/func/SS' $(CHECKS_FAULT)/flat-timing.log \
+	  env $(call flat_env,SS) CHECK_TILE_SPEF=$(heavy_tile_spef) CHECK_MODE=func CHECK_SDC=$(CHECK_FUNC_SDC) \
+	  $(CHECK_TIMER) scripts/flat_timing.tcl
+
+# ----------------------------------------------------------------------
+# Tile utilization and channels
+# ----------------------------------------------------------------------
+
+tile_channels = python3 scripts/tile_channels.py --tile-def $(CHECK_TILE_DEF) \
+  $(addprefix --lef ,$(CHECK_CELL_LEFS) $(CHECK_TILE_VIEWS)/sdd_tile.lef)
+
+tile-channels:
+	$(call require,$(CHECK_TILE_DEF) $(CHECK_TOP_DEF) $(CHECK_TILE_VIEWS)/sdd_tile.lef)
+	@$(run_check) $(CHECKS_WORK)/tile-channels.log $(tile_channels) --top-def $(CHECK_TOP_DEF)
+
+# Tile 7 moved 1 um east, widening its channel to tile 5
+tile-channels-fault:
+	$(call require,$(CHECK_TILE_DEF) $(CHECK_TOP_DEF) $(CHECK_TILE_VIEWS)/sdd_tile.lef)
+	mkdir -p $(CHECKS_FAULT)
+	perl -pe 's/(g_tile\\\[7\\\]\.u_tile\s+sdd_tile\s+\+\s+\w+\s+\(\s*)(\d+)/$$1 . ($$2 + 1000)/e' \
+	  $(CHECK_TOP_DEF) > $(CHECKS_FAULT)/annex_sdd_tile_moved.def
+	@$(expect_failure) $@ 'tile_channels/channels' $(CHECKS_FAULT)/tile-channels.log \
+	  $(tile_channels) --top-def $(CHECKS_FAULT)/annex_sdd_tile_moved.def
+
+# ----------------------------------------------------------------------
+# APB feedthrough and stack of eight copies
+# ----------------------------------------------------------------------
+
+APB_ARCS := $(CHECKS_WORK)/apb
+
+apb_arcs = env $(call flat_env,$(1)) CHECK_APB_SDC=$(CHECK_FUNC_SDC) CHECK_ARCS=$(APB_ARCS)/arcs_$(1).tsv \
+  $(run_check) $(APB_ARCS)/arcs-$(1).log $(CHECK_TIMER) scripts/apb_arcs.tcl
+
+apb-arcs:
+	$(call require,$(call flat_files,SS FF) $(CHECK_FUNC_SDC))
+	mkdir -p $(APB_ARCS)
+	@status=0; \
+	$(call apb_arcs,SS) || status=1; \
+	$(call apb_arcs,FF) || status=1; \
+	exit $$status
+
+apb_corners = $(foreach corner,SS FF,--arcs $(corner)=$(1)/arcs_$(corner).tsv)
+
+apb-feedthrough: apb-arcs
+	@$(run_check) $(CHECKS_WORK)/apb-feedthrough.log python3 scripts/apb_feedthrough.py $(call apb_corners,$(APB_ARCS))
+
+apb-stack: apb-arcs
+	@$(run_check) $(CHECKS_WORK)/apb-stack.log python3 scripts/apb_stack.py $(call apb_corners,$(APB_ARCS))
+
+# The fault cases take the tables as they are, whether or not the run
+# that wrote them passed.
+apb_tables = -$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) apb-arcs
+
+# pclk_s 0.9 ns behind pclk at SS
+apb-feedthrough-fault:
+	$(apb_tables)
+	$(call require,$(APB_ARCS)/arcs_SS.tsv $(APB_ARCS)/arcs_FF.tsv)
+	mkdir -p $(CHECKS_FAULT)/apb
+	awk -F'\t' -v OFS='\t' '$$1 == "arc" && $$2 == "clock" { $$5 = 850; $$6 = 900 } { print }' \
+	  $(APB_ARCS)/arcs_SS.tsv > $(CHECKS_FAULT)/apb/arcs_SS.tsv
+	cp $(APB_ARCS)/arcs_FF.tsv $(CHECKS_FAULT)/apb/arcs_FF.tsv
+	@$(expect_failure) $@ 'apb_feedthrough/clock/limit/SS' $(CHECKS_FAULT)/apb-feedthrough.log \
+	  python3 scripts/apb_feedthrough.py $(call apb_corners,$(CHECKS_FAULT)/apb)
+
+# Response OR stages of 0.7 ns at SS: each within the 0.8 ns limit, yet
+# seven of them miss the read of copy 7
+apb-stack-fault:
+	$(apb_tables)
+	$(call require,$(APB_ARCS)/arcs_SS.tsv $(APB_ARCS)/arcs_FF.tsv)
+	mkdir -p $(CHECKS_FAULT)/apb
+	awk -F'\t' -v OFS='\t' '$$1 == "arc" && $$2 == "return" { $$5 = 650; $$6 = 700 } { print }' \
+	  $(APB_ARCS)/arcs_SS.tsv > $(CHECKS_FAULT)/apb/arcs_SS.tsv
+	cp $(APB_ARCS)/arcs_FF.tsv $(CHECKS_FAULT)/apb/arcs_FF.tsv
+	@$(expect_failure) $@ 'apb_stack/read_setup/SS' $(CHECKS_FAULT)/apb-stack.log \
+	  python3 scripts/apb_stack.py $(call apb_corners,$(CHECKS_FAULT)/apb)
+
+# ----------------------------------------------------------------------
+# Abutment of two stacked copies
+# ----------------------------------------------------------------------
+
+macro-lef:
+	$(call require,$(CHECK_TOP_DB))
+	mkdir -p $(dir $(CHECK_MACRO_LEF))
+	ABSTRACT_DB=$(CHECK_TOP_DB) ABSTRACT_OUT=$(CHECK_MACRO_LEF) $(CHECK_TIMER) scripts/write_abstract.tcl \
+	  > $(CHECK_MACRO_LEF).log 2>&1 || { tail -5 $(CHECK_MACRO_LEF).log; exit 1; }
+
+lef-abutment: macro-lef
+	@$(run_check) $(CHECKS_WORK)/lef-abutment.log python3 scripts/lef_abutment.py --lef $(CHECK_MACRO_LEF)
+
+# apb_s_paddr[3] moved 0.144 um east of its north twin
+lef-abutment-fault: macro-lef
+	mkdir -p $(CHECKS_FAULT)
+	perl -0pe 's/(PIN apb_s_paddr\[3\].*?RECT\s+)([\d.]+)\s+([\d.]+)\s+([\d.]+)/$$1 . ($$2 + 0.144) . " $$3 " . ($$4 + 0.144)/se' \
+	  $(CHECK_MACRO_LEF) > $(CHECKS_FAULT)/annex_sdd_pin_moved.lef
+	@$(expect_failure) $@ 'lef_abutment/aligned' $(CHECKS_FAULT)/lef-abutment.log \
+	  python3 scripts/lef_abutment.py --lef $(CHECKS_FAULT)/annex_sdd_pin_moved.lef
+
+# ----------------------------------------------------------------------
+# Static IR drop of both levels
+# ----------------------------------------------------------------------
+
+ir-sum:
+	@$(run_check) $(CHECKS_WORK)/ir-sum.log python3 scripts/ir_sum.py \
+	  --tile-report $(CHECK_TILE_SIGNOFF)/report.json --top-report $(CHECK_TOP_SIGNOFF)/report.json
+
+# Reports of both levels whose drops add up to 3.1% on VSS, in the form
+# of the sign-off report: the worst net as ir_drop_pct, and an item
+# drop/NET for each net
+ir_report = printf '{"figures": {"ir_drop_pct": %s}, "checks": {"ir": {"items": [ \
+  {"name": "drop/VDD", "text": "%s %% (at most %s)"}, {"name": "drop/VSS", "text": "%s %% (at most %s)"}]}}}\n'
+
+ir-sum-fault:
+	mkdir -p $(CHECKS_FAULT)
+	$(ir_report) 0.95 0.9 1 0.95 1 > $(CHECKS_FAULT)/ir_tile_report.json
+	$(ir_report) 2.15 1.8 2 2.15 2 > $(CHECKS_FAULT)/ir_top_report.json
+	@$(expect_failure) $@ 'ir_sum/VSS' $(CHECKS_FAULT)/ir-sum.log python3 scripts/ir_sum.py \
+	  --tile-report $(CHECKS_FAULT)/ir_tile_report.json --top-report $(CHECKS_FAULT)/ir_top_report.json
+
+# ----------------------------------------------------------------------
+# Timing views of the macro against its routed port timing
+# ----------------------------------------------------------------------
+
+view_name = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
+
+macro_view = env VIEW_TOP=annex_sdd VIEW_CORNER=$(call view_name,$(1)) VIEW_DB=$(CHECK_TOP_DB) \
+  VIEW_LIBS="$(strip $(call check_libs,$(1))) $(CHECK_TILE_VIEWS)/sdd_tile_$(call view_name,$(1)).lib" \
+  VIEW_SPEF=$(subst CORNER,$(1),$(CHECK_TOP_SPEFS)) VIEW_SDC=$(CHECK_MACRO_VIEWS)/annex_sdd_views.sdc \
+  VIEW_OUT=$(CHECK_MACRO_VIEWS) $(CHECK_TIMER) scripts/macro_views.tcl > $(CHECK_MACRO_VIEWS)/views-$(1).log 2>&1 \
+  || { tail -5 $(CHECK_MACRO_VIEWS)/views-$(1).log; exit 1; }
+
+macro_view_inputs = $(CHECK_TOP_DB) $(foreach corner,SS TT FF,$(subst CORNER,$(corner),$(CHECK_TOP_SPEFS)) \
+  $(CHECK_TILE_VIEWS)/sdd_tile_$(call view_name,$(corner)).lib)
+
+# The views' constraints are the functional ones without the driving
+# cells, which a view would otherwise count into every arc. One corner
+# a session, so that each view keeps its own clock to output.
+macro-views:
+	$(call require,$(macro_view_inputs))
+	mkdir -p $(CHECK_MACRO_VIEWS)
+	grep -v '^set_driving_cell' $(CHECK_FUNC_SDC) > $(CHECK_MACRO_VIEWS)/annex_sdd_views.sdc
+	$(call macro_view,SS)
+	$(call macro_view,TT)
+	$(call macro_view,FF)
+
+PORT_TIMING := $(CHECKS_WORK)/ports
+
+port_timing = env $(call flat_env,$(1)) CHECK_TRANSITION=20 CHECK_LOAD=4 CHECK_PORTS=$(PORT_TIMING)/ports_$(1).tsv \
+  $(run_check) $(PORT_TIMING)/ports-$(1).log $(CHECK_TIMER) scripts/port_timing.tcl
+
+# The asynchronous resets are bounded by a delay of their own in the
+# constraints, and are left out.
+view_pairs = --skip rst_n --skip presetn \
+  $(foreach corner,$(2),--pair $(corner)=$(CHECK_MACRO_VIEWS)/annex_sdd_$(call view_name,$(1)).lib$(comma)$(PORT_TIMING)/ports_$(corner).tsv)
+
+liberty-vs-layout: macro-views
+	$(call require,$(call flat_files,SS TT FF))
+	@status=0; \
+	$(call port_timing,SS) || status=1; \
+	$(call port_timing,TT) || status=1; \
+	$(call port_timing,FF) || status=1; \
+	$(run_check) $(CHECKS_WORK)/liberty-vs-layout.log python3 scripts/liberty_vs_layout.py \
+	  $(call view_pairs,SS,SS) $(call view_pairs,TT,TT) $(call view_pairs,FF,FF) || status=1; \
+	exit $$status
+
+# The slow view offered as the fast one
+liberty-vs-layout-fault: macro-views
+	$(call require,$(call flat_files,FF))
+	-@$(call port_timing,FF)
+	$(call require,$(PORT_TIMING)/ports_FF.tsv)
+	@$(expect_failure) $@ 'liberty_vs_layout/(setup|hold|late|early)/FF' $(CHECKS_FAULT)/liberty-vs-layout.log \
+	  python3 scripts/liberty_vs_layout.py $(call view_pairs,SS,FF)
