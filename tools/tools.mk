@@ -29,3 +29,10 @@ SIMULATE := poppy sim
 # Equivalence of a level's database netlist with its RTL:
 #   $(EQUIVALENCE_OF) LEVEL DATABASE CLOCK..
 EQUIVALENCE_OF := $(TOOLS_DIR)/equivalence.sh
+
+# The tools of this layer and the open ones the build calls, each on PATH
+.PHONY: check-tools
+check-tools:
+	@for tool in gatesyn laypnr eqcheck poppy openroad verilator signoff; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
