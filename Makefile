@@ -158,8 +158,12 @@ signoff: sdd_tile-views annex_sdd-layout
 # Hand-off views of the macro for the DSP team
 HANDOFF := build/handoff
 
-handoff: macro-views macro-lef
+handoff: macro-views macro-lef clock-tree
 	mkdir -p $(HANDOFF)
+	python3 scripts/pin_order.py $(TOP_BASE)/6_final.def $(HANDOFF)/annex_sdd_pin_order.txt
+	{ echo "# Clock insertion from the clk pin, flat over both levels, from scripts/clock_tree.tcl"; \
+	  grep -h '^PASS clock_tree/\(insertion\|skew\|sinks\)' $(CHECKS_WORK)/clock-tree-SS.log $(CHECKS_WORK)/clock-tree-FF.log; } \
+	  > $(HANDOFF)/annex_sdd_clock_latency.rpt
 	cp $(TOP_BASE)/6_final.gds $(HANDOFF)/annex_sdd.gds
 	cp build/signoff/annex_sdd/layout/final.v $(HANDOFF)/annex_sdd.v
 	cp build/signoff/annex_sdd/parasitics/*.spef $(HANDOFF)/
