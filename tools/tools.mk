@@ -2,6 +2,9 @@
 # tools.mk    Tool choice for synthesis and layout
 # ----------------------------------------------------------------------
 
+ifndef TOOLS_MK
+TOOLS_MK := 1
+
 TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 
 # Place and route
@@ -36,3 +39,5 @@ check-tools:
 	@for tool in gatesyn laypnr eqcheck poppy openroad verilator signoff; do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+
+endif
