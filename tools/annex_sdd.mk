@@ -34,10 +34,15 @@ ANNEX_SDD_RESULTS := $(ANNEX_SDD_WORK)/results/asap7/annex_sdd/base
 # Synthesis
 # ----------------------------------------------------------------------
 
-$(ANNEX_SDD_NETLIST): $(ANNEX_SDD_RTL) $(ANNEX_SDD_SDC) $(SDD_TILE_LIB_SLOW) $(ANNEX_SDD_TOOLS)/annex_sdd_synth.tcl
+# LVT first, as in the layout flow, then RVT. The top is mostly registers
+# and long wires, so SLVT is left to the tiles. The SRAM's view is read
+# last because its time unit is ns.
+SRAM_LIB_SLOW := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+
+$(ANNEX_SDD_NETLIST): $(ANNEX_SDD_RTL) $(ANNEX_SDD_SDC) $(SDD_TILE_LIB_SLOW) $(ANNEX_SDD_TOOLS)/synth.tcl
 	mkdir -p $(dir $@)
-	gatesyn $(ANNEX_SDD_TOOLS)/annex_sdd_synth.tcl $(ANNEX_SDD_SDC) $(dir $@) \
-	  $(SDD_TILE_LIB_SLOW) $(ANNEX_SDD_RTL) > $(dir $@)synth.log 2>&1 \
+	$(SYNTHESIZE) annex_sdd $(ANNEX_SDD_SDC) $(dir $@) -vt "LVT RVT" -threads 4 \
+	  -lib $(SDD_TILE_LIB_SLOW) -lib $(SRAM_LIB_SLOW) $(ANNEX_SDD_RTL) > $(dir $@)synth.log 2>&1 \
 	  || { tail -20 $(dir $@)synth.log; exit 1; }
 
 .PHONY: annex_sdd-synth
@@ -57,10 +62,41 @@ ANNEX_SDD_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
   SDD_TILE_LIB_FAST=$(SDD_TILE_LIB_FAST) \
   -o $(ANNEX_SDD_RESULTS)/1_2_yosys.v -o $(ANNEX_SDD_RESULTS)/1_2_yosys.sdc
 
-.PHONY: annex_sdd-place
+.PHONY: annex_sdd-place annex_sdd-cts annex_sdd-route annex_sdd-final annex_sdd-picture
 annex_sdd-place: $(ANNEX_SDD_NETLIST)
 	rm -rf $(ANNEX_SDD_WORK)/results $(ANNEX_SDD_WORK)/logs $(ANNEX_SDD_WORK)/reports $(ANNEX_SDD_WORK)/objects
 	mkdir -p $(ANNEX_SDD_RESULTS)
 	cp $(ANNEX_SDD_NETLIST) $(ANNEX_SDD_RESULTS)/1_2_yosys.v
 	cp $(ANNEX_SDD_SDC) $(ANNEX_SDD_RESULTS)/1_2_yosys.sdc
 	$(ANNEX_SDD_FLOW) place place_repair_timing
+
+# Clock and feedthrough figures of a stage, one corner a session
+ANNEX_SDD_CLOCK_REPORT = for corner in slow typical fast; do \
+	  $(ANNEX_SDD_FLOW) run RUN_SCRIPT=$(ANNEX_SDD_ROOT)/flow/annex_sdd/clock_report.tcl \
+	    CORNERS=$$corner REPORT_STAGE=$(1) RUN_LOG_NAME_STEM=$(1)_clock_$$corner || exit 1; \
+	done
+
+annex_sdd-cts:
+	$(ANNEX_SDD_FLOW) cts
+	$(call ANNEX_SDD_CLOCK_REPORT,4_cts)
+
+annex_sdd-route:
+	$(ANNEX_SDD_FLOW) route
+
+# The routed layout, its GDS with the tile's, and the DEF that sign-off
+# and the pictures read
+annex_sdd-final:
+	$(ANNEX_SDD_FLOW) finish
+	$(call ANNEX_SDD_CLOCK_REPORT,6_final)
+
+# Pictures of the routed layout at full size, and the small one of the
+# documents
+ANNEX_SDD_PICTURE = PICTURE_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(SDD_TILE_LEF)" \
+	PICTURE_DEF=$(ANNEX_SDD_RESULTS)/6_final.def QT_QPA_PLATFORM=offscreen \
+	openroad -exit -no_init -no_splash $(ANNEX_SDD_ROOT)/flow/annex_sdd/picture.tcl
+
+annex_sdd-picture:
+	mkdir -p $(ANNEX_SDD_WORK)/pictures/small
+	PICTURE_PNG=$(ANNEX_SDD_WORK)/pictures/annex_sdd.png $(ANNEX_SDD_PICTURE)
+	PICTURE_PNG=$(ANNEX_SDD_WORK)/pictures/small/annex_sdd.png PICTURE_WIDTH=600 $(ANNEX_SDD_PICTURE)
+	cp $(ANNEX_SDD_WORK)/pictures/small/annex_sdd.png $(ANNEX_SDD_ROOT)/doc/pictures/annex_sdd.png
