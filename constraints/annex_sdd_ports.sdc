@@ -87,33 +87,42 @@ set_input_delay  -clock apb_feedthrough -min 0    $apb_south_responses
 set_output_delay -clock apb_feedthrough -max 9600 -add_delay $apb_responses
 set_output_delay -clock apb_feedthrough -min 0    -add_delay $apb_responses
 
-# The forwarded clock is a generated clock on its pin. Forward data must
-# reach the south pins 30 to 100 ps after pclk_s, compared on the same
-# edge, so that the next copy down samples them as this one does. pclk_s
-# is no data path, and stays within 300 - 30 ps of pclk because the data
-# leave within 300 ps.
+# The forwarded clock is a generated clock on its pin. Forward data and
+# pclk_s leave on the same pclk edge, and the copy below samples the data
+# with that pclk_s as this copy samples its own inputs with pclk.
 create_generated_clock -name pclk_s -source [get_ports pclk] -divide_by 1 [get_ports pclk_s]
 set_clock_uncertainty -setup 30 [get_clocks pclk_s]
 set_clock_uncertainty -hold  8  [get_clocks pclk_s]
 
-# pclk_s is a buffered wire from pclk, not a tree, so its latency is
+# pclk_s is a buffered chain from pclk, not a tree, so its latency is
 # propagated from the start: an ideal pclk_s would hide the lead that the
 # forward data must keep.
 set_propagated_clock [get_clocks pclk_s]
-set_output_delay -clock pclk_s -max -100 $apb_forward_outputs
-set_output_delay -clock pclk_s -min -30  $apb_forward_outputs
+
+# Per copy, with derates, the data may not gain on pclk_s and may lag it
+# by at most 125 ps, the share of each copy in the stack budget of eight
+# copies (Annex-SDD integration notes, section 4). Both edges come from
+# the one pclk edge at the north pins, so their jitter is common: the
+# delays give back the uncertainty that every clock carries, 30 ps for
+# setup and 8 ps for hold, and the checks come out as
+# 0 <= data - pclk_s <= 125 ps.
+set_output_delay -clock pclk_s -max -155 $apb_forward_outputs
+set_output_delay -clock pclk_s -min 8    $apb_forward_outputs
 set_output_delay -clock apb_feedthrough -max 9700 -add_delay $apb_forward_outputs
 set_output_delay -clock apb_feedthrough -min 0    -add_delay $apb_forward_outputs
 
-# Same-edge check of the forward data against pclk_s, as a source
-# synchronous interface: setup on the launching edge, hold one edge back.
+# Same-edge check of the forward data against pclk_s: setup on the
+# launching edge, hold on that edge too. Annex-SDD integration notes,
+# section 4.2, shows that the pair states the true relation.
 set_multicycle_path -setup 0  -from [get_clocks apb_feedthrough] -to [get_clocks pclk_s]
 set_multicycle_path -hold  -1 -from [get_clocks apb_feedthrough] -to [get_clocks pclk_s]
 
 # Data launched by pclk at the DSP arrives 4.5 ns late for this copy's
 # registers. That budget does not apply to the combinational feedthrough,
-# which the virtual clock bounds to 300 ps.
+# which the virtual clock bounds to 300 ps, and the virtual clock's own
+# edge does not apply to the registers, which take the pclk budget.
 set_false_path -from [get_clocks pclk] -to [get_clocks {apb_feedthrough pclk_s}]
+set_false_path -from [get_clocks apb_feedthrough] -to [get_clocks pclk]
 
 # ----------------------------------------------------------------------
 # Asynchronous resets

@@ -13,3 +13,9 @@ annex_sdd-5,annex_sdd,place_repair,-101.5,-4682.3,,,,69155.9,,outline 415.8 x 16
 sdd_tile-6,sdd_tile,route,25.6,0,8.8,0,0,2941.2,22491,RVT clock tree; flow extraction; clock latency 239.3 ps at SS over the 220 ps budget
 sdd_tile-7,sdd_tile,route,35.1,0,10.0,0,0,2897.5,21836,LVT clock tree; flow extraction; clock latency 178.0 ps at SS; views written
 sdd_tile-7,sdd_tile,signoff,44.6,0,10.0,0,0,2898.0,21848,whole sign-off of 6_final.def; FAIL on coverage mutants gatesim record (pending); clock latency 177.0 ps at SS
+annex_sdd-6,annex_sdd,route,4.7,0,,0.0996,610,69155.9,,feedthrough chains and clock trunk; 601 violations at the pin edge of SRAM column 0; grt slack; extraction refused the shorts
+annex_sdd-7,annex_sdd,route,9.4,0,,0.0989,629,69155.9,,SRAM tap of its own; port registers 4.3 ps from the mean at SS; column 0 still 625 violations; grt slack
+annex_sdd-8,annex_sdd,route,9.8,0,,0.0971,2348,69155.9,,SRAM columns moved by M5 track; every column with the track 6 nm inside its pins fails; grt slack
+annex_sdd-9,annex_sdd,route,18.0,0,,0.0998,0,69155.9,34253,column 0 two sites west; flow extraction; insertion 371 ps and flat skew 25 ps at SS; pclk_s lead 33.9 to 92.3 ps
+annex_sdd-10,annex_sdd,route,10.0,0,,0.0985,0,69155.9,35735,M6 every 5.4 um outside the tiles and M5 every 1.35 um over the SRAMs; flow drop 11.6 mV VDD and 14.4 mV VSS; pclk_s lead 31.9 to 99.6 ps
+annex_sdd-11,annex_sdd,route,16.9,0,,0.0985,0,69155.9,35980,M8 phase puts two straps of each net across every SRAM and M7 every 2.7 um over them; flow drop 7.7 mV VDD and 8.4 mV VSS; pclk_s lead 32.1 to 93.3 ps

@@ -61,11 +61,12 @@ input_ns  = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 
 # Feedthrough pins: the south responses arrive 100 ps after the edge at
-# the copy's north pins, and forward outputs lead the next copy's clock.
+# the copy's north pins, and forward outputs trail pclk_s by 0 to 125 ps,
+# whose output delays give back pclk_s's own 8 ps of hold uncertainty.
 [[timing.port]]
 name      = "apb_s_*"
 input_ns  = [0.0, 0.1]
-output_ns = [-0.03, 9.6]
+output_ns = [0.008, 9.6]
 
 [[timing.port]]
 name      = "p*_s"
@@ -89,3 +90,68 @@ name = "sdd_tile"
 lef  = "build/sdd_tile/views/sdd_tile.lef"
 gds  = "build/sdd_tile/results/asap7/sdd_tile/base/6_final.gds"
 lib  = { slow = "build/sdd_tile/views/sdd_tile_slow.lib", typical = "build/sdd_tile/views/sdd_tile_typical.lib", fast = "build/sdd_tile/views/sdd_tile_fast.lib" }
+
+# ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["apb_s_psel[7]"]
+reason = "the select shifts by one copy, so its top bit leaves as 0 (Annex-SDD specification, section 9)"
+
+# ----------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------
+
+# Resets: each clears the first two flops of its domain's synchronizer,
+# whose last flop drives every reset inside the domain.
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n"]
+to     = ["u_core_reset.u_reset_sync.stage1", "u_core_reset.u_reset_sync.stage2"]
+reason = "core reset, asserted asynchronously and released through sdd_reset_sync (Annex-SDD specification, section 8.1)"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["presetn"]
+to     = ["u_apb_reset.stage1", "u_apb_reset.stage2"]
+reason = "APB reset, asserted asynchronously and released through sdd_reset_sync (Annex-SDD specification, section 8.2)"
+
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["rst_n", "presetn"]
+reason = "both resets are held high while the chains shift (Annex-SDD specification, section 10)"
+
+# Handshakes: request, acknowledge and resend of the configuration
+# transfer and of the counter snapshot, and the core's ready bit, each
+# into an sdd_sync of two flops.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_sender.request", "u_config_receiver.acknowledge", "u_config_receiver.resend",
+          "u_apb_slave.count_request", "u_counters.acknowledge", "u_core_reset.u_reset_sync.stage4"]
+reason = "single-bit handshake and status signals, each registered in its own domain (Annex-SDD specification, sections 7.2 and 7.3)"
+
+# Held words: loaded only on the edge that sees the synchronized request
+# or acknowledge, and stable from before the request rises until the
+# acknowledge falls.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_sender.config_hold"]
+to     = ["u_config_receiver.config_stamp"]
+reason = "24-bit configuration held while the request is high, loaded whole when the synchronized request is seen (Annex-SDD specification, section 7.2)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_slave.count_clear"]
+to     = ["u_counters.u_corrected.count", "u_counters.u_uncorrectable.count"]
+reason = "clear bits held with the counter request and applied on the edge that acknowledges it (Annex-SDD specification, section 7.3)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_counters.corrected_snapshot", "u_counters.uncorrectable_snapshot", "u_counters.snapshot_error"]
+to     = ["u_apb_slave.prdata", "u_apb_slave.pslverr"]
+reason = "counter snapshots held from the acknowledge to the next request, read when the synchronized acknowledge is seen (Annex-SDD specification, section 7.3)"

@@ -21,10 +21,11 @@ export SDC_FILE ?= $(PROJECT_ROOT)/constraints/annex_sdd_func.sdc
 
 # The tile's views come from its own run; a different set can be named on
 # the command line while that run is not finished.
-export SDD_TILE_VIEWS    ?= $(PROJECT_ROOT)/build/sdd_tile/views
-export SDD_TILE_LEF      ?= $(SDD_TILE_VIEWS)/sdd_tile.lef
-export SDD_TILE_LIB_SLOW ?= $(SDD_TILE_VIEWS)/sdd_tile_slow.lib
-export SDD_TILE_LIB_FAST ?= $(SDD_TILE_VIEWS)/sdd_tile_fast.lib
+export SDD_TILE_VIEWS       ?= $(PROJECT_ROOT)/build/sdd_tile/views
+export SDD_TILE_LEF         ?= $(SDD_TILE_VIEWS)/sdd_tile.lef
+export SDD_TILE_LIB_SLOW    ?= $(SDD_TILE_VIEWS)/sdd_tile_slow.lib
+export SDD_TILE_LIB_FAST    ?= $(SDD_TILE_VIEWS)/sdd_tile_fast.lib
+export SDD_TILE_LIB_TYPICAL ?= $(SDD_TILE_VIEWS)/sdd_tile_typical.lib
 
 SRAM_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
@@ -34,13 +35,15 @@ export ADDITIONAL_LEFS = $(SDD_TILE_LEF) $(SRAM_LEF)
 # LVT comes first, so the clock buffers of the long trunk are LVT.
 export ASAP7_USE_VT = LVT RVT
 
-# Slow corner for setup and the placement report, fast corner for hold.
-# The SRAM has a typical view only, so it stands in both corners.
-export CORNER          = WC
-export CORNERS         = slow fast
-export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SDD_TILE_LIB_SLOW) $(SRAM_LIB)
-export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SDD_TILE_LIB_FAST) $(SRAM_LIB)
-export ADDITIONAL_LIBS = $(SDD_TILE_LIB_SLOW) $(SRAM_LIB)
+# Slow corner for setup and the placement report, fast corner for hold,
+# and the typical corner for the clock reports alone. The SRAM has a
+# typical view only, so it stands in every corner.
+export CORNER            = WC
+export CORNERS           = slow fast
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(SDD_TILE_LIB_SLOW) $(SRAM_LIB)
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(SDD_TILE_LIB_FAST) $(SRAM_LIB)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SDD_TILE_LIB_TYPICAL) $(SRAM_LIB)
+export ADDITIONAL_LIBS   = $(SDD_TILE_LIB_SLOW) $(SRAM_LIB)
 
 # The platform's list, and the flops that have no scan twin. It is an
 # override because the platform sets the list after this file is read.
@@ -83,10 +86,41 @@ export MAX_ROUTING_LAYER     = M7
 export PLACE_DENSITY = 0.55
 
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DESIGN_DIR)/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_DESIGN_DIR)/place_check.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DESIGN_DIR)/detail_place.tcl
 
 # The repair after placement does not apply the platform's cell bars by
 # itself.
 export TNS_END_PERCENT                   = 100
 export PRE_REPAIR_TIMING_POST_PLACE_TCL  = $(FLOW_DESIGN_DIR)/cell_bars.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DESIGN_DIR)/repair_report.tcl
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# The trunk and its taps are built by script, the trees behind the
+# register taps by the tree builder. Each register tree keeps its skew
+# within 20 ps, so the input and output registers stay within 25 ps of
+# their mean once the branches are balanced. Clock pin slew is held to
+# 60 ps at TT, which is about 75 ps at SS.
+export CTS_MAX_SKEW      = 20
+export CTS_MAX_SINK_SLEW = 75
+export CTS_ARGS          = -sink_clustering_enable -repair_clock_nets $(CTS_LIMIT_ARGS)
+
+export PRE_CTS_TCL            = $(FLOW_DESIGN_DIR)/clock_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DESIGN_DIR)/clock_balance.tcl
+export ANNEX_SDD_SDC          = $(SDC_FILE)
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 6
+
+# ----------------------------------------------------------------------
+# Routing and GDS
+# ----------------------------------------------------------------------
+
+# The SRAM's view has no layout; the tile's GDS comes from its own run.
+export SDD_TILE_GDS    ?= $(PROJECT_ROOT)/build/sdd_tile/results/asap7/sdd_tile/base/6_final.gds
+export ADDITIONAL_GDS   = $(SDD_TILE_GDS)
+export GDS_ALLOW_EMPTY  = fakeregfile.*
+
+export PRE_FINAL_REPORT_TCL = $(FLOW_DESIGN_DIR)/final_report.tcl

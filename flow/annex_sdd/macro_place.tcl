@@ -72,10 +72,15 @@ if {[llength [lsort -unique $seen]] != 10} {
 # ----------------------------------------------------------------------
 
 # Each gap carries the pins of the column east of it, and the strip east
-# of column 4 the output pins, so no cell is placed there.
+# of column 4 the output pins, so no cell is placed there. Column 0 faces
+# the collector strip, which keeps a gap's width clear along it, so that
+# its pins are reached as those of the other columns are.
 foreach bank {0 1} {
   set low  $::layout(sram_y,$bank)
   set high [expr {$low + $::layout(sram_height)}]
+  set band [expr {$::layout(sram_x,0) - $::layout(sram_gap)}]
+  odb::dbBlockage_create $block $band $low $::layout(sram_x,0) $high
+  cut_rows_at $band $low $::layout(sram_x,0) $high
   for {set column 1} {$column < 5} {incr column} {
     set left [expr {$::layout(sram_x,[expr {$column - 1}]) + $::layout(sram_width)}]
     odb::dbBlockage_create $block $left $low $::layout(sram_x,$column) $high

@@ -13,6 +13,10 @@ proc microns {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
+proc at_um {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
 # Rows are cut where a hard blockage stands, before the taps are placed,
 # so that no tap or end cap falls inside it.
 proc cut_rows_at {left bottom right top} {
@@ -118,10 +122,28 @@ set sram_master [find_master fakeregfile_128x64]
 set ::layout(sram_width)  [$sram_master getWidth]
 set ::layout(sram_height) [$sram_master getHeight]
 
+# The SRAM pins are 24 nm squares on the macro's west edge, 24 nm from
+# the macro's own M4 rails. Where the nearest M5 track lay 6 nm inside
+# the pins, the router reached every pin of that column with a via whose
+# M4 end met the rails (about 600 violations a column, annex_sdd-7 and
+# annex_sdd-8). With the track at 0, 18, 30 or 36 nm from the macro's
+# west edge the columns routed clean, so each column steps west, a site
+# at a time, to the nearest such place.
+set m5_grid [$block findTrackGrid [$tech findLayer M5]]
+lassign [$m5_grid getGridPatternX 0] track_origin track_count track_step
+set clean_offsets [lmap nm {0 18 30 36} { expr {$nm * $dbu / 1000} }]
+
 for {set column 0} {$column < 5} {incr column} {
   set from_edge [expr {$::layout(output_strip) + (5 - $column) * $::layout(sram_width) + (4 - $column) * $::layout(sram_gap)}]
   set x [expr {$::layout(die_width) - $from_edge}]
-  set ::layout(sram_x,$column) [expr {($x / $::layout(site)) * $::layout(site)}]
+  set x [expr {($x / $::layout(site)) * $::layout(site)}]
+  for {set step 0} {(($track_origin - $x) % $track_step) ni $clean_offsets} {incr step} {
+    if {$step == 16} {
+      error "floorplan: no place for SRAM column $column with its pins on the M5 tracks"
+    }
+    set x [expr {$x - $::layout(site)}]
+  }
+  set ::layout(sram_x,$column) $x
 }
 set ::layout(collector_strip) [expr {$::layout(sram_x,0) - $::layout(east_x)}]
 

@@ -12,17 +12,19 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-set stem [file rootname $::env(PICTURE_PNG)]
+set stem  [file rootname $::env(PICTURE_PNG)]
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 2400}]
 
 # Display options stay set from one picture to the next, so each picture
 # names all that it changes.
 
-# Cells and macros, without supplies and taps
+# Cells, macros and clock wires, without supplies and taps
 set cells {}
-foreach control {Nets/Power Nets/Ground Nets/Signal Nets/Clock Instances/Physical/*} {
+foreach control {Nets/Power Nets/Ground Nets/Signal Instances/Physical/*} {
   lappend cells -display_option [list $control false]
 }
-save_image -width 2400 {*}$cells ${stem}.png
+lappend cells -display_option [list Nets/Clock true]
+save_image -width $width {*}$cells ${stem}.png
 
 # Supply grid on M5 to M9 over the macros
 set grid {}
@@ -32,4 +34,4 @@ foreach control {Nets/Power Nets/Ground} {
 foreach control {Layers/M1 Layers/M2 Layers/M3 Layers/M4 Instances/StdCells/*} {
   lappend grid -display_option [list $control false]
 }
-save_image -width 2400 {*}$grid ${stem}_grid.png
+save_image -width $width {*}$grid ${stem}_grid.png

@@ -1,0 +1,249 @@
+# ----------------------------------------------------------------------
+# feedthrough.tcl    Matched APB feedthrough paths in the row channel
+# ----------------------------------------------------------------------
+
+source [file dirname [info script]]/outline.tcl
+
+# Every feedthrough crosses the die from its north pin to its south twin
+# and is rebuilt here as the same short chain of cells, placed in the row
+# channel under its pins. Forward data take three more stages than pclk_s,
+# which gives the clock its lead at every corner: two of the smallest
+# delay cell, whose rise and fall match where the larger ones differ by up
+# to 25%, and a buffer that centres the lead between 30 ps at FF and
+# 100 ps at SS. The chains are fixed and kept from repairs, so the router
+# and the tree builder leave them as built.
+set ::feed_delays {HB1xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_L}
+set ::feed_cells {
+  input   BUFx4f_ASAP7_75t_L
+  output  BUFx6f_ASAP7_75t_L
+  tap     BUFx4f_ASAP7_75t_L
+  gate    OR2x2_ASAP7_75t_L
+}
+
+proc feed_master {role} {
+  set master [[ord::get_db] findMaster [dict get $::feed_cells $role]]
+  if {$master eq "NULL"} {
+    error "feedthrough: no cell [dict get $::feed_cells $role]"
+  }
+  return $master
+}
+
+proc feed_label {port_name} {
+  regsub -all {[^A-Za-z0-9]+} $port_name _ label
+  return [string trimright $label _]
+}
+
+proc pin_x {port_name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $port_name] getBPins] 0] getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+proc is_repeater {inst} {
+  regexp {^(BUF|HB)} [[$inst getMaster] getName]
+}
+
+# Buffers that the flow put on a net, and the pins and ports behind them
+proc buffer_tree {net} {
+  set buffers {}
+  set sinks {}
+  set ports {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue current]
+    foreach bterm [$current getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} { lappend ports $bterm }
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_repeater $inst]} {
+        lappend buffers $inst
+        lappend queue [[$inst findITerm Y] getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return [list $buffers $sinks $ports]
+}
+
+proc strip_buffers {buffers sinks ports} {
+  foreach iterm $sinks { $iterm disconnect }
+  foreach bterm $ports { $bterm disconnect }
+  foreach inst $buffers {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  lappend ::feed_nets $net
+  return $net
+}
+
+proc new_cell {role name x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [feed_master $role] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  lappend ::feed_instances $inst
+  return $inst
+}
+
+proc drive_port {bterm net} {
+  set old [$bterm getNet]
+  $bterm disconnect
+  if {$old ne "NULL" && [llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+    odb::dbNet_destroy $old
+  }
+  $bterm connect $net
+}
+
+# ----------------------------------------------------------------------
+# Rows of the channel
+# ----------------------------------------------------------------------
+
+# Stages stand north to south in the order that the signal takes, so
+# every chain has the same wire: forward chains enter at the north side
+# of the channel and leave at the south side, returns the other way.
+set row   $::layout(row)
+set north [expr {$::layout(channel_high) - 4 * $row}]
+set south [expr {$::layout(channel_low) + 3 * $row}]
+set middle [expr {($north + $south) / 2}]
+set ::feed_instances {}
+set ::feed_nets {}
+
+# ----------------------------------------------------------------------
+# Forward paths and pclk_s
+# ----------------------------------------------------------------------
+
+set forward {pclk pclk_s presetn presetn_s apb_n_penable apb_s_penable apb_n_pwrite apb_s_pwrite}
+for {set bit 1} {$bit < 8} {incr bit} {
+  lappend forward "apb_n_psel\[$bit\]" "apb_s_psel\[[expr {$bit - 1}]\]"
+}
+foreach {bus width} {paddr 12 pwdata 32} {
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend forward "apb_n_$bus\[$bit\]" "apb_s_$bus\[$bit\]"
+  }
+}
+
+foreach {north_name south_name} $forward {
+  set label  [feed_label $south_name]
+  set in     [$block findBTerm $north_name]
+  set out    [$block findBTerm $south_name]
+  set in_net [$in getNet]
+
+  lassign [buffer_tree $in_net] buffers sinks ports
+  if {$ports ne [list $out]} {
+    error "feedthrough: $north_name reaches [llength $ports] output ports, $south_name alone expected"
+  }
+  strip_buffers $buffers $sinks $ports
+  lappend ::feed_nets $in_net
+
+  set x [pin_x $north_name]
+  set first [new_cell input feed_${label}_in $x $north]
+  [$first findITerm A] connect $in_net
+  set first_net [new_net feed_${label}_first]
+  [$first findITerm Y] connect $first_net
+
+  # pclk_s leaves straight from the first stage, data through the delay
+  set last [new_cell output feed_${label}_out $x $south]
+  if {$north_name eq "pclk"} {
+    [$last findITerm A] connect $first_net
+  } else {
+    set net $first_net
+    set stage 0
+    foreach cell $::feed_delays {
+      incr stage
+      set delay [odb::dbInst_create $block [find_master $cell] feed_${label}_delay_$stage]
+      $delay setLocation $x [expr {$middle + (2 - $stage) * $row}]
+      $delay setPlacementStatus PLACED
+      lappend ::feed_instances $delay
+      [$delay findITerm A] connect $net
+      set net [new_net feed_${label}_delayed_$stage]
+      [$delay findITerm Y] connect $net
+    }
+    [$last findITerm A] connect $net
+  }
+  set out_net [new_net feed_${label}_south]
+  [$last findITerm Y] connect $out_net
+  drive_port $out $out_net
+
+  # This copy's own loads hang on a tap, so each chain sees one more input
+  if {[llength $sinks] > 0} {
+    set tap [new_cell tap feed_${label}_tap [expr {$x + 4 * $::layout(site)}] $north]
+    [$tap findITerm A] connect $first_net
+    set tap_net [odb::dbNet_create $block feed_${label}_local]
+    [$tap findITerm Y] connect $tap_net
+    foreach iterm $sinks { $iterm connect $tap_net }
+  }
+}
+
+# ----------------------------------------------------------------------
+# Response paths
+# ----------------------------------------------------------------------
+
+set returns {}
+for {set bit 0} {$bit < 32} {incr bit} {
+  lappend returns "apb_s_prdata\[$bit\]" "apb_n_prdata\[$bit\]"
+}
+lappend returns apb_s_pready apb_n_pready apb_s_pslverr apb_n_pslverr
+
+foreach {south_name north_name} $returns {
+  set label  [feed_label $north_name]
+  set in     [$block findBTerm $south_name]
+  set out    [$block findBTerm $north_name]
+  set in_net [$in getNet]
+
+  lassign [buffer_tree $in_net] buffers sinks ports
+  if {[llength $sinks] != 1 || [llength $ports] != 0} {
+    error "feedthrough: $south_name reaches [llength $sinks] gates and [llength $ports] ports, one OR gate expected"
+  }
+  set gate_pin [lindex $sinks 0]
+  set gate [$gate_pin getInst]
+  set gate_out [[$gate findITerm Y] getNet]
+  strip_buffers $buffers $sinks $ports
+  lappend ::feed_nets $in_net
+
+  lassign [buffer_tree $gate_out] buffers sinks ports
+  if {$ports ne [list $out] || [llength $sinks] != 0} {
+    error "feedthrough: the OR gate of $south_name reaches more than $north_name"
+  }
+  strip_buffers $buffers $sinks $ports
+
+  set x [pin_x $north_name]
+  set first [new_cell input feed_${label}_in $x $south]
+  [$first findITerm A] connect $in_net
+  set first_net [new_net feed_${label}_first]
+  [$first findITerm Y] connect $first_net
+  $gate_pin connect $first_net
+
+  $gate swapMaster [feed_master gate]
+  $gate setLocation $x $middle
+  lappend ::feed_instances $gate
+  lappend ::feed_nets $gate_out
+
+  set last [new_cell output feed_${label}_out $x $north]
+  [$last findITerm A] connect $gate_out
+  set out_net [new_net feed_${label}_north]
+  [$last findITerm Y] connect $out_net
+  drive_port $out $out_net
+}
+
+# ----------------------------------------------------------------------
+# Legal places
+# ----------------------------------------------------------------------
+
+global_connect
+detailed_placement
+foreach inst $::feed_instances {
+  $inst setPlacementStatus FIRM
+  $inst setDoNotTouch 1
+}
+foreach net $::feed_nets {
+  $net setDoNotTouch 1
+}
+utl::info FLW 720 "feedthrough: [llength $::feed_instances] cells in the row channel"
