@@ -71,9 +71,11 @@ Closed:
 
 Open (each row of `signoff/pending` gives the figure and the cause):
 
-- The tile's sign-off (sdd_tile-7): coverage, mutants and gate-level
-  simulation were judged with a one-run bench list, since widened to all
-  twelve runs; the record file has no tile row yet.
+- The tile's sign-off (sdd_tile-7) failed coverage, mutants and gate-level
+  simulation with a one-run bench list; with all twelve runs coverage and
+  mutants pass (CI), gate-level simulation has not been judged again since
+  the RTL checks were made to wait for the reset pin, and the record file
+  has no tile row yet.
 - The top's sign-off: see runs/annex_sdd-signoff.rst for the last whole
   run and its failing items.
 - The own IR sum waits for the top's sign-off report; the own checks were
