@@ -15,8 +15,9 @@ in [doc/interface.rst](doc/interface.rst).
 ![annex_sdd layout](doc/pictures/annex_sdd.png)
 
 **Status: not signed off.** Both levels have been taken to GDS and
-through a whole run of the sign-off command; neither gives SIGNOFF PASS yet,
-and every miss stands in `signoff/pending` with its figure. The RTL is
+through whole runs of the sign-off command; neither gives SIGNOFF PASS yet.
+The tile's misses stand in `signoff/pending` with their figures; the top's
+last whole run was still going at this commit. The RTL is
 frozen at commit f8b4c7b. The figures below come from commit 3ad5af8 and
 the runs named in each row.
 
@@ -42,7 +43,7 @@ commit b88a892 (bench) and f8b4c7b (RTL).
 | SLVT share of all cells | 25% at most | 0.72% of 209,037 cells | `slvt-share` |
 | APB feedthrough per copy | 0.8 ns at most (design target 0.3 ns) | 162.1 ps forward, 114.2 ps response, pclk_s 73.5 ps leading by 35.8 to 90.4 ps | `apb-feedthrough` |
 | Eight stacked copies at 100 MHz | read within 5.5 ns, hold met | read at 1.90 ns, write hold +297 ps | `apb-stack` |
-| Static IR drop, both levels added | 3% per rail at most | tile 0.13% (VDD), 0.14% (VSS); top IR_TOP | sdd_tile-7 sign-off, annex_sdd sign-off |
+| Static IR drop, both levels added | 3% per rail at most | tile 0.13% (VDD), 0.14% (VSS); top 2.19% (VSS) on annex_sdd-10, annex_sdd-11 not judged yet | sdd_tile-7 sign-off, annex_sdd sign-off |
 | Liberty models against the routed macro | within 10 ps at SS, TT, FF | within 2.0 ps | `liberty-vs-layout` |
 | Tile cells | about 24,000 | 21,848 (32 test patterns) | sdd_tile-7 |
 | Top cells of its own | about 14,000 | 35,980 (with feedthrough, bus and hold buffers) | annex_sdd-11 |
@@ -76,8 +77,13 @@ Open (each row of `signoff/pending` gives the figure and the cause):
   mutants pass (CI), gate-level simulation has not been judged again since
   the RTL checks were made to wait for the reset pin, and the record file
   has no tile row yet.
-- The top's sign-off: see runs/annex_sdd-signoff.rst for the last whole
-  run and its failing items.
+- The top's sign-off: the whole runs on annex_sdd-9 and annex_sdd-10 failed
+  the top's drop limit of 2% at the SRAMs (VSS 3.62%, then 2.19%;
+  runs/annex_sdd-10.rst and -11.rst). annex_sdd-11 moves the M8 straps and
+  adds M7 over the SRAMs, which halves the flow's own estimate, and its
+  whole run had not finished at this commit, so the top's other failing
+  items are not yet listed in `signoff/pending`. The n-well item of LVS is
+  listed as a fault of the command.
 - The own IR sum waits for the top's sign-off report; the own checks were
   last run on annex_sdd-9, before the supply straps of annex_sdd-10 and -11.
 - The top holds about 36,000 cells of its own against the estimate of
