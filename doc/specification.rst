@@ -37,7 +37,7 @@ Core clock      1.0625 GHz (941 ps) at SS, 0.63 V, 100 C
 APB clock       100 MHz, asynchronous to the core
 Throughput      272.05 Gb/s coded, against 226.7 Gb/s for the lane (section 4.4)
 Decode latency  22 cycles against a limit of 28, the same in bypass (section 4.3)
-Outline         415.8 x 166.32 um, the current derivation, to be fixed at RTL freeze
+Outline         415.8 x 166.32 um, fixed at RTL freeze
                 (section 11.1)
 Cells           About 206,000 estimated, eight tiles of about 24,000 and about 14,000 of the
                 top. The trial synthesis of the tile gave 20,767 cells (section 3).
@@ -616,8 +616,8 @@ worth a gate.
 The outline has an aspect ratio of 2.5 to 1, with the long side east to west. It is
 built from whole rows of 0.27 um and whole sites of 0.054 um, and an even number of rows
 R with 12.5 R sites gives exactly 2.5 to 1. The figures below are the current derivation
-for the 32-pattern tile (runs sdd_tile-5 and annex_sdd-5). They are fixed at RTL freeze,
-which has not been declared yet.
+for the 32-pattern tile (runs sdd_tile-5 and annex_sdd-5), and they are fixed with the
+RTL freeze at commit f8b4c7b.
 
 The tile is sized first. The project's synthesis script, with all three threshold
 voltages, gives 19,732 cells of 2,523 um2 at 32 patterns, and placement and repair add
@@ -656,8 +656,8 @@ East        67.932 um  1,258  Collector strip (5.562 um), five SRAM columns with
 
 The west region is the tightest. Its 2,107 input, dispatch and stamp registers take
 about 770 um2 as SDFHx1 scan flops (1.35 x 0.27 um), which is 39% of its
-11.988 x 166.32 um strip before the APB block and the counters are added. Its width is
-the first dimension to check at RTL freeze.
+11.988 x 166.32 um strip before the APB block and the counters are added. The routed top
+(annex_sdd-11) places them there and routes with no violation.
 
 11.3 Tiles
 ----------
