@@ -4,8 +4,8 @@ annex_sdd-10: supply straps over the SRAMs
 1. Cause
 --------
 
-The whole sign-off of annex_sdd-9 (runs/annex_sdd-signoff.rst) failed
-its drop limit of 2% at the SRAMs alone::
+The sign-off of annex_sdd-9, stopped before its DRC deck had finished,
+failed its drop limit of 2% at the SRAMs alone::
 
     FAIL  ir           0 of 2 items passed, 1344 s
             fail drop/VDD: 3.534 % (at most 2), 24.7 mV at u_deinterleaver.g_bank[1].g_column[4].u_sram.u_macro (408.37, 61.68)
@@ -55,7 +55,8 @@ The lead of pclk_s stays within 30 to 100 ps at every corner, but with
 forward path took a longer way (203.2 ps against 193.2 ps), and the
 spread of the forward paths grew from 22 to 34 ps at SS. The derated
 window that the constraints check, 0 to 125 ps, keeps 10 ps at SS. The
-figures with the workload's activity and sign-off's own extraction are
-in runs/annex_sdd-signoff.rst. The clock report counted the input
+sign-off of this layout, also stopped before its DRC deck had finished,
+passed the drop limit on VDD and missed it on VSS by 0.19%
+(annex_sdd-11). The clock report counted the input
 registers anew in this run (1,026 against 834), past chains of hold
 buffers that it had taken for gates.

@@ -4,8 +4,8 @@ annex_sdd-11: M8 phase and M7 over the SRAMs
 1. Cause
 --------
 
-The whole sign-off of annex_sdd-10 passed VDD and failed VSS by a small
-margin, again at an SRAM::
+The sign-off of annex_sdd-10, stopped before its DRC deck had finished,
+passed VDD and failed VSS by a small margin, again at an SRAM::
 
     FAIL  ir           1 of 2 items passed, 1662 s
             fail drop/VSS: 2.1874 % (at most 2), 15.3 mV at u_deinterleaver.g_bank[1].g_column[3].u_sram.u_macro (395.68, 61.296)

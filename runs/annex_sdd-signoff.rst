@@ -1,0 +1,72 @@
+annex_sdd-signoff: whole sign-off of the routed top
+===================================================
+
+1. Run
+------
+
+``signoff run signoff/annex_sdd.toml -j 4`` ran on the layout of
+annex_sdd-11 (``build/annex_sdd/results/asap7/annex_sdd/base/6_final.def``
+and its GDS with the tile's GDS of sdd_tile-7) in 84 min on 4 jobs,
+the DRC deck finishing last, at 79 min. Its verdict::
+
+    SIGNOFF FAIL annex_sdd (not signed off): 21 passed; failed: bench, coverage, gatesim, power, ir, lvs, levels, goals, record; not applicable: frozen, antenna, rebuilt, faults
+
+The testbench was being changed while the run went on: every bench run
+stopped on a case file that the bench of that moment named and that no
+longer existed, so bench, coverage, gatesim, power, ir and goals failed
+with no figure::
+
+    fail run/test=workload,seed=1: BENCH FAIL: 0 directed cases read from tests/cases/covered_symbols.hex ...
+
+Power and drop were therefore judged again on the same layout once the
+bench ran, with ``--only power,ir`` (11 min)::
+
+    PASS  power        4 of 4 items passed, 374 s
+    PASS  ir           2 of 2 items passed, 637 s
+    ir drop/VDD pass 1.7217 % (at most 2), 12.1 mV at hold17165 (0.783, 0.81)
+    ir drop/VSS pass 1.3927 % (at most 2), 9.75 mV at _10255_ (10.557, 160.92)
+
+2. Figures
+----------
+
+The main figures of the run are listed below.
+
+==============================  ===================================================
+Figure                          Value
+==============================  ===================================================
+Setup, worst                    +20.4 ps at SS, apb_n_paddr[9] to apb_s_paddr[9]
+                                (the feedthrough window)
+Setup, registers                +144.0 ps at SS
+Hold, worst                     +9.1 ps at FF, u_feeder.bus_a_llr[105] to
+                                bus_a_llr[89] (scan input)
+Feedthrough hold window         +24.2 ps at FF, apb_n_psel[1] to apb_s_psel[0]
+Clock latency, mean, SS         346.6 ps (top registers)
+Clock skew, top registers       21.0 ps
+Port registers from the mean    9.1 ps at SS, against 47.05 ps
+Clock pin slew, TT              27.0 ps, against 60 ps
+Drop, VDD and VSS               1.72% and 1.39%, against 2%
+DRC                             0 violations beyond the stock markers (92,405)
+Cells, top                      35,980 placed, 4,535 um2
+Cells, all levels               165,395
+==============================  ===================================================
+
+Crossings (9 of 9), exceptions, constraints, clocks, electrical, slack
+in both modes at SS, TT and FF, equivalence, RTL, structure, mutants
+(30 of 30) and the macros' views all passed.
+
+3. Open items
+-------------
+
+Three failures are listed in signoff/pending:
+
+- ``lvs:wells`` reports all 1104 n-well strips of the eight tiles (138
+  row pairs each, centred on the tile's middle column) as reaching no
+  tap. The tiles' taps stand in those strips, and the tile's own run
+  passes the item, so the top's check does not see taps inside a block's
+  GDS.
+- ``levels`` needs a passing tile run on the current RTL; the tile's
+  report is FAIL and older than five RTL files.
+- ``record`` needs a whole run with ``--record``.
+
+The bench-fed checks are to be judged again in the next whole run, once
+the testbench has settled.
