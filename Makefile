@@ -32,7 +32,7 @@ TILE_FLOW_STAMP := $(call content_stamp,sdd_tile_flow,flow/sdd_tile/* flow/commo
 TILE_CORES ?= 8
 TILE_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/sdd_tile/config.mk WORK_HOME=$(TILE_WORK) NUM_CORES=$(TILE_CORES)
 
-.PHONY: all function sdd_tile-synth sdd_tile-place sdd_tile-placed-views sdd_tile-route sdd_tile-views \
+.PHONY: all function cases-check cases-check-fault sdd_tile-synth sdd_tile-place sdd_tile-placed-views sdd_tile-route sdd_tile-views \
         sdd_tile-equivalence sdd_tile-early annex_sdd-early check-floorplan ci clean
 
 all: ci
@@ -47,6 +47,21 @@ SIGNOFF_CORES   ?= 4
 function:
 	signoff run signoff/annex_sdd.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/annex_sdd.function
 	signoff run signoff/sdd_tile.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/sdd_tile.function
+
+# The bench's case files against their generator, and a file with one
+# changed metric, which the comparison must reject
+cases-check:
+	python3 tests/cases/make_cases.py --check
+
+cases-check-fault:
+	mkdir -p build/stamps/cases_fault
+	cp tests/cases/*.hex build/stamps/cases_fault/
+	sed -i 's/^\(0000000A_7_2_142100000000_450000_\)09$$/\108/' build/stamps/cases_fault/directed_codewords.hex
+	grep -q '^0000000A_7_2_142100000000_450000_08$$' build/stamps/cases_fault/directed_codewords.hex
+	if python3 tests/cases/make_cases.py --check --folder build/stamps/cases_fault > build/stamps/cases_fault.log; then \
+	  echo "the case file check passed a changed metric"; exit 1; \
+	fi
+	grep -q '^1 of 2 case files differ' build/stamps/cases_fault.log
 
 # ----------------------------------------------------------------------
 # Tile: synthesis, placement, views
@@ -174,7 +189,7 @@ handoff: macro-views macro-lef clock-tree
 # Continuous integration
 # ----------------------------------------------------------------------
 
-ci: function sdd_tile-equivalence sdd_tile-early sdd_tile-placed-views annex_sdd-early check-floorplan check-floorplan-fault
+ci: function cases-check cases-check-fault sdd_tile-equivalence sdd_tile-early sdd_tile-placed-views annex_sdd-early check-floorplan check-floorplan-fault
 
 clean:
 	rm -rf build/sdd_tile build/annex_sdd build/signoff build/stamps

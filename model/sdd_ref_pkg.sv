@@ -351,12 +351,13 @@ package sdd_ref_pkg;
     return make_llr(bits, mags);
   endfunction
 
-  // Directed recipe, one line of the directed cases file:
-  // [95:64] data seed (0 gives all-zero data), [63:60] magnitude of correct
-  // positions (0..7, 8 random 0..7, 9 random 3..7), [59:56] error count,
-  // [55:24] four error positions, [23:8] four error magnitudes,
-  // [7:0] expected best metric (FF unchecked).
-  typedef logic [95:0] recipe_t;
+  // Directed recipe, one line of a case file: [119:88] data seed (0 gives
+  // all-zero data), [87:84] magnitude of the other positions (0..7, 8 random
+  // 0..7, 9 random 3..7), [83:80] count of listed positions, [79:32] six
+  // positions, [31:8] their six magnitudes, [7:0] expected best metric (FF
+  // unchecked). A listed position is flipped unless bit 7 of its byte is
+  // set, which keeps its sign and sets only its magnitude.
+  typedef logic [119:0] recipe_t;
 
   function automatic codeword_t recipe_codeword(recipe_t recipe);
     sdd_ref_random     rng;
@@ -364,26 +365,26 @@ package sdd_ref_pkg;
     logic [127:0]      bits;
     logic [127:0][2:0] mags;
     int                base;
-    int                errors;
+    int                listed;
     logic [127:0]      random;
-    rng    = new(longint'(recipe[95:64]));
+    rng    = new(longint'(recipe[119:88]));
     random = rng.bits128();
-    data   = (recipe[95:64] == 0) ? '0 : random[119:0];
+    data   = (recipe[119:88] == 0) ? '0 : random[119:0];
     bits   = encode(data);
-    base   = int'(recipe[63:60]);
-    errors = int'(recipe[59:56]);
+    base   = int'(recipe[87:84]);
+    listed = int'(recipe[83:80]);
     for (int j = 0; j < 128; j++) begin
       if (base == 8)      mags[j] = 3'(rng.range(0, 7));
       else if (base == 9) mags[j] = 3'(rng.range(3, 7));
       else                mags[j] = 3'(base);
     end
-    for (int e = 0; e < errors && e < 4; e++) begin
+    for (int e = 0; e < listed && e < 6; e++) begin
       logic [7:0] position;
-      logic [3:0] error_magnitude;
-      position        = recipe[55 - 8*e -: 8];
-      error_magnitude = recipe[23 - 4*e -: 4];
-      bits[position[6:0]] = ~bits[position[6:0]];
-      mags[position[6:0]] = error_magnitude[2:0];
+      logic [3:0] magnitude_value;
+      position        = recipe[79 - 8*e -: 8];
+      magnitude_value = recipe[31 - 4*e -: 4];
+      if (!position[7]) bits[position[6:0]] = ~bits[position[6:0]];
+      mags[position[6:0]] = magnitude_value[2:0];
     end
     return make_llr(bits, mags);
   endfunction
@@ -424,10 +425,13 @@ package sdd_ref_pkg;
       candidates.push_back(s);
     endfunction
 
-    // APB reset: registers to defaults, the core keeps its stamp until the
-    // transfer that follows the release.
+    // APB reset: registers to defaults. The core keeps its stamp while the
+    // APB logic is in reset and may take the defaults only from the release.
     function void apb_reset();
       reset_registers();
+    endfunction
+
+    function void apb_release();
       add_candidate(stamp());
     endfunction
 

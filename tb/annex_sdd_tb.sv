@@ -351,14 +351,20 @@ module annex_sdd_tb;
   // Directed cases, each sent twice and shifted by one so that it meets
   // both slots
   recipe_t recipes [$];
+  recipe_t tile_cases [$];
 
-  function automatic void load_recipes();
+  function automatic void read_cases(string file, int least, ref recipe_t cases [$]);
     recipe_t lines [64];
     foreach (lines[i]) lines[i] = '1;
-    $readmemh("tests/cases/directed_codewords.hex", lines);
-    foreach (lines[i]) if (lines[i] !== '1) recipes.push_back(lines[i]);
-    if (recipes.size() < 10)
-      state.fail($sformatf("%0d directed cases read from tests/cases/directed_codewords.hex", recipes.size()));
+    $readmemh(file, lines);
+    foreach (lines[i]) if (lines[i] !== '1) cases.push_back(lines[i]);
+    if (cases.size() < least)
+      state.fail($sformatf("%0d directed cases read from %s", cases.size(), file));
+  endfunction
+
+  function automatic void load_recipes();
+    read_cases("tests/cases/directed_codewords.hex", 10, recipes);
+    read_cases("tests/cases/tile_codewords.hex", 20, tile_cases);
   endfunction
 
   task automatic send_directed();
@@ -366,6 +372,16 @@ module annex_sdd_tb;
     foreach (recipes[i]) directed_queue.push_back(recipes[i]);
     directed_queue.push_back(recipes[0]);
     foreach (recipes[i]) directed_queue.push_back(recipes[i]);
+    while (directed_queue.size() > 0) @(negedge clk);
+  endtask
+
+  // Tile cases eight times, with one more leading codeword each time
+  task automatic send_to_every_tile();
+    traffic_on = 1'b1;
+    for (int shift = 0; shift < 8; shift++) begin
+      repeat (shift) directed_queue.push_back(recipes[0]);
+      foreach (tile_cases[i]) directed_queue.push_back(tile_cases[i]);
+    end
     while (directed_queue.size() > 0) @(negedge clk);
   endtask
 
@@ -574,27 +590,103 @@ module annex_sdd_tb;
     master.read_counters();
   endtask
 
-  // Directed error patterns under the defaults and several settings
+  // Directed error patterns under the defaults and several settings. With
+  // BETA 0 and T1 1 a symbol reads 0 whenever BETA enters its minimum.
   task automatic test_directed();
-    stamp_t stamps [4];
+    stamp_t stamps [5];
 
     stamps[0] = {7'd9,   4'd10, 4'd6,  4'd3, 4'd12, 1'b0};
     stamps[1] = {7'd13,  4'd8,  4'd15, 4'd0, 4'd0,  1'b0};
     stamps[2] = {7'd0,   4'd3,  4'd2,  4'd1, 4'd15, 1'b0};
     stamps[3] = {7'd127, 4'd6,  4'd4,  4'd2, 4'd7,  1'b1};
+    stamps[4] = {7'd12,  4'd7,  4'd4,  4'd1, 4'd0,  1'b0};
 
     source        = SOURCE_NOISY;
     valid_percent = 100;
     send_directed();
+    send_to_every_tile();
     foreach (stamps[k]) begin
       master.apply_stamp(stamps[k]);
       send_directed();
       clk_cycles(DECODE_LATENCY + 10);
       master.read_counters();
     end
+
+    send_to_every_tile();
     run_beats(280);
     drain();
     master.read_counters();
+  endtask
+
+  // Core reset placed against a counter read while nothing is counted, the
+  // fall given in ns from the setup edge S. The read may end with pslverr
+  // and data 0, with the count from before the reset, or with 0 where the
+  // reset is over before the core takes its snapshot. A fall after S + 2
+  // comes after the snapshot, so the count must be returned. A reset that
+  // falls before S + 1 and rises after S + 1 less two clk cycles meets the
+  // request, which must be refused.
+  task automatic read_around_reset(real offset_ns, int length_ps);
+    apb_result_t r;
+    logic [31:0] count_before;
+    real         setup_ns;
+    real         fall_ns;
+    real         rise_ns;
+    real         request_ns;
+    int          wait_ps;
+    int          phase_ps;
+
+    source = SOURCE_RANDOM;
+    run_beats(16);
+    drain();
+    source = SOURCE_NOISY;
+    master.reg_read(ADDR_UNCORRECTABLE, count_before);
+    pclk_cycles(4);
+
+    @(negedge pclk);
+    setup_ns = state.now_ns() + 5.0 * PCLK_HALF_PS / 1000.0;
+    fork
+      master.transfer(0, 1'b0, ADDR_UNCORRECTABLE, '0, state.pclk_edge + 3, 1'b0, r);
+      begin
+        wait_ps = int'((setup_ns + offset_ns - state.now_ns()) * 1000.0);
+        #(wait_ps * 1ps);
+
+        // Keep rst_n clear of the clk edges so that the edge count is exact
+        phase_ps = (int'($realtime / 1ps) - 1 - clk_low_ps) % (clk_low_ps + clk_high_ps);
+        if (phase_ps < 40 || phase_ps > clk_low_ps + clk_high_ps - 40) #80ps;
+        fall_ns = state.now_ns();
+        set_rst_n(1'b0);
+        #(length_ps * 1ps);
+        phase_ps = (int'($realtime / 1ps) - 1 - clk_low_ps) % (clk_low_ps + clk_high_ps);
+        if (phase_ps < 40 || phase_ps > clk_low_ps + clk_high_ps - 40) #80ps;
+        rise_ns = state.now_ns();
+        set_rst_n(1'b1);
+      end
+    join
+
+    if (r.setup_ns < setup_ns - 0.001 || r.setup_ns > setup_ns + 0.001)
+      state.fail($sformatf("bench: read set up at %.3f ns, planned %.3f ns", r.setup_ns, setup_ns));
+    master.check_wait(r, 1, 7, "UNCORRECTABLE read around a core reset");
+    request_ns = r.setup_ns + 2.0 * PCLK_HALF_PS / 1000.0;
+    if (r.error === 1'b1) begin
+      if (r.data !== '0) state.fail($sformatf("UNCORRECTABLE read with pslverr returned %08h", r.data));
+      if (fall_ns >= r.setup_ns + 20.1)
+        state.fail($sformatf("UNCORRECTABLE read refused, core reset at S + %.3f ns after the snapshot",
+                             fall_ns - r.setup_ns));
+    end else if (r.error === 1'b0) begin
+      if (r.data !== count_before && r.data !== '0)
+        state.fail($sformatf("UNCORRECTABLE reads %0d around a core reset, %0d before it", r.data, count_before));
+      if (fall_ns >= r.setup_ns + 20.1 && r.data !== count_before)
+        state.fail($sformatf("UNCORRECTABLE reads %0d, core reset at S + %.3f ns after the snapshot of %0d",
+                             r.data, fall_ns - r.setup_ns, count_before));
+      if (fall_ns <= request_ns - 0.1 && rise_ns >= request_ns - 2.0 * period_ns + 0.1)
+        state.fail($sformatf("UNCORRECTABLE read answered, core reset from S + %.3f to S + %.3f ns held the request",
+                             fall_ns - r.setup_ns, rise_ns - r.setup_ns));
+    end else begin
+      state.fail("apb_n_pslverr unknown");
+    end
+
+    #100ns;
+    master.wait_settled();
   endtask
 
   // Core reset alone under traffic: short pulses, a long hold with APB
@@ -647,6 +739,28 @@ module annex_sdd_tb;
       #200ns;
       master.wait_settled();
     end
+    clk_cycles(40);
+
+    // STATUS set up 43 to 53 ns after a short core reset shows the resend
+    for (int n = 0; n < 6; n++) begin
+      logic [31:0] status;
+      core_pulse(n % 2);
+      while (state.now_ns() < state.core_fall_ns + 38.5) #100ps;
+      master.reg_read(ADDR_STATUS, status);
+      #100ns;
+      master.wait_settled();
+    end
+
+    // Counter reads against core resets: one that the APB side sees right
+    // after the start, three that meet the request unseen, three after the
+    // snapshot, then random ones from S - 24 ns to S + 36 ns
+    read_around_reset(-16.0, 12000);
+    read_around_reset(-18.0, 12000);
+    read_around_reset(-14.0, 12000);
+    for (int n = 0; n < 3; n++) read_around_reset(10.0 - (0.15 + 0.15 * n) * period_ns, 100);
+    for (int n = 0; n < 3; n++) read_around_reset(21.0 + 2.0 * n, 1500);
+    for (int n = 0; n < 10; n++) read_around_reset(rng.range(-240, 360) / 10.0, rng.range(50, 3000));
+    traffic_on = 1'b1;
     clk_cycles(40);
 
     // Core reset with the APB side held in reset: the data path runs on
@@ -846,6 +960,14 @@ module annex_sdd_tb;
         master.reg_read(ADDR_CORRECTED, value, 1);
         master.reg_read(ADDR_UNCORRECTABLE, value, 1);
         master.reg_read(ADDR_STATUS, value);
+
+        // Unmapped accesses in the cycle after a counter access completes
+        master.reg_read(ADDR_CORRECTED, value, 1);
+        master.reg_read(12'h024, value);
+        master.reg_write(ADDR_CLEAR, 32'h0, 1);
+        master.reg_write(12'h800, 32'h1);
+        master.reg_read(ADDR_UNCORRECTABLE, value, 1);
+        master.reg_write(12'hFFC, 32'h1);
         clk_cycles(50);
         master.read_counters();
       end

@@ -178,6 +178,8 @@ class sdd_apb_master;
             state.fail($sformatf("STATUS.CORE_READY %b, expected %0d", data[0], ready));
           if (ready == 0 && data[1] !== 1'b1)
             state.fail("STATUS.CONFIG_PENDING 0 while the core is held in reset");
+          if (state.resend_shown(r.setup_ns) && !same(data & 32'h2, 32'h2, r))
+            state.fail("STATUS.CONFIG_PENDING 0 at the resend after a core reset");
         end else if (!same(data, state.settings.read_value(address, 2'b00), r)) begin
           state.fail($sformatf("%s: %08h, expected %08h", what, data, state.settings.read_value(address, 2'b00)));
         end

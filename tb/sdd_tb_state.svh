@@ -111,7 +111,20 @@ class sdd_tb_state;
       settings.apb_reset();
     end else begin
       apb_windows[$].last = pclk_edge + 4;
+      settings.apb_release();
     end
+  endfunction
+
+  // A STATUS read set up four pclk cycles after the resend request rises
+  // (three clk cycles after rst_n falls, 43 ns in all) sees it, and the
+  // transfer that follows keeps CONFIG_PENDING set for two cycles more
+  function bit resend_shown(real setup_ns);
+    real first;
+    first = 40.2 + 3.0 * period_ns;
+    foreach (rst_change_ns[i])
+      if (!rst_change_level[i] && setup_ns >= rst_change_ns[i] + first && setup_ns <= rst_change_ns[i] + first + 20.0)
+        return 1;
+    return 0;
   endfunction
 
   // 1 when rst_n stayed high, 0 when it stayed low, -1 when it moved,
