@@ -121,3 +121,48 @@ flat timing can lose against the block alone.
 The whole run was not repeated with the pending rows in place. A run of
 the record check alone took its row as open, and the verdict expected
 from a whole run is SIGNOFF OPEN.
+
+6. Runs on the bench of commit 4f4c888
+--------------------------------------
+
+The same layout (sdd_tile-7) was run whole twice more at commit 4f4c888,
+with the twelve-run bench list and the tile case list of that commit.
+The first, with ``--record``, wrote the tile's row of
+``runs/signoff.csv`` and failed only on the record check, because the
+pending row ``sdd_tile:record`` then had nothing under it. With that row
+removed, the second run (27 min on 6 jobs) gave::
+
+    PASS  bench        15 of 15 items passed, 1184 s
+    PASS  coverage     3 of 3 items passed, 1333 s
+    PASS  gatesim      24 of 24 items passed, 1442 s
+    PASS  mutants      2 of 2 items passed, 1645 s
+            note: survivor 13 (all): rtl/sdd_clock_gate.sv:12: ... clk inverted at pin CLK of
+              u_lrp_search.g_late.g_extract[0].u_found.u_clock_gate.u_icg
+            note: survivor 105 (control): rtl/sdd_lrp_search.sv:41: '|cycle[EARLY_LRPS-2:0]' stuck at 1
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS sdd_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+The figures of section 3 are unchanged. The bench-fed figures of this
+run are listed below.
+
+=============================  ==================
+Figure                         sdd_tile-7, 4f4c888
+=============================  ==================
+Lines covered                  98.3 %
+Branches covered               95.7 %
+Mutants caught, all            29 of 30 (96.7 %)
+Mutants caught, control        19 of 20 (95.0 %)
+Gate-level runs                24 of 24
+Power, workload at TT          3.05 mW
+=============================  ==================
+
+The mutant check passes its bars, but the two survivors stand as
+weaknesses of the bench (section 7).
+
+7. Survivors
+------------
+
+Survivor 13 clocks the found register of the first extraction stage on
+the falling edge of ``clk``. Survivor 105 holds the load of the register
+of taken positions high in every cycle of the early search. Neither
+changed a result of the twelve bench runs.
