@@ -20,6 +20,8 @@ CHECK_TILE_DB      ?= $(CHECK_TILE_RESULTS)/6_final.odb
 CHECK_TOP_DB       ?= $(CHECK_TOP_RESULTS)/6_final.odb
 CHECK_TILE_DEF     ?= $(CHECK_TILE_RESULTS)/6_final.def
 CHECK_TOP_DEF      ?= $(CHECK_TOP_RESULTS)/6_final.def
+CHECK_TILE_GDS     ?= $(CHECK_TILE_RESULTS)/6_final.gds
+CHECK_TOP_GDS      ?= $(CHECK_TOP_RESULTS)/6_final.gds
 CHECK_TILE_VIEWS   ?= build/sdd_tile/views
 CHECK_TILE_SIGNOFF ?= build/signoff/sdd_tile
 CHECK_TOP_SIGNOFF  ?= build/signoff/annex_sdd
@@ -58,7 +60,7 @@ run_check = scripts/run_check.sh
 expect_failure = scripts/expect_failure.sh
 
 OWN_CHECKS = scan-shift reset-x slvt-share clock-tree flat-timing tile-channels \
-  apb-feedthrough apb-stack lef-abutment ir-sum liberty-vs-layout
+  apb-feedthrough apb-stack lef-abutment ir-sum liberty-vs-layout tile-gds
 
 .PHONY: own-checks own-checks-faults $(OWN_CHECKS) $(addsuffix -fault,$(OWN_CHECKS)) \
   check-netlists macro-lef macro-views apb-arcs
@@ -375,3 +377,25 @@ liberty-vs-layout-fault: macro-views
 	$(call require,$(PORT_TIMING)/ports_FF.tsv)
 	@$(expect_failure) $@ 'liberty_vs_layout/(setup|hold|late|early)/FF' $(CHECKS_FAULT)/liberty-vs-layout.log \
 	  python3 scripts/liberty_vs_layout.py $(call view_pairs,SS,FF)
+
+# ----------------------------------------------------------------------
+# Tile layout inside the top's GDS
+# ----------------------------------------------------------------------
+
+# Stands in for the top's well check, which counts the wells inside the
+# tiles but not their taps: the tile's own sign-off judges its wells, and
+# this check holds every tile in the top's GDS to that same layout.
+tile-gds:
+	$(call require,$(CHECK_TOP_GDS) $(CHECK_TILE_GDS))
+	@$(run_check) $(CHECKS_WORK)/tile-gds.log python3 scripts/tile_gds.py \
+	  --top-gds $(CHECK_TOP_GDS) --tile-gds $(CHECK_TILE_GDS)
+
+# The tile's GDS with its first tap cell removed
+tile-gds-fault:
+	$(call require,$(CHECK_TOP_GDS) $(CHECK_TILE_GDS))
+	mkdir -p $(CHECKS_FAULT)
+	python3 -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  next(i for i in layout.cell("sdd_tile").each_inst() if i.cell.name.startswith("TAPCELL")).delete(); \
+	  layout.write(sys.argv[2])' $(CHECK_TILE_GDS) $(CHECKS_FAULT)/sdd_tile_tap_removed.gds
+	@$(expect_failure) $@ 'tile_gds/(taps|placements)' $(CHECKS_FAULT)/tile-gds.log python3 scripts/tile_gds.py \
+	  --top-gds $(CHECK_TOP_GDS) --tile-gds $(CHECKS_FAULT)/sdd_tile_tap_removed.gds
