@@ -70,3 +70,53 @@ Three failures are listed in signoff/pending:
 
 The bench-fed checks are to be judged again in the next whole run, once
 the testbench has settled.
+
+4. Whole run on the design of commit 4f4c888
+--------------------------------------------
+
+The same layout (annex_sdd-11, with the tile of sdd_tile-7) was run
+whole again once the testbench had settled at commit 4f4c888, after the
+tile's own run had given SIGNOFF PASS, with ``--record`` and
+``-j 4``. The rows ``annex_sdd:levels`` and ``annex_sdd:record`` were
+taken out of ``signoff/pending`` for it. It took 87 min, the DRC deck
+finishing last::
+
+    PASS  bench        16 of 16 items passed, 1759 s
+    PASS  coverage     3 of 3 items passed, 1839 s
+    PASS  power        4 of 4 items passed, 952 s
+    PASS  ir           2 of 2 items passed, 1980 s
+    PASS  gatesim      24 of 24 items passed, 2335 s
+    PASS  mutants      2 of 2 items passed, 4592 s
+            note: survivor 96 (control): rtl/sdd_saturating_counter.sv:28 ...
+            note: survivor 106 (control): rtl/sdd_config_sender.sv:65 ...
+    OPEN  lvs          6 of 7 items passed, 674 s
+            fail wells: 1104 n-wells reach no tap (fill every row) ... [open: tool: ...]
+    PASS  drc          3 of 3 items passed, 5206 s
+            note: the deck ran on 143 of the die's 714 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF OPEN annex_sdd (not signed off): 28 passed; open: lvs; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every check but the n-well item of LVS passed. That item stays open as a
+fault of the command (``signoff/pending``), and the own check
+``tile-gds`` stands in for it. The record check is not applicable in a
+run that writes the record. The figures of section 2 were given again
+by this run, now with the bench-fed checks judged.
+
+=============================  ==================================
+Figure                         annex_sdd-11, design of 4f4c888
+=============================  ==================================
+Setup, worst                   +20.4 ps at SS (feedthrough window)
+Setup, registers               +144.0 ps at SS
+Hold, worst                    +9.1 ps at FF
+Drop, VDD and VSS              1.72% and 1.39%, against 2%
+Power, workload at TT          127.1 mW (each tile at 3.05 mW)
+Lines and branches covered     98.8% and 97.7%
+Mutants caught                 30 of 30, control 18 of 20
+Gate-level runs                24 of 24
+=============================  ==================================
+
+The bench of the next commit adds a sweep of short core resets to run
+``test=core_reset``, which catches survivor 106. It was judged with
+``--only lock,design,bench,coverage,mutants,gatesim`` at both levels,
+not in a whole run (doc/verification.rst, section 2).

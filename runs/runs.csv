@@ -21,3 +21,4 @@ annex_sdd-10,annex_sdd,route,10.0,0,,0.0985,0,69155.9,35735,M6 every 5.4 um outs
 annex_sdd-11,annex_sdd,route,16.9,0,,0.0985,0,69155.9,35980,M8 phase puts two straps of each net across every SRAM and M7 every 2.7 um over them; flow drop 7.7 mV VDD and 8.4 mV VSS; pclk_s lead 32.1 to 93.3 ps
 annex_sdd-11,annex_sdd,signoff,20.4,0,9.1,0.0985,0,69155.9,35980,whole sign-off of 6_final.def; worst setup is the feedthrough window (register setup +144 ps at SS); drop 1.72% VDD 1.39% VSS in a power and ir run; FAIL on lvs wells (tool) levels record and bench-fed checks
 sdd_tile-7,sdd_tile,signoff,44.6,0,10.0,0,0,2898.0,21848,whole sign-off at commit 4f4c888 (bench with the tile case list); SIGNOFF PASS with 27 checks
+annex_sdd-11,annex_sdd,signoff,20.4,0,9.1,0.0985,0,69155.9,35980,whole sign-off on the design of 4f4c888 with --record; SIGNOFF OPEN with 28 checks passed and lvs wells open as a tool fault; drop 1.72% VDD 1.39% VSS
