@@ -22,44 +22,48 @@ simulator and the timer that the checks use are set in ``tools/checks.mk``.
 ---------------------
 
 The checks, their inputs and the data they were last run on are listed below. The
-routed tile is sdd_tile-7 and the routed top annex_sdd-9, and the flat runs take both
-levels' netlists and parasitics from the sign-off's export of these layouts. The top's
-sign-off report was not yet written, so the IR sum could not run.
+routed tile is sdd_tile-7 and the routed top annex_sdd-11, and the flat runs take both
+levels' netlists and parasitics from the sign-off's export of these layouts in the whole
+runs at commit 4f4c888.
 
 =================  ==============================  =======================  ============================================  ==========================
 Check              Reads                           Target                   Status                                        Run
 =================  ==============================  =======================  ============================================  ==========================
-Scan shift         Netlists written from both      ``scan-shift``           Passed: tile chains of 1337 and 1338 flops,   sdd_tile-7, annex_sdd-9
+Scan shift         Netlists written from both      ``scan-shift``           Passed: tile chains of 1337 and 1338 flops,   sdd_tile-7, annex_sdd-11
                    levels' databases                                        top chains of 1519 to 1521 flops and the APB
                                                                             chain of 100
 Reset to known     RTL of the macro and its tiles  ``reset-x``              Passed: 2437 ``clk`` cycles with 1974 output  RTL as committed, seed 1
 outputs                                                                     beats and 227 ``pclk`` cycles with 35
                                                                             answers, no unknown control output
-SLVT share         Final DEF of both levels        ``slvt-share``           Passed: 0.72% of 209,037 cells (tile 0.86%,   sdd_tile-7, annex_sdd-9
+SLVT share         Final DEF of both levels        ``slvt-share``           Passed: 0.71% of 210,764 cells (tile 0.86%,   sdd_tile-7, annex_sdd-11
                                                                             top 0)
-Clock tree         Routed netlists and parasitics  ``clock-tree``           Passed: insertion 370.8 ps (SS) and 224.3 ps  sdd_tile-7, annex_sdd-9
-                   of both levels, flat                                     (FF), skew 31.4 ps (SS) and 19.9 ps (FF)
+Clock tree         Routed netlists and parasitics  ``clock-tree``           Passed: insertion 374.9 ps (SS) and 228.4 ps  sdd_tile-7, annex_sdd-11
+                   of both levels, flat                                     (FF), skew 29.4 ps (SS) and 22.0 ps (FF)
                                                                             over 24,337 clock pins
-Flat timing        Routed netlists and parasitics  ``flat-timing``          Passed in both modes: setup +17.2 ps (SS, an  sdd_tile-7, annex_sdd-9
+Flat timing        Routed netlists and parasitics  ``flat-timing``          Passed in both modes: setup +20.3 ps (SS, an  sdd_tile-7, annex_sdd-11
                    of both levels, flat, both                               APB feedthrough), hold +32.0 ps (SS) and
-                   modes                                                    +7.8 ps (FF)
-Tile utilization   Final DEF of both levels, tile  ``tile-channels``        Passed: tile 52.62%, widest channel 9.72 um   sdd_tile-7, annex_sdd-9
+                   modes                                                    +9.0 ps (FF)
+Tile utilization   Final DEF of both levels, tile  ``tile-channels``        Passed: tile 52.62%, widest channel 9.72 um   sdd_tile-7, annex_sdd-11
 and channels       abstract
-APB feedthrough    Top netlist and parasitics,     ``apb-feedthrough``      Passed: slowest forward path 162.1 ps,        sdd_tile-7, annex_sdd-9
-                   flat                                                     response OR 114.2 ps and ``pclk_s`` 73.5 ps
-                                                                            (SS). ``pclk_s`` leads by 69.3 to 90.4 ps
-                                                                            (SS) and 35.8 to 48.8 ps (FF)
-APB stack          Arc tables of the feedthrough   ``apb-stack``            Passed: read of copy 7 at the DSP 1897.4 ps   sdd_tile-7, annex_sdd-9
+APB feedthrough    Top netlist and parasitics,     ``apb-feedthrough``      Passed: slowest forward path 161.5 ps,        sdd_tile-7, annex_sdd-11
+                   flat                                                     response OR 113.9 ps and ``pclk_s`` 75.6 ps
+                                                                            (SS). ``pclk_s`` leads by 64.5 to 87.6 ps
+                                                                            (SS) and 32.0 to 46.3 ps (FF)
+APB stack          Arc tables of the feedthrough   ``apb-stack``            Passed: read of copy 7 at the DSP 1939.3 ps   sdd_tile-7, annex_sdd-11
                    check                                                    after ``pclk`` (SS). Write at copy 7 with
-                                                                            setup slack 3884.3 ps (SS) and hold slack
-                                                                            297.0 ps (FF)
-LEF abutment       Abstract written from the       ``lef-abutment``         Passed: 90 south pins meet their north twins  annex_sdd-9
+                                                                            setup slack 4008.7 ps (SS) and hold slack
+                                                                            279.2 ps (FF)
+LEF abutment       Abstract written from the       ``lef-abutment``         Passed: 90 south pins meet their north twins  annex_sdd-11
                    top's database
-IR sum             Both levels' sign-off reports   ``ir-sum``               Failed: no report of the top. Tile 0.133%     sdd_tile-7 sign-off
-                                                                            (VDD) and 0.139% (VSS)
-Timing views       Macro views written from the    ``liberty-vs-layout``    Passed: 5988 arcs at each corner within 2.0   Views of annex_sdd-9 with
+IR sum             Both levels' sign-off reports   ``ir-sum``               Passed: VDD 1.855% (tile 0.133%, top          sdd_tile-7 and annex_sdd-11
+                                                                            1.722%), VSS 1.531% (0.139% and 1.393%),      sign-off
+                                                                            limit 3%
+Timing views       Macro views written from the    ``liberty-vs-layout``    Passed: 5988 arcs at each corner within 2.0   Views of annex_sdd-11 with
                    routed top, flat port timing                             ps (SS, TT and FF)                            the tile views of
                                                                                                                           sdd_tile-7
+Tile GDS           GDS of both levels              ``tile-gds``             Passed: 8 tiles, each equal to the tile's     sdd_tile-7, annex_sdd-11
+                                                                            own GDS (830 taps, 285,717 placements, every
+                                                                            drawn layer)
 =================  ==============================  =======================  ============================================  ==========================
 
 The checks take their inputs from the make variables below, whose defaults point at the
@@ -142,6 +146,14 @@ constraints' derates, and clock to output and the feedthrough arcs without, beca
 timer derates a view's delay arcs but not its checks. ``rst_n`` and ``presetn`` are left
 out, since the constraints bound them with a delay of their own.
 
+**Tile GDS.** The sign-off's n-well item at the top counts the wells inside the tiles
+but not their taps, so the tiles' wells are judged by the tile's own sign-off. The check
+requires eight tile instances in the top's GDS and holds the tile cell there to the
+tile's own GDS: the same tap count, the same placements and, cell by cell, the same
+merged shapes on every layer. Shapes are compared merged because the top's GDS merge
+reads each kit cell from the kit and again from the tile, which doubles its shapes in
+place.
+
 **IR sum.** The drop of each supply net is read from both levels' sign-off reports (the
 items ``drop/NET`` of the check ir) and added, since the tile's drop stacks on the
 top's.
@@ -166,10 +178,49 @@ Target                       Bad input                                          
 ``lef-abutment-fault``       Abstract with ``apb_s_paddr[3]`` moved 0.144 um east               ``lef_abutment/aligned``
 ``ir-sum-fault``             Reports with 0.95% and 2.15% on VSS                                ``ir_sum/VSS``
 ``liberty-vs-layout-fault``  The slow view offered as the fast one                              ``liberty_vs_layout/.../FF``
+``tile-gds-fault``           Tile GDS with its first tap cell removed                           ``tile_gds/taps`` or ``placements``
 ===========================  =================================================================  =====================================
 
-Each fault case was seen to fail as required on sdd_tile-7 and annex_sdd-9, with the
-top's parasitics then taken from its flow's extraction, on which every check but the IR
-sum passes. With the heavy tile parasitics, for example, the flat insertion grew from
-361.1 to 954.2 ps, the skew from 31.4 to 624.4 ps and the worst setup slack from +18.0
+Each fault case was seen to fail as required on sdd_tile-7 and annex_sdd-11, with the
+reports of the whole sign-off runs on the design of commit 4f4c888, on which every
+check passes. With the heavy tile parasitics, for example, the flat insertion grew from
+374.9 to 968.0 ps, the skew from 29.4 to 622.5 ps and the worst setup slack from +20.3
 to -3508.4 ps at SS.
+
+2 Surviving mutants
+===================
+
+The sign-off's mutant check passes at both levels. The bench of commit 4f4c888 left the
+mutants listed below alive. Each was studied against the RTL, and the bench was extended
+where a legal input sequence could show the change.
+
+=========  ===========================================  ==================================================
+Mutant     Change                                       Finding
+=========  ===========================================  ==================================================
+Tile 13    The clock of the clock gate of the last      Not observable. The register loads the same value
+           extraction stage's found register            half a cycle early, because both of its sources
+           inverted (``sdd_clock_gate.sv``, line 12)    are loaded four edges earlier and held for at least
+                                                        four cycles under the tile's load spacing. No
+                                                        register that loads on the rising edge inside that
+                                                        half cycle reads it. Argued by hand, not proved by
+                                                        a tool, and only for loads at least four cycles
+                                                        apart.
+Tile 105   ``|cycle[EARLY_LRPS-2:0]`` stuck at 1 in the  Equivalent. The taken positions are read only in
+           load of the taken positions                  the early search cycles, each of which follows a
+           (``sdd_lrp_search.sv``, line 41)             codeword load that clears them, and the original
+                                                        loads with the same input in every cycle between.
+                                                        A property check outside the repository agreed,
+                                                        with the clock gate modelled as an enable.
+Top 96     ``increment != 2'd0`` inverted in the        Not reachable. The change acts only when the
+           saturation of the CORRECTED counter          count's upper 31 bits are all ones, which takes at
+           (``sdd_saturating_counter.sv``, line 28)     least 2,147,483,647 edges (2.02 s of traffic). The
+                                                        bench's runs stop after 40 us, and the bench does
+                                                        not write registers inside the design.
+Top 106    Next value of the configuration sender's     Caught after the bench was extended. A sweep of 44
+           request inverted (``sdd_config_sender.sv``,  short core resets over the ``pclk`` phase in run
+           line 65)                                     ``test=core_reset`` reads STATUS after each, and
+                                                        CONFIG_PENDING stays 0 after about a third of them
+                                                        on the mutant. The catch depends on the phase of
+                                                        the request, so it rests on the seed. With the
+                                                        sweep the top's control draw gives 19 of 20.
+=========  ===========================================  ==================================================

@@ -120,3 +120,18 @@ The bench of the next commit adds a sweep of short core resets to run
 ``test=core_reset``, which catches survivor 106. It was judged with
 ``--only lock,design,bench,coverage,mutants,gatesim`` at both levels,
 not in a whole run (doc/verification.rst, section 2).
+
+5. Bench with the reset sweep
+-----------------------------
+
+With the sweep of short core resets in ``test=core_reset``, both levels
+were run with ``--only lock,design,bench,coverage,mutants,gatesim``
+(``-j 8`` at the top, ``-j 5`` at the tile)::
+
+    annex_sdd  bench 16 of 16, gatesim 24 of 24, coverage 98.8% lines and 97.7% branches,
+               mutants 30 of 30 and control 19 of 20 (survivor 96)
+    sdd_tile   bench 15 of 15, gatesim 24 of 24, coverage 98.3% lines and 95.7% branches,
+               mutants 29 of 30 and control 19 of 20 (survivors 13 and 105)
+
+Throughput and latency are unchanged (272.05 Gb/s, 22 cycles). The
+workload run, whose activity gives the power figure, is unchanged.

@@ -455,6 +455,28 @@ module annex_sdd_tb;
     set_rst_n(1'b1);
   endtask
 
+  // rst_n falls `offset_ps` after a rising pclk edge (before it when
+  // negative), moved clear of the clk edges, and stays low for `edges`
+  // rising clk edges
+  task automatic core_pulse_near_pclk(int offset_ps, int edges);
+    int period_ps;
+    int phase_ps;
+    period_ps = clk_low_ps + clk_high_ps;
+    @(negedge pclk);
+    #((PCLK_HALF_PS + offset_ps) * 1ps);
+    phase_ps = (int'($realtime / 1ps) - 1 - clk_low_ps) % period_ps;
+    if (phase_ps < 40) #((40 - phase_ps) * 1ps);
+    else if (phase_ps > period_ps - 100) #((period_ps - phase_ps + 40) * 1ps);
+    set_rst_n(1'b0);
+    if (edges == 0) begin
+      #40ps;
+    end else begin
+      repeat (edges) @(posedge clk);
+      #(clk_high_ps / 2 * 1ps);
+    end
+    set_rst_n(1'b1);
+  endtask
+
   // presetn falls 2 ns after a falling pclk edge and rises 2 ns after the
   // falling edge `edges` cycles later (with 0, 1 ns later in the same
   // cycle). Sets the edges E and F of the reset rules.
@@ -749,6 +771,17 @@ module annex_sdd_tb;
       master.reg_read(ADDR_STATUS, status);
       #100ns;
       master.wait_settled();
+    end
+
+    // The same with the fall swept over the pclk phase in 200 ps steps
+    for (int n = 0; n < 44; n++) begin
+      logic [31:0] status;
+      core_pulse_near_pclk(-2000 + 200 * (n % 22), n / 22);
+      while (state.now_ns() < state.core_fall_ns + 38.5) #100ps;
+      master.reg_read(ADDR_STATUS, status);
+      #100ns;
+      master.wait_settled();
+      if (n % 2 == 1) pclk_cycles(1);
     end
 
     // Counter reads against core resets: one that the APB side sees right
