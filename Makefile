@@ -180,8 +180,11 @@ handoff: macro-views macro-lef clock-tree
 	  grep -h '^PASS clock_tree/\(insertion\|skew\|sinks\)' $(CHECKS_WORK)/clock-tree-SS.log $(CHECKS_WORK)/clock-tree-FF.log; } \
 	  > $(HANDOFF)/annex_sdd_clock_latency.rpt
 	cp $(TOP_BASE)/6_final.gds $(HANDOFF)/annex_sdd.gds
-	cp build/signoff/annex_sdd/layout/final.v $(HANDOFF)/annex_sdd.v
-	cp build/signoff/annex_sdd/parasitics/*.spef $(HANDOFF)/
+	cat build/signoff/annex_sdd/layout/final.v build/signoff/sdd_tile/layout/final.v > $(HANDOFF)/annex_sdd.v
+	for corner in SS TT FF; do \
+	  cp build/signoff/annex_sdd/parasitics/$$corner.spef $(HANDOFF)/annex_sdd_$$corner.spef; \
+	  cp build/signoff/sdd_tile/parasitics/$$corner.spef $(HANDOFF)/sdd_tile_$$corner.spef; \
+	done
 	cp constraints/annex_sdd_func.sdc constraints/annex_sdd_shift.sdc constraints/annex_sdd_ports.sdc $(HANDOFF)/
 	cp $(CHECK_MACRO_VIEWS)/annex_sdd_*.lib $(CHECK_MACRO_LEF) $(HANDOFF)/
 

@@ -229,10 +229,12 @@ View                          Source
 LEF abstract                  Pins, obstructions and supply pins of the routed macro
 GDS                           Routed top merged with the tile's GDS; the SRAM is an
                               empty view of the platform
-Netlist                       Routed top, tiles and SRAMs as instances
+Netlist                       Routed top and routed tile in one file, the SRAMs as
+                              instances
 Liberty, SS, TT and FF        Timing models, one corner a session, within 10 ps of
                               the routed macro's port timing
-SPEF                          Extracted parasitics of the top
+SPEF, SS, TT and FF           Extracted parasitics of the top and of the tile, to be
+                              read into each tile instance
 SDC                           ``func`` and ``shift`` constraints of the macro
 Pin order                     Every pin with its edge, layer and position
 Clock latency report          The figures of section 5 at each corner
