@@ -74,3 +74,9 @@ max    = 28
 figure = "decode_latency_spread"
 value  = "bench_max_decode_latency - bench_min_decode_latency"
 max    = 0
+
+# Outline, fixed at RTL freeze: 415.8 x 166.32 um (2.5:1)
+[[goal]]
+figure = "die_area_um2"
+min    = 69155.0
+max    = 69156.5

@@ -25,3 +25,9 @@ name           = "clk"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline, fixed at RTL freeze: 76.68 x 76.68 um at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 5879.0
+max    = 5880.5

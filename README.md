@@ -85,9 +85,6 @@ Open (each row of `signoff/pending` gives the figure and the cause):
   and so sees none of their taps. It is listed as a fault of the command.
   The own check `tile-gds` stands in: every tile in the top's GDS equals
   the tile's own GDS, whose wells pass in the tile's sign-off.
-- The locked planned cell counts are twice the estimates of the
-  requirements, so the size check does not hold the estimates (project
-  row `lock-cells`).
 - The top holds about 36,000 cells of its own against the estimate of
   14,000: repeaters of the broadcast buses, the feedthrough chains and
   hold buffers.
