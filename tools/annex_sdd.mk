@@ -87,7 +87,21 @@ annex_sdd-route:
 # and the pictures read
 annex_sdd-final:
 	$(ANNEX_SDD_FLOW) finish
+	$(ANNEX_SDD_STREAM)
 	$(call ANNEX_SDD_CLOCK_REPORT,6_final)
+
+# The flow's merge adds the tile's copy of each kit cell to the kit's own,
+# which draws those cells twice. The macro's GDS is streamed again with
+# each cell once and without time stamps; the flow's file stays as
+# 6_1_merged.gds.
+ANNEX_SDD_CELL_GDS = $(foreach vt,L R,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+ANNEX_SDD_STREAM = klayout -zz -r $(ANNEX_SDD_ROOT)/scripts/gds_stream.py \
+	  -rd tech=$(ANNEX_SDD_WORK)/objects/asap7/annex_sdd/base/klayout.lyt \
+	  -rd def_file=$(ANNEX_SDD_RESULTS)/6_final.def -rd top=annex_sdd \
+	  -rd cells="$(ANNEX_SDD_CELL_GDS)" -rd blocks=$(ANNEX_SDD_ROOT)/build/sdd_tile/results/asap7/sdd_tile/base/6_final.gds \
+	  -rd allow_empty='fakeregfile.*' -rd out=$(ANNEX_SDD_RESULTS)/6_final.gds \
+	  > $(ANNEX_SDD_WORK)/logs/asap7/annex_sdd/base/6_2_stream.log 2>&1 \
+	  || { tail -5 $(ANNEX_SDD_WORK)/logs/asap7/annex_sdd/base/6_2_stream.log; exit 1; }
 
 # Pictures of the routed layout at full size, and the small one of the
 # documents
