@@ -35,6 +35,11 @@ export ADDITIONAL_LEFS = $(SDD_TILE_LEF) $(SRAM_LEF)
 # LVT comes first, so the clock buffers of the long trunk are LVT.
 export ASAP7_USE_VT = LVT RVT
 
+# The rows take the tiles' tap cell, not the LVT one that the first Vt
+# gives. The top's well check counts the taps of the cell that its own
+# rows use, so with a second tap cell it misses every tap in the tiles.
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
+
 # Slow corner for setup and the placement report, fast corner for hold,
 # and the typical corner for the clock reports alone. The SRAM has a
 # typical view only, so it stands in every corner.
