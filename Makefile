@@ -155,6 +155,41 @@ pictures:
 	$(call picture,$(TOP_BASE)/6_final.def,annex_sdd,$(TILE_WORK)/views/sdd_tile.lef $(ASAP7_LEF)/fakeregfile_128x64.lef)
 
 # ----------------------------------------------------------------------
+# Cell counts against the estimates
+# ----------------------------------------------------------------------
+
+CENSUS_RUNS  := --tile-run sdd_tile-7 --top-run annex_sdd-12
+CENSUS_LEFS  := $(CELL_LEFS) $(ASAP7_LEF)/fakeregfile_128x64.lef $(TILE_WORK)/views/sdd_tile.lef
+CENSUS_FAULT := build/stamps/cell_census_fault
+cell_census = python3 scripts/cell_census.py $(CENSUS_RUNS) $(addprefix --lef ,$(CENSUS_LEFS)) \
+  --tile-netlist $(TILE_WORK)/synth/sdd_tile.v --tile-def $(TILE_BASE)/6_final.def \
+  --top-netlist $(TOP_WORK)/synth/annex_sdd.v --top-def $(1)
+
+.PHONY: cell-census cell-census-check cell-census-fault
+
+cell-census:
+	mkdir -p build/stamps
+	$(call cell_census,$(TOP_BASE)/6_final.def) --output build/stamps/cell_census.rst
+
+# The specification must hold the table exactly as generated
+cell-census-check:
+	$(call cell_census,$(TOP_BASE)/6_final.def) --compare doc/specification.rst --output /dev/null
+
+# A top layout with one more cell, whose name no rule knows, and a copy of
+# the specification with one total changed
+cell-census-fault:
+	mkdir -p $(CENSUS_FAULT)
+	awk '/^COMPONENTS [0-9]+ ;/ { print "COMPONENTS " $$2 + 1 " ;"; \
+	  print "    - spare_0 BUFx2_ASAP7_75t_R + PLACED ( 20000 20000 ) N ;"; next } { print }' \
+	  $(TOP_BASE)/6_final.def > $(CENSUS_FAULT)/annex_sdd.def
+	scripts/expect_failure.sh $@ 'cell_census/unclassified' $(CENSUS_FAULT)/unclassified.log \
+	  $(call cell_census,$(CENSUS_FAULT)/annex_sdd.def) --output /dev/null
+	perl -pe 's/^(Total\s+)(\d)/$$1 . ($$2 % 9 + 1)/e' doc/specification.rst > $(CENSUS_FAULT)/specification.rst
+	! cmp -s doc/specification.rst $(CENSUS_FAULT)/specification.rst
+	scripts/expect_failure.sh $@ 'cell_census/compare' $(CENSUS_FAULT)/compare.log \
+	  $(call cell_census,$(TOP_BASE)/6_final.def) --compare $(CENSUS_FAULT)/specification.rst --output /dev/null
+
+# ----------------------------------------------------------------------
 # Sign-off: every level from a clean checkout to GDS, the command, and the
 # project's own checks
 # ----------------------------------------------------------------------
