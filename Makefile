@@ -194,34 +194,94 @@ cell-census-fault:
 # project's own checks
 # ----------------------------------------------------------------------
 
-.PHONY: signoff annex_sdd-layout handoff
+.PHONY: signoff annex_sdd-layout handoff release-views
+
+SIGNOFF_FLAGS ?= --record --release
+VIEWS_SIGNOFF := build/signoff/annex_sdd.views
 
 annex_sdd-layout: sdd_tile-views
 	$(MAKE) -f tools/annex_sdd.mk annex_sdd-place annex_sdd-cts annex_sdd-route annex_sdd-final
 
+# The top's Liberty views are written from its extracted parasitics, and
+# its whole run holds them equal to the committed ones. A run of the
+# parasitics alone gives their SPEF first, so that the views stand built
+# before the run that compares them.
 signoff: sdd_tile-views annex_sdd-layout
-	signoff run signoff/sdd_tile.toml -j $(SIGNOFF_CORES) || true
-	signoff run signoff/annex_sdd.toml -j $(SIGNOFF_CORES) || true
+	signoff run signoff/sdd_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || true
+	signoff run signoff/annex_sdd.toml --only parasitics -j $(SIGNOFF_CORES) --out $(VIEWS_SIGNOFF)
+	rm -rf $(HANDOFF)
+	$(MAKE) handoff CHECK_TOP_SIGNOFF=$(VIEWS_SIGNOFF)
+	signoff run signoff/annex_sdd.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || true
 	$(MAKE) own-checks
 	grep -h '"verdict"' build/signoff/sdd_tile/report.json build/signoff/annex_sdd/report.json
 
+# ----------------------------------------------------------------------
 # Hand-off views of the macro for the DSP team
-HANDOFF := build/handoff
+# ----------------------------------------------------------------------
 
-handoff: macro-views macro-lef clock-tree
+HANDOFF        := $(HANDOFF_VIEWS)
+HANDOFF_HEADER := Written by make handoff
+RELEASE        := release
+HANDOFF_SPEFS  := $(foreach level,annex_sdd sdd_tile,$(foreach corner,SS TT FF,$(level)_$(corner).spef))
+RELEASE_VIEWS  := annex_sdd.lef annex_sdd_slow.lib annex_sdd_typical.lib annex_sdd_fast.lib \
+  annex_sdd_func.sdc annex_sdd_shift.sdc annex_sdd_pin_order.txt annex_sdd_clock_latency.rpt
+
+# Text views begin with a line naming this target, in the comment of
+# their format, in place of the writer's own line. The parasitics lose their extraction date, so that the
+# same layout gives the same bytes. Each mode's constraints take the
+# shared port constraints in place of their source line.
+handoff: macro-views macro-lef clock-latency
+	$(call require,$(CHECK_TOP_GDS) $(CHECK_TOP_DEF) $(CHECK_TOP_FINAL_V) $(CHECK_TILE_FINAL_V))
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	python3 scripts/pin_order.py $(TOP_BASE)/6_final.def $(HANDOFF)/annex_sdd_pin_order.txt
-	{ echo "# Clock insertion from the clk pin, flat over both levels, from scripts/clock_tree.tcl"; \
-	  grep -h '^PASS clock_tree/\(insertion\|skew\|sinks\)' $(CHECKS_WORK)/clock-tree-SS.log $(CHECKS_WORK)/clock-tree-FF.log; } \
-	  > $(HANDOFF)/annex_sdd_clock_latency.rpt
-	cp $(TOP_BASE)/6_final.gds $(HANDOFF)/annex_sdd.gds
-	cat build/signoff/annex_sdd/layout/final.v build/signoff/sdd_tile/layout/final.v > $(HANDOFF)/annex_sdd.v
-	for corner in SS TT FF; do \
-	  cp build/signoff/annex_sdd/parasitics/$$corner.spef $(HANDOFF)/annex_sdd_$$corner.spef; \
-	  cp build/signoff/sdd_tile/parasitics/$$corner.spef $(HANDOFF)/sdd_tile_$$corner.spef; \
+
+	{ echo "# $(HANDOFF_HEADER)"; sed '/^# generated-by: /d' $(CHECK_MACRO_LEF); } > $(HANDOFF)/annex_sdd.lef
+	for view in slow typical fast; do \
+	  { echo "/* $(HANDOFF_HEADER) */"; sed '/^\/\* generated-by: .*\*\/$$/d' $(CHECK_MACRO_VIEWS)/annex_sdd_$$view.lib; } \
+	    > $(HANDOFF)/annex_sdd_$$view.lib; \
 	done
-	cp constraints/annex_sdd_func.sdc constraints/annex_sdd_shift.sdc constraints/annex_sdd_ports.sdc $(HANDOFF)/
-	cp $(CHECK_MACRO_VIEWS)/annex_sdd_*.lib $(CHECK_MACRO_LEF) $(HANDOFF)/
+
+	for mode in func shift; do \
+	  { echo "# $(HANDOFF_HEADER)"; \
+	    sed -e '/^source constraints\/annex_sdd_ports\.sdc$$/{r constraints/annex_sdd_ports.sdc' -e 'd}' \
+	      constraints/annex_sdd_$$mode.sdc; } > $(HANDOFF)/annex_sdd_$$mode.sdc; \
+	  grep -q '^set_load 4 \[all_outputs\]$$' $(HANDOFF)/annex_sdd_$$mode.sdc; \
+	  if grep -q '^source constraints/' $(HANDOFF)/annex_sdd_$$mode.sdc; then exit 1; fi; \
+	done
+
+	python3 scripts/pin_order.py $(CHECK_TOP_DEF) $(HANDOFF)/pin_order.txt
+	{ echo "# $(HANDOFF_HEADER)"; cat $(HANDOFF)/pin_order.txt; } > $(HANDOFF)/annex_sdd_pin_order.txt
+	rm $(HANDOFF)/pin_order.txt
+
+	{ echo "# $(HANDOFF_HEADER)"; \
+	  echo "# Clock insertion of annex_sdd, flat over the top and its tiles, in the functional mode without derate:"; \
+	  echo "# rising edge from the clock pin to every register clock pin of that clock, and for clk every SRAM clock pin."; \
+	  echo "# latency_ps is the mean insertion over those pins. The macro's port budgets count from the mean clock"; \
+	  echo "# arrival, so the DSP's clock tree should take latency_ps as the insertion delay of the clock pin."; \
+	  printf '%-8s %-6s %6s %11s %9s %9s %10s\n' '# clock' corner sinks earliest_ps latest_ps skew_ps latency_ps; \
+	  for clock in clk pclk; do \
+	    for corner in SS TT FF; do grep "^$$clock " $(CLOCK_LATENCY)/latency_$$corner.txt; done; \
+	  done; } > $(HANDOFF)/annex_sdd_clock_latency.rpt
+
+	cp $(CHECK_TOP_GDS) $(HANDOFF)/annex_sdd.gds
+	cat $(CHECK_TOP_FINAL_V) $(CHECK_TILE_FINAL_V) > $(HANDOFF)/annex_sdd.v
+	for corner in SS TT FF; do \
+	  sed '1,20s/^\*DATE .*/*DATE ""/' $(subst CORNER,$$corner,$(CHECK_TOP_SPEFS)) > $(HANDOFF)/annex_sdd_$$corner.spef; \
+	  sed '1,20s/^\*DATE .*/*DATE ""/' $(subst CORNER,$$corner,$(CHECK_TILE_SPEFS)) > $(HANDOFF)/sdd_tile_$$corner.spef; \
+	done
+
+# Commit-ready text views and the manifest of every view, from the last
+# make handoff. The GDS, netlist and parasitics stay in the build.
+release-views:
+	@for view in $(RELEASE_VIEWS) annex_sdd.gds annex_sdd.v $(HANDOFF_SPEFS); do \
+	  [ -s $(HANDOFF)/$$view ] || { echo "$(HANDOFF)/$$view is missing, run make handoff first"; exit 1; }; \
+	done
+	mkdir -p $(RELEASE)
+	cp $(addprefix $(HANDOFF)/,$(RELEASE_VIEWS)) $(RELEASE)/
+	{ echo "# Written by make release-views"; \
+	  echo "# SHA-256, size in bytes and name of each hand-off view in $(HANDOFF)"; \
+	  python3 scripts/manifest.py write --folder $(HANDOFF); } > $(RELEASE)/MANIFEST.new
+	mv $(RELEASE)/MANIFEST.new $(RELEASE)/MANIFEST
 
 # ----------------------------------------------------------------------
 # Continuous integration

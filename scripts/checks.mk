@@ -60,10 +60,10 @@ run_check = scripts/run_check.sh
 expect_failure = scripts/expect_failure.sh
 
 OWN_CHECKS = scan-shift reset-x slvt-share clock-tree flat-timing tile-channels \
-  apb-feedthrough apb-stack lef-abutment ir-sum liberty-vs-layout tile-gds
+  apb-feedthrough apb-stack lef-abutment ir-sum liberty-vs-layout tile-gds handoff-manifest
 
 .PHONY: own-checks own-checks-faults $(OWN_CHECKS) $(addsuffix -fault,$(OWN_CHECKS)) \
-  check-netlists macro-lef macro-views apb-arcs
+  check-netlists macro-lef macro-views apb-arcs clock-latency
 
 # Every check runs, and the target fails if any of them failed.
 own-checks:
@@ -176,6 +176,20 @@ clock-tree:
 	env $(call flat_env,FF) CHECK_SDC=$(CHECK_FUNC_SDC) \
 	  $(run_check) $(CHECKS_WORK)/clock-tree-FF.log $(CHECK_TIMER) scripts/clock_tree.tcl || status=1; \
 	exit $$status
+
+# Insertion from the clk and pclk pins for the hand-off's clock report
+CLOCK_LATENCY := $(CHECKS_WORK)/clock_latency
+
+clock_latency = env $(call flat_env,$(1)) CHECK_SDC=$(CHECK_FUNC_SDC) CHECK_LATENCY=$(CLOCK_LATENCY)/latency_$(1).txt \
+  $(run_check) $(CLOCK_LATENCY)/latency-$(1).log $(CHECK_TIMER) scripts/clock_latency.tcl
+
+clock-latency:
+	$(call require,$(call flat_files,SS TT FF))
+	rm -rf $(CLOCK_LATENCY)
+	mkdir -p $(CLOCK_LATENCY)
+	@$(call clock_latency,SS)
+	@$(call clock_latency,TT)
+	@$(call clock_latency,FF)
 
 flat_timing = env $(call flat_env,$(1)) CHECK_MODE=$(2) CHECK_SDC=$(3) \
   $(run_check) $(CHECKS_WORK)/flat-timing-$(2)-$(1).log $(CHECK_TIMER) scripts/flat_timing.tcl
@@ -382,9 +396,8 @@ liberty-vs-layout-fault: macro-views
 # Tile layout inside the top's GDS
 # ----------------------------------------------------------------------
 
-# Stands in for the top's well check, which counts the wells inside the
-# tiles but not their taps: the tile's own sign-off judges its wells, and
-# this check holds every tile in the top's GDS to that same layout.
+# Every tile in the top's GDS holds the layout that the tile's own
+# sign-off judged: taps, placements and drawn shapes.
 tile-gds:
 	$(call require,$(CHECK_TOP_GDS) $(CHECK_TILE_GDS))
 	@$(run_check) $(CHECKS_WORK)/tile-gds.log python3 scripts/tile_gds.py \
@@ -399,3 +412,28 @@ tile-gds-fault:
 	  layout.write(sys.argv[2])' $(CHECK_TILE_GDS) $(CHECKS_FAULT)/sdd_tile_tap_removed.gds
 	@$(expect_failure) $@ 'tile_gds/(taps|placements)' $(CHECKS_FAULT)/tile-gds.log python3 scripts/tile_gds.py \
 	  --top-gds $(CHECK_TOP_GDS) --tile-gds $(CHECKS_FAULT)/sdd_tile_tap_removed.gds
+
+# ----------------------------------------------------------------------
+# Hand-off views against the committed manifest
+# ----------------------------------------------------------------------
+
+HANDOFF_VIEWS    ?= build/handoff
+HANDOFF_MANIFEST ?= release/MANIFEST
+
+handoff-manifest:
+	@$(run_check) $(CHECKS_WORK)/handoff-manifest.log python3 scripts/manifest.py check \
+	  --folder $(HANDOFF_VIEWS) --manifest $(HANDOFF_MANIFEST)
+
+# The views as built, against a manifest of themselves, with one byte of
+# the netlist changed
+handoff-manifest-fault:
+	$(call require,$(HANDOFF_VIEWS)/annex_sdd.v)
+	rm -rf $(CHECKS_FAULT)/handoff
+	mkdir -p $(CHECKS_FAULT)/handoff
+	python3 scripts/manifest.py write --folder $(HANDOFF_VIEWS) > $(CHECKS_FAULT)/handoff_MANIFEST
+	ln -sr -t $(CHECKS_FAULT)/handoff $(HANDOFF_VIEWS)/*
+	rm $(CHECKS_FAULT)/handoff/annex_sdd.v
+	python3 -c 'import sys; data = bytearray(open(sys.argv[1], "rb").read()); data[len(data) // 2] ^= 1; \
+	  open(sys.argv[2], "wb").write(data)' $(HANDOFF_VIEWS)/annex_sdd.v $(CHECKS_FAULT)/handoff/annex_sdd.v
+	@$(expect_failure) $@ 'handoff_manifest/annex_sdd\.v' $(CHECKS_FAULT)/handoff-manifest.log \
+	  python3 scripts/manifest.py check --folder $(CHECKS_FAULT)/handoff --manifest $(CHECKS_FAULT)/handoff_MANIFEST

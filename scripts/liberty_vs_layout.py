@@ -199,6 +199,11 @@ def main():
             result(gap <= TOLERANCE_PS, f"liberty_vs_layout/{kind}/{corner}",
                    f"largest difference {gap:.1f} ps at {key[1]} ({key[2]}, {key[3]}): view {model[key]:.1f}, "
                    f"layout {layout[key]:.1f} ps, of {len(compared)} arcs, limit {TOLERANCE_PS:g} ps")
+        if differences:
+            gap, key = differences[0]
+            result(gap <= TOLERANCE_PS, f"liberty_vs_layout/largest/{corner}",
+                   f"largest difference {gap:.1f} ps over all {len(differences)} arcs "
+                   f"({key[0]} {key[1]}, {key[2]} {key[3]}), limit {TOLERANCE_PS:g} ps")
         result(not unmodelled and not unrouted and differences, f"liberty_vs_layout/arcs/{corner}",
                f"{len(differences)} arcs in both, {len(unmodelled)} of the layout missing from the view"
                f"{listed(unmodelled)}, {len(unrouted)} of the view not found in the layout{listed(unrouted)}"

@@ -155,3 +155,41 @@ scheme = "qualified"
 from   = ["u_counters.corrected_snapshot", "u_counters.uncorrectable_snapshot", "u_counters.snapshot_error"]
 to     = ["u_apb_slave.prdata", "u_apb_slave.pslverr"]
 reason = "counter snapshots held from the acknowledge to the next request, read when the synchronized acknowledge is seen (Annex-SDD specification, section 7.3)"
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+# Committed text views, each equal to the one that make handoff writes
+# before this run
+[[rebuilt]]
+committed = "release/annex_sdd.lef"
+built     = "build/handoff/annex_sdd.lef"
+
+[[rebuilt]]
+committed = "release/annex_sdd_slow.lib"
+built     = "build/handoff/annex_sdd_slow.lib"
+
+[[rebuilt]]
+committed = "release/annex_sdd_typical.lib"
+built     = "build/handoff/annex_sdd_typical.lib"
+
+[[rebuilt]]
+committed = "release/annex_sdd_fast.lib"
+built     = "build/handoff/annex_sdd_fast.lib"
+
+[[rebuilt]]
+committed = "release/annex_sdd_func.sdc"
+built     = "build/handoff/annex_sdd_func.sdc"
+
+[[rebuilt]]
+committed = "release/annex_sdd_shift.sdc"
+built     = "build/handoff/annex_sdd_shift.sdc"
+
+[[rebuilt]]
+committed = "release/annex_sdd_pin_order.txt"
+built     = "build/handoff/annex_sdd_pin_order.txt"
+
+[[rebuilt]]
+committed = "release/annex_sdd_clock_latency.rpt"
+built     = "build/handoff/annex_sdd_clock_latency.rpt"
