@@ -20,10 +20,12 @@ CELL_LEFS  := $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7_
 design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
 
 # A stage is redone when the content of its inputs changes: each stamp
-# file is rewritten only when the checksum of its inputs differs.
+# file is rewritten only when the checksum of its inputs differs. Each
+# make process writes the checksum to a file of its own first, because
+# CI runs several at once.
 define content_stamp
-$(shell mkdir -p build/stamps && cat $(2) | sha256sum > build/stamps/$(1).new && \
-  (cmp -s build/stamps/$(1).new build/stamps/$(1).sha && rm build/stamps/$(1).new || mv build/stamps/$(1).new build/stamps/$(1).sha))build/stamps/$(1).sha
+$(shell mkdir -p build/stamps && cat $(2) | sha256sum > build/stamps/$(1).$$$$ && \
+  (cmp -s build/stamps/$(1).$$$$ build/stamps/$(1).sha && rm build/stamps/$(1).$$$$ || mv build/stamps/$(1).$$$$ build/stamps/$(1).sha))build/stamps/$(1).sha
 endef
 
 TILE_RTL_STAMP  := $(call content_stamp,sdd_tile_rtl,$(call design_files,sdd_tile) designs/sdd_tile.json constraints/sdd_tile_*.sdc tools/synth.tcl)
@@ -32,7 +34,7 @@ TILE_FLOW_STAMP := $(call content_stamp,sdd_tile_flow,flow/sdd_tile/* flow/commo
 TILE_CORES ?= 8
 TILE_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/sdd_tile/config.mk WORK_HOME=$(TILE_WORK) NUM_CORES=$(TILE_CORES)
 
-.PHONY: all function cases-check cases-check-fault sdd_tile-synth sdd_tile-place sdd_tile-placed-views sdd_tile-route sdd_tile-views \
+.PHONY: all function function-annex_sdd function-sdd_tile cases-check cases-check-fault sdd_tile-synth sdd_tile-place sdd_tile-placed-views sdd_tile-route sdd_tile-views \
         sdd_tile-equivalence sdd_tile-early annex_sdd-early check-floorplan ci clean
 
 all: ci
@@ -44,9 +46,11 @@ all: ci
 FUNCTION_CHECKS ?= lock,design,bench
 SIGNOFF_CORES   ?= 4
 
-function:
-	signoff run signoff/annex_sdd.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/annex_sdd.function
-	signoff run signoff/sdd_tile.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/sdd_tile.function
+# One target a level, so that CI can run the levels side by side
+function: function-annex_sdd function-sdd_tile
+
+function-annex_sdd function-sdd_tile: function-%:
+	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/$*.function
 
 # The bench's case files against their generator, and a file with one
 # changed metric, which the comparison must reject
@@ -110,7 +114,7 @@ sdd_tile-equivalence: $(TILE_WORK)/placed.def
 	$(EQUIVALENCE_OF) sdd_tile $(TILE_BASE)/3_6_place_repair_timing.odb clk
 
 sdd_tile-early: $(TILE_WORK)/placed.def
-	signoff run signoff/sdd_tile.toml --early $(TILE_WORK)/placed.def --out build/signoff/sdd_tile.early
+	signoff run signoff/sdd_tile.toml --early $(TILE_WORK)/placed.def -j $(SIGNOFF_CORES) --out build/signoff/sdd_tile.early
 
 # ----------------------------------------------------------------------
 # Top: placement is in the tool layer's annex_sdd.mk
@@ -119,7 +123,7 @@ sdd_tile-early: $(TILE_WORK)/placed.def
 # After annex_sdd-place
 annex_sdd-early:
 	cp $(TOP_BASE)/3_place.def $(TOP_WORK)/placed.def
-	signoff run signoff/annex_sdd.toml --early $(TOP_WORK)/placed.def --out build/signoff/annex_sdd.early
+	signoff run signoff/annex_sdd.toml --early $(TOP_WORK)/placed.def -j $(SIGNOFF_CORES) --out build/signoff/annex_sdd.early
 
 # ----------------------------------------------------------------------
 # Floorplan and scan targets
