@@ -6,108 +6,280 @@
 Annex-SDD Integration Notes
 ===========================
 
-1 Macro
-=======
+``annex_sdd`` is the soft-output Chase decoder of one 200G lane, built as one hard macro
+on ASAP7. The DSP places eight copies, one per lane, stacked north to south, with the
+equalizers to the west and the RS decoders to the east. Each copy takes LLRs at its
+west edge and gives decoded RS symbols at its east edge on its own ``clk``. It is
+programmed over an APB bus that enters the north edge of copy 0 and passes from copy to
+copy by abutment. Function, ports and registers are defined in the Annex-SDD
+specification and the Annex-SDD interface.
 
-``annex_sdd`` is one hard macro for one lane. The DSP places eight copies, stacked north
-to south, with the equalizers to the west and the RS decoders to the east. Its main
-physical figures are listed below.
+Every measured figure names the run that made it. annex_sdd-11 is the routed top and
+its whole sign-off on the design of commit 4f4c888, and sdd_tile-7 is the routed tile
+and its sign-off. A name in code type, such as ``apb-stack``, is one of the project's
+own checks, run on these two layouts, and its log is build/checks/NAME.log. Values
+without a run are design values of the Annex-SDD specification. A cell marked — is a
+figure that no report gives yet. The release run renews every figure.
 
-==================  ==============================================================
-Item                Value
-==================  ==============================================================
-Outline             415.800 x 166.320 um, 7700 sites by 616 rows, 2.5 : 1
-Contents            Eight tiles of 76.68 x 76.68 um in two rows, ten SRAMs
-                    (``fakeregfile_128x64``) in the east region
-Routing             M1 to M7 for signals, M8 and M9 for the supply grid only
-Keep-out            15.012 x 15.120 um at the north-east corner for the lane's
-                    voltage and temperature monitor, with no cells and no wires
-                    on M1 to M5
-Supplies            ``VDD`` and ``VSS``, pins on M9
-==================  ==============================================================
+1 Placement in the DSP
+======================
 
-Wires of the macro cross the keep-out on M6 and above only, and the DSP may route its
-own signals over it on those layers.
+1.1 Outline
+-----------
 
-2 Pins
-======
+The physical data of one copy are listed below.
 
-Every signal pin lies on the edge that its data flow takes. The pins are listed below by
-edge. Positions are pin centres from the lower left corner of the outline.
+=============  ==========================================================  ============
+Item           Value                                                       Run
+=============  ==========================================================  ============
+Outline        415.8 x 166.32 um, 7,700 sites by 616 rows, 2.5 : 1         annex_sdd-11
+Orientation    R0 in every copy
+Contents       Eight tiles of 76.68 x 76.68 um in two rows, ten SRAMs
+               (``fakeregfile_128x64``) in the east region
+Keep-out       x = 400.788 to 415.8 um, y = 151.2 to 166.32 um,            annex_sdd-11
+               15.012 x 15.12 um
+Signal layers  M1 to M7 in the top, M1 to M5 in the tiles                  annex_sdd-11
+Supply layers  M8 and M9, no signal wire                                   annex_sdd-11
+Abstract       M1 to M9 obstructed over the whole outline                  annex_sdd-11
+=============  ==========================================================  ============
 
-=====  ===========================================  =====  ================================
-Edge   Ports                                        Layer  Position
-=====  ===========================================  =====  ================================
-West   ``clk``                                      M4     y 83.148 um, the middle of the
-                                                           edge
-West   ``rst_n``, ``scan_en``, ``scan_in``,         M4     Within 3.7 um of ``clk``
-       ``scan_out``, ``in_valid``, ``in_start``
-West   ``in_llr[511:0]`` (slot 0)                   M4     Over the north tile row, in the
-                                                           order of the tile's inputs
-West   ``in_llr[1023:512]`` (slot 1)                M4     Over the south tile row
-East   ``out_valid``, ``out_start``,                M4     Below the keep-out, slot 0 north
-       ``out_data``                                        and slot 1 south of ``out_valid``
-North  ``pclk``, ``presetn``, ``apb_n_*``           M5     x 5.340 to 26.700 um, one pin
-                                                           every 0.240 um
-South  ``pclk_s``, ``presetn_s``, ``apb_s_*``       M5     At the x of the north pin of the
-                                                           same name and index
-=====  ===========================================  =====  ================================
+Every copy is placed R0. A mirrored copy would turn either its data pins away from the
+equalizers and RS decoders or its south APB pins away from the copy below.
 
-The north pins run in the order ``pclk``, ``presetn``, ``apb_n_psel[0]`` to ``[7]``,
-``penable``, ``pwrite``, ``paddr[0]`` to ``[11]``, ``pwdata[0]`` to ``[31]``,
-``prdata[0]`` to ``[31]``, ``pready`` and ``pslverr``. The pin order file of the hand-off
-(section 7) gives every pin with its layer and position.
+The keep-out at the north-east corner holds the lane's voltage and temperature monitor.
+It contains no cell of the macro and no wire on M1 to M5, and wires above M5 may cross
+it. Note that the abstract is written with every occupied layer bloated to the outline,
+so it obstructs the keep-out on every layer too (section 9).
 
-3 Abutment of stacked copies
-============================
+1.2 Pins
+--------
+
+Every signal pin lies on the edge that its data flow takes. The pins are listed below
+by edge, with positions of pin centres from the lower left corner of the outline.
+
+=====  ================================  =====  =====  ==========================================
+Edge   Ports                             Pins   Layer  Position
+=====  ================================  =====  =====  ==========================================
+West   ``clk``                           1      M4     y = 83.148 um, the middle of the edge
+West   ``rst_n``, ``in_valid``,          38     M4     Beside ``clk``, from y = 79.500 to
+       ``in_start``, ``scan_en``,                      86.796 um
+       ``scan_in``, ``scan_out``
+West   ``in_llr[511:0]`` (slot 0)        512    M4     y = 88.284 to 164.412 um over the north
+                                                       tile row, in the order of the tile inputs
+West   ``in_llr[1023:512]`` (slot 1)     512    M4     y = 78.012 down to 1.884 um over the south
+                                                       tile row
+East   ``out_valid``, ``out_start``      2      M4     y = 83.148 and 82.716 um
+East   ``out_data[143:0]`` (slot 0)      144    M4     y = 83.580 to 145.356 um, below the
+                                                       keep-out
+East   ``out_data[287:144]`` (slot 1)    144    M4     y = 82.284 down to 20.508 um
+North  ``pclk``, ``presetn``,            90     M5     x = 5.340 to 26.700 um, one pin every
+       ``apb_n_*``                                     0.240 um
+South  ``pclk_s``, ``presetn_s``,        90     M5     At the x of the north pin of the same name
+       ``apb_s_*``                                     and index
+=====  ================================  =====  =====  ==========================================
+
+The north pins run from west to east in the order ``pclk``, ``presetn``,
+``apb_n_psel[0]`` to ``[7]``, ``penable``, ``pwrite``, ``paddr[0]`` to ``[11]``,
+``pwdata[0]`` to ``[31]``, ``prdata[0]`` to ``[31]``, ``pready`` and ``pslverr``.
+
+The pin order file of the hand-off (``annex_sdd_pin_order.txt``) gives every signal
+pin with its edge, position and layer. ``make handoff`` writes it from the routed DEF
+with ``scripts/pin_order.py``, one line a pin, grouped by edge in the order west, north,
+east and south, and along each edge from south to north or from west to east. The pin
+counts and positions above are those of annex_sdd-11.
+
+1.3 Abutment of stacked copies
+------------------------------
 
 Copies are stacked with no gap and no offset in x, so that the south edge of copy k is
 the north edge of copy k + 1. Each south pin then meets the north pin of the same name
-and index in the copy below, and the APB bus needs no wire of the DSP between copies. The
-select shifts by one bit in every copy (``apb_s_psel`` = {1'b0, ``apb_n_psel[7:1]``}), so
-copy k answers to bit k of the select that the DSP drives into copy 0.
+and index in the copy below, and the APB bus needs no wire of the DSP between copies.
+The select shifts by one bit in every copy (``apb_s_psel`` = {1'b0,
+``apb_n_psel[7:1]``}), so copy k answers to bit k of the select that the DSP drives into
+copy 0. In annex_sdd-11 all 90 south pins meet their north twin at the same x and
+layer, and none touches another net's pin (``lef-abutment``).
 
 The DSP drives the north pins of copy 0 and ties ``apb_s_prdata``, ``apb_s_pready`` and
 ``apb_s_pslverr`` of copy 7 to 0. The south outputs of copy 7 are left open. Each copy
-has its own ``clk``, ``rst_n``, LLR inputs and decoded outputs on the west and east
-edges.
+has its own ``clk``, ``rst_n``, LLR inputs and decoded outputs on its west and east
+edges. The keep-outs of the copies stand one above the other at the east end of the
+stack, and the M9 supply straps of all copies line up (section 6.1).
 
-The M9 straps of the grid run to the north and south edges at the same x in every copy,
-so that the straps of stacked copies join. The keep-outs of the copies stand one above
-the other at the east end of the stack.
+2 Clocks
+========
 
-4 APB stack timing
-==================
+2.1 Clock latency
+-----------------
 
-4.1 Budget
-----------
+The macro has two clocks, asynchronous to each other. Their periods in each mode are
+listed below.
+
+========  ======  ======  =================================================
+Clock     func    shift   Enters
+========  ======  ======  =================================================
+``clk``   941 ps  10 ns   Each copy at the middle of its west edge
+``pclk``  10 ns   10 ns   Copy 0 at its north edge, every other copy from
+                          ``pclk_s`` of the copy above
+========  ======  ======  =================================================
+
+The core clock drives a balanced trunk in the channel between the tile rows, with taps
+to the eight tile clock pins, the west registers, and the east registers and SRAMs.
+``pclk`` drives a small tree for the APB block in the north-west. The latencies from the
+clock pins are listed below for the DSP's clock balancing. The means are taken midway
+between early and late arrival over the top's own registers, and the flat figures
+without derate over every register and SRAM clock pin of the top and its eight tiles.
+
+=================================================  ======  ======  ======  ==============
+Latency, ps                                        SS      TT      FF      Run
+=================================================  ======  ======  ======  ==============
+``clk``, mean over the top's registers             346.6   260.9   213.0   annex_sdd-11
+``clk``, port registers from the mean, largest     9.1     9.0     8.4     annex_sdd-11
+``clk``, earliest flop or SRAM, flat               345.5   —       206.4   ``clock-tree``
+``clk``, latest flop or SRAM, flat (limit 595)     374.9   —       228.4   ``clock-tree``
+``clk``, skew, flat (limit 100)                    29.4    —       22.0    ``clock-tree``
+``pclk``, mean over the APB registers              169.9   119.6   92.0    annex_sdd-11
+``pclk``, earliest to latest register, flat        —       —       —
+=================================================  ======  ======  ======  ==============
+
+The DSP's clock tree should take the mean latency above as the insertion delay of each
+copy's ``clk`` pin, and of the ``pclk`` pin of copy 0. The port budgets of section 3
+count from that mean. The Liberty models count their port timing from the clock pin and
+include these latencies.
+
+2.2 Forwarded APB clock
+-----------------------
+
+``pclk_s`` is ``pclk`` passed through a buffered chain to the south pin, where it
+becomes the ``pclk`` of the copy below. The forward APB signals pass through chains of
+the same cells under their pins, the data with three more stages, so that ``pclk_s``
+leads every forward signal by 30 to 100 ps at every corner before derate (Annex-SDD
+specification, section 13). Each feedthrough must take at most 0.3 ns, and the copy's
+own response must reach its north pins within 1.0 ns of ``pclk``.
+
+The feedthrough figures of one copy are listed below. The arcs are measured from pin to
+pin without derate, with each input driven by a BUFx2_ASAP7_75t_R and each output
+loaded with 4 fF. The own response is the arrival at the north pins after the ``pclk``
+edge at its pin, with derate. The last two rows are the derated window that the
+constraints check (section 4.2).
+
+======================================================  ==============  =====  ==============  ===================
+Figure, ps                                              SS              TT     FF              Run
+======================================================  ==============  =====  ==============  ===================
+``pclk`` to ``pclk_s``, rising edge                     73.9 to 75.6    —      43.4 to 44.2    ``apb-feedthrough``
+Forward, north pin to south pin, 53 signals             140.2 to 161.5  —      76.2 to 89.6    ``apb-feedthrough``
+``presetn`` to ``presetn_s``                            142.9 to 149.2  —      77.8 to 82.8    ``apb-feedthrough``
+Response OR, south pin to north pin, 34 signals         94.2 to 113.9   —      54.6 to 72.9    ``apb-feedthrough``
+Own response, ``pclk`` to north pin                     389.2 to 545.9  —      202.4 to 282.2  ``apb-stack``
+``pclk_s`` lead, least (at least 30)                    64.5            —      32.0            ``apb-feedthrough``
+``pclk_s`` lead, greatest (at most 100)                 87.6            —      46.3            ``apb-feedthrough``
+Window slack, data at most 125 ps behind ``pclk_s``     +20.4           +53.3  +71.2           annex_sdd-11
+Window slack, data never ahead of ``pclk_s``            +48.6           +33.4  +24.2           annex_sdd-11
+======================================================  ==============  =====  ==============  ===================
+
+3 Port budgets
+==============
+
+The modes ``func`` and ``shift`` read one set of port constraints, so every budget below
+holds in both. They differ only in the period of ``clk`` (941 ps and 10 ns) and in
+``scan_en``, held at 0 in ``func`` and at 1 in ``shift`` by case analysis. Every input,
+clock pins included, is driven by a BUFx2_ASAP7_75t_R, and every output drives 4 fF.
+Cells and nets take a derate of 5% early and late, and the SRAM 10%. Every clock
+carries an uncertainty of 30 ps for setup and 8 ps for hold.
+
+A delay on ``clk`` or ``pclk`` counts from the clock edge at the macro's mean register
+arrival of section 2.1. The timer takes as reference the register clock pin whose
+arrival lies nearest that mean at every corner. The DSP therefore launches and captures
+these ports with an edge that reaches its own registers the mean latency after the edge
+at the macro's clock pin. The virtual clock ``apb_feedthrough`` is ideal, and its edge
+stands at the north pins of the copy, at the ``pclk`` edge that launches the forward
+signals. The budgets are listed below.
+
++-----------------------------+------------+---------------------+--------+------+-------------------------------+
+| Ports                       | Delay      | Clock reference     | Max    | Min  | Meaning                       |
++=============================+============+=====================+========+======+===============================+
+| ``in_llr``, ``in_valid``,   | Input      | ``clk``, mean       | 330 ps | 0    | The DSP's data reach the pins |
+| ``in_start``                |            |                     |        |      | within 330 ps of its edge     |
++-----------------------------+------------+---------------------+--------+------+-------------------------------+
+| ``out_data``, ``out_valid``,| Output     | ``clk``, mean       | 375 ps | 0    | The DSP needs 375 ps from the |
+| ``out_start``               |            |                     |        |      | pins to its capture edge      |
++-----------------------------+------------+---------------------+--------+------+-------------------------------+
+| ``apb_n_psel``,             | Input      | ``pclk``, mean      | 4.5 ns | 0    | Budget of the DSP, or of the  |
+| ``apb_n_penable``,          |            |                     |        |      | copy above, into this copy's  |
+| ``apb_n_pwrite``,           |            |                     |        |      | registers                     |
+| ``apb_n_paddr``,            +------------+---------------------+--------+------+-------------------------------+
+| ``apb_n_pwdata``            | Input      | ``apb_feedthrough`` | 0      | 0    | Launch of the feedthrough     |
++-----------------------------+------------+---------------------+--------+------+-------------------------------+
+| ``apb_n_prdata``,           | Output     | ``pclk``, mean      | 9.0 ns | 0    | Own response within 1.0 ns of |
+| ``apb_n_pready``,           |            |                     |        |      | ``pclk``, inside the port's   |
+| ``apb_n_pslverr``           |            |                     |        |      | limit of 4.5 ns               |
+|                             +------------+---------------------+--------+------+-------------------------------+
+|                             | Output     | ``apb_feedthrough`` | 9.6 ns | 0    | Response OR within 300 ps     |
++-----------------------------+------------+---------------------+--------+------+-------------------------------+
+| ``apb_s_prdata``,           | Input      | ``apb_feedthrough`` | 100 ps | 0    | The copy below answers within |
+| ``apb_s_pready``,           |            |                     |        |      | 100 ps of the edge            |
+| ``apb_s_pslverr``           |            |                     |        |      |                               |
++-----------------------------+------------+---------------------+--------+------+-------------------------------+
+| ``apb_s_psel``,             | Output     | ``pclk_s``          | -155   | 8 ps | Forward data 0 to 125 ps      |
+| ``apb_s_penable``,          |            |                     | ps     |      | behind ``pclk_s`` (4.2)       |
+| ``apb_s_pwrite``,           +------------+---------------------+--------+------+-------------------------------+
+| ``apb_s_paddr``,            | Output     | ``apb_feedthrough`` | 9.7 ns | 0    | Forward feedthrough within    |
+| ``apb_s_pwdata``            |            |                     |        |      | 300 ps                        |
++-----------------------------+------------+---------------------+--------+------+-------------------------------+
+| ``pclk_s``                  | Generated clock of ``pclk`` at its pin, divided by 1, latency propagated         |
++-----------------------------+------------+---------------------+--------+------+-------------------------------+
+| ``presetn`` to its          | Max delay  | None                | 300 ps |      | Asynchronous, no hold check   |
+| synchronizer and to         |            |                     |        |      |                               |
+| ``presetn_s``               |            |                     |        |      |                               |
++-----------------------------+------------+---------------------+--------+------+-------------------------------+
+| ``rst_n`` to its            | Max delay  | None                | 500 ps |      | Asynchronous, no hold check   |
+| synchronizer                |            |                     |        |      |                               |
++-----------------------------+------------+---------------------+--------+------+-------------------------------+
+| ``scan_en``,                | Input and  | ``clk``, mean       | 100 ps | 0    | Core chains 0 to 15           |
+| ``scan_in[15:0]``,          | output     |                     |        |      |                               |
+| ``scan_out[15:0]``          |            |                     |        |      |                               |
++-----------------------------+------------+---------------------+--------+------+-------------------------------+
+| ``scan_in[16]``,            | Input and  | ``pclk``, mean      | 100 ps | 0    | APB chain 16                  |
+| ``scan_out[16]``            | output     |                     |        |      |                               |
++-----------------------------+------------+---------------------+--------+------+-------------------------------+
+
+The limits of the Annex-SDD specification are 330 ps, 375 ps and 4.5 ns for the three
+port groups and 0.8 ns for each feedthrough. The tighter APB figures are its design
+targets, which close a stack of eight copies (section 4). The crossings between ``clk``
+and ``pclk`` are bounded to 941 ps of data path delay, without clock latency and without
+a hold check.
+
+4 APB stack of eight copies
+===========================
+
+4.1 Stack timing
+----------------
 
 Eight copies share one APB port of the DSP, with a budget of 4.5 ns in each direction at
-the north pins of copy 0. A read of copy 7 takes ``pclk`` through seven ``pclk_s``
-feedthroughs, the response of copy 7 from its register, and seven response stages back to
-copy 0. A write of copy 7 takes its inputs through seven forward feedthroughs, which
-drift against ``pclk_s`` by their difference in every copy. The figures of one copy,
-routed and extracted (run annex_sdd-11), are listed below as delays before derate. Each
-is the largest over the paths of its kind, unless marked least.
+the north pins of copy 0 and ``pclk`` at 100 MHz. The longest access is one to copy 7.
+A read takes ``pclk`` through seven ``pclk_s`` feedthroughs, the response of copy 7 from
+its register, and seven response OR stages back to copy 0, where it must arrive within
+10 - 4.5 = 5.5 ns of the ``pclk`` edge. A write takes the forward signals through seven
+copies, in each of which they may fall behind ``pclk_s`` by their difference in delay.
+Each copy may lag by at most 125 ps with derate, so copy 7 sees its inputs at most
+0.875 ns later than its own budget of 4.5 ns (Annex-SDD specification, section 13). Down
+the stack the forward signals must never gain on the clock, so that every copy keeps its
+own hold margin.
 
-=============================================  ======  ======  ======
-Path, ps                                       SS      TT      FF
-=============================================  ======  ======  ======
-``pclk`` to ``pclk_s``, t_c                    104.5   71.9    54.3
-Forward, north to south pin, t_f               195.4   133.5   100.2
-Forward, north to south pin, least             168.2   115.8   86.4
-Response, south to north pin                   150.5   104.8   81.1
-Own response, ``pclk`` to north pin            528.2   359.1   266.6
-``pclk_s`` lead, least                         63.7    43.9    32.1
-``pclk_s`` lead, greatest                      93.3    63.1    46.9
-=============================================  ======  ======  ======
+``apb-stack`` chains the arcs of section 2.2 over seven copies, with a derate of 1.05
+late and 0.95 early on each, and adds the copy's own response and input paths as the
+functional constraints time them. The select of copy 7 enters copy 0 as
+``apb_n_psel[7]`` and passes ``psel[7]`` to ``psel[1]`` of the copies above it. The results for copy 7 are listed below.
 
-A read of copy 7 reaches the north pins of copy 0 after 7 x 0.105 + 0.528 + 7 x 0.151 =
-2.31 ns at SS, and 2.43 ns with 5% late derate, against 5.5 ns. A write of copy 7 sees
-its inputs drift by at most 1.05 x 0.195 - 0.95 x 0.102 = 0.108 ns per copy at SS, 0.76
-ns over seven copies, against the 0.875 ns that the Annex-SDD specification, section 13,
-allows. Down the stack the data never gain on the clock: the least margin, at FF, is
-0.95 x 86.4 - 1.05 x 54.3 = +25.1 ps per copy.
+=================================================================  ======  ======
+Copy 7 at 100 MHz, ps                                              SS      FF
+=================================================================  ======  ======
+Read, response at the DSP after ``pclk`` (at most 5500)            1939.3  1143.2
+Read, earliest response at the DSP (at least 0)                    1524.4  861.2
+Write, lag of the inputs gathered over seven copies (at most 875)  663.9   370.4
+Write, setup slack of copy 7's input paths                         4008.7  4712.8
+Write, hold margin gathered over seven copies (at least 0)         +414.1  +208.9
+Write, hold slack of copy 7's input paths                          556.7   279.2
+=================================================================  ======  ======
 
 4.2 Same-edge check of the feedthrough
 --------------------------------------
@@ -128,17 +300,17 @@ nT + D + t_f.
 
 The copy below receives ``pclk_s`` as its ``pclk`` and the forward signals as its north
 inputs. It samples them on its edge n + 1, as this copy samples its own north inputs.
-Seen from that copy, the data launched by edge n change at D' = D + (t_f - t_c) after its
-own edge n. Its budget holds in the same form as this copy's, 0 <= D' <= 4.5 ns plus its
-share of the drift, when in every copy, with derate,
+Seen from that copy, the data launched by edge n change at D' = D + (t_f - t_c) after
+its own edge n. Its budget holds in the same form as this copy's, 0 <= D' <= 4.5 ns plus
+its share of the drift, when in every copy, with derate,
 
     0 <= t_f - t_c <= 0.125 ns
 
 The lower bound keeps D' from going below 0, where the copy below would miss hold. The
-upper bound is one seventh of the 0.875 ns of drift that the Annex-SDD specification,
-section 13, allows at copy 7. Both bounds compare a path with edge n of ``pclk_s``, the
-edge that launched its data. No other edge of ``pclk_s`` bears on a forward path of this
-copy, because the capture at edge n + 1 is the copy below's own check.
+upper bound is one seventh of the 0.875 ns of drift that section 4.1 allows at copy 7.
+Both bounds compare a path with edge n of ``pclk_s``, the edge that launched its data.
+No other edge of ``pclk_s`` bears on a forward path of this copy, because the capture at
+edge n + 1 is the copy below's own check.
 
 A static timer checks a path launched by edge n of one clock for setup against the next
 edge of the capture clock after the launch, here edge n + 1 of ``pclk_s``, 10 ns later.
@@ -152,93 +324,272 @@ and 8 ps for ``-min``, which give back the clock's uncertainty of 30 ps for setu
     setup:  nT + t_f(late)  <= nT + t_c(early) + 125 ps
     hold:   nT + t_f(early) >= nT + t_c(late)
 
-which is the relation above, each side at the corner and derate that makes it hardest.
+which is the relation above, each side at the corner and derate that make it hardest.
 The uncertainty is given back because both edges come from one ``pclk`` edge at the
-north pins, so that any jitter of that edge is common to data and clock. The virtual
-clock serves the feedthrough alone. Its paths into the copy's own registers, and the
-paths that the north inputs' ``pclk`` budget would start into the south pins, are false
-paths, because the registers are timed by the 4.5 ns budget on ``pclk`` and the
-feedthrough by the virtual clock. The pair therefore checks every forward path against
-its one true edge and removes no path from timing.
+north pins, so any jitter of that edge is common to data and clock. The virtual clock
+serves the feedthrough alone. Its paths into the copy's own registers, and the paths
+that the north inputs' ``pclk`` budget would start into the south pins, are false paths,
+because the registers are timed by the 4.5 ns budget on ``pclk`` and the feedthrough by
+the virtual clock. The pair therefore checks every forward path against its one true
+edge and removes no path from timing.
 
 The bound on ``pclk_s`` itself follows from the same checks. The forward paths are held
 to 300 ps from pin to pin by their output delay on the virtual clock, and the hold side
-puts t_c at or below t_f, so ``pclk_s`` is bounded by them.
+puts t_c at or below t_f, so ``pclk_s`` is bounded by them. The lead of 30 to 100 ps
+before derate is a design target, kept by the matched chains and measured by
+``apb-feedthrough`` (section 2.2). It is not a constraint.
 
-The design target of the Annex-SDD specification, a lead of 30 to 100 ps at every corner
-before derate, is kept by building ``pclk_s`` and the forward signals as the same chain
-of cells under their pins, the data with three more stages. It is measured by the flow's
-clock report (section 4.1) and is not a constraint.
+5 Resets
+========
 
-5 Clock latency
-===============
+Each copy has two reset inputs, both active low and asserted asynchronously. ``rst_n``
+resets the core domain on ``clk`` and is driven to each copy on its own. ``presetn``
+resets the APB domain on ``pclk`` and passes through to ``presetn_s``, so the DSP's
+``presetn`` at copy 0 resets the APB domains of all eight copies. Each domain has one
+synchronizer, and its logic enters and leaves reset on clock edges. A pulse of any
+length is held by the synchronizer until its clock runs. No port accepts a transfer
+while the logic behind it is in reset.
 
-The core clock enters at the middle of the west edge. A trunk in the channel between the
-tile rows feeds the eight tiles at their clock pins, and balanced branches feed the
-top's registers and the SRAMs. The latencies from the ``clk`` pin are listed below, from
-the routed and extracted macro (run annex_sdd-11), with the tiles' own trees taken from
-their models.
+The behaviour at the ports is listed below, with the reset input falling before edge E
+and rising before edge F of its own domain's clock (Annex-SDD interface, section 8).
 
-=====================================  ======  ======  ======
-Latency, ps                            SS      TT      FF
-=====================================  ======  ======  ======
-``clk`` to the tile clock pins         191.9   145.0   118.8
-``clk`` to the top registers, mean     361.0   268.8   217.7
-``clk`` to any flop or SRAM, latest    375.2   279.3   227.7
-Skew over all flops and SRAMs          25.0    21.5    22.5
-``pclk`` to the APB registers, mean    180.1   126.5   97.0
-=====================================  ======  ======  ======
++------------------+------------------------------------------+------------------------------------------+
+| Reset            | While in reset                           | After release                            |
++==================+==========================================+==========================================+
+| ``rst_n`` alone  | The top's logic is in reset from E + 2   | The beat sampled at F + 4 is the first   |
+|                  | to F + 3 and the tiles' from E + 3 to    | accepted, and its output comes at F + 26 |
+|                  | F + 4. Beats sampled from E + 2 to F + 3 | with branch 0 and 1 symbols at 0 until   |
+|                  | are dropped. ``out_valid``,              | the deinterleaver has filled. The        |
+|                  | ``out_data`` and ``out_start`` are 0     | counters start from 0, and the core      |
+|                  | from E + 2. APB registers answer, and    | decodes with the default settings until  |
+|                  | STATUS shows CORE_READY = 0. Counter     | the register values are sent again       |
+|                  | reads and CLEAR end with PSLVERR.        | (CONFIG_PENDING = 1 until then).         |
++------------------+------------------------------------------+------------------------------------------+
+| ``presetn``      | The APB logic of every copy is in reset  | An access whose setup phase ends at      |
+| alone            | from E + 2 to F + 3. No copy answers,    | F + 4 starts there and completes as the  |
+|                  | and the feedthroughs pass. Decoding goes | Annex-SDD interface, section 7, gives,   |
+|                  | on with the stamp that the core holds,   | at F + 5 for a plain register. The       |
+|                  | and the counters count.                  | registers read their defaults, which are |
+|                  |                                          | sent to the core and take effect at a    |
+|                  |                                          | codeword boundary.                       |
++------------------+------------------------------------------+------------------------------------------+
+| Both             | Each domain as above. Register writes    | Each domain leaves reset on its own, and |
+|                  | accepted after the APB release reach the | either may come first. The core accepts  |
+|                  | core only after the core release.        | beats from F + 4 of ``clk``, and the APB |
+|                  |                                          | logic answers from F + 4 of ``pclk``.    |
+|                  |                                          | The core ends on the register values,    |
+|                  |                                          | and counter reads and CLEAR end with     |
+|                  |                                          | PSLVERR until CORE_READY reads 1.        |
++------------------+------------------------------------------+------------------------------------------+
 
-The port timing of the Liberty models counts from the ``clk`` pin and includes this
-latency. The DSP's clock tree should deliver ``clk`` to every copy with equal latency,
-and its input and output budgets of 330 ps and 375 ps count from the mean register
-arrival above.
+``presetn`` passes each copy more slowly than ``pclk`` (section 2.2), so a release that
+copy 0 sees before its edge F can reach a lower copy after that copy's edge F, which then
+leaves reset one edge later. The DSP should start its first access after an APB reset
+no earlier than edge F + 5 of copy 0. ``rst_n`` and ``presetn`` are held high while the
+chains shift.
 
-6 Supplies and grid
-===================
+The four-state check ``reset-x`` on the RTL saw every control output known from E + 2
+in both domains, over 2437 ``clk`` cycles and 227 ``pclk`` cycles. The bench runs of
+each reset alone, in mid-traffic, with a transfer in the first cycle after release, and
+of both together pass on the RTL and on both netlists in the sign-off of annex_sdd-11.
 
-The grid of the macro ends in M8 and M9 straps at the DSP's grid pitch. Its straps are
-listed below.
+6 Power
+=======
 
-=======  ===========  ==========  ==========  ==========================================
-Layer    Direction    Width, um   Pitch, um   Use
-=======  ===========  ==========  ==========  ==========================================
-M9       Vertical     1.600       20.0        Supply pins, a VDD and VSS pair
-M8       Horizontal   1.600       20.0        Joins M9 to M7
-M7       Vertical     0.544       10.8        Over all but the SRAMs
-M7       Vertical     0.544       2.7         Over the SRAMs
-M6       Horizontal   0.288       5.4         Outside the tiles, over the SRAMs too
-M6       Horizontal   0.288       10.8        Over the tiles, joined to their M5 pins
-=======  ===========  ==========  ==========  ==========================================
+6.1 Supply pins
+---------------
 
-The pitch is that of one net, and the straps of the two nets alternate. The M9 straps of
-``VSS`` stand at x = 4.54 + 20k um and those of ``VDD`` at x = 14.54 + 20k um, from the
-west edge of the outline. The M8 straps start at y = 8.20 um, where two straps of each net
-cross every SRAM. The static IR drop budget of the lane is 3% of the supply, of
-which 2.0% is the top's grid and 1.0% the tiles' own. The DSP's grid must deliver the supply at the M9 straps within its own
-share. Each SRAM is taken at 2 mW for the analysis.
+The supply grid of the macro ends in M8 and M9 straps at the DSP's grid pitch of 20 um
+for each net. Its pins are listed below, with centres from the lower left corner of the
+outline (annex_sdd-11).
 
-7 Hand-off views
+=======  =====  ==========  =======  ===================================  ========================
+Net      Layer  Direction   Width    Centres                              Pin
+=======  =====  ==========  =======  ===================================  ========================
+``VSS``  M9     Vertical    1.6 um   x = 4.54 + 20k um, k = 0 to 20       Whole strap, full height
+``VDD``  M9     Vertical    1.6 um   x = 14.54 + 20k um, k = 0 to 20      Whole strap, full height
+``VSS``  M8     Horizontal  1.6 um   y = 8.2 + 20k um, k = 0 to 7         West and east edges
+``VDD``  M8     Horizontal  1.6 um   y = 18.2 + 20k um, k = 0 to 7        West and east edges
+=======  =====  ==========  =======  ===================================  ========================
+
+The M9 straps reach the north and south edges at the same x in every copy, so the
+straps of stacked copies join. The copy's height of 166.32 um is not a whole number of
+pitches, so the M8 pins of copy k + 1 stand 6.32 um lower in the 20 um pitch than those
+of copy k. Inside the macro, M7 and M6 straps join M8 to the tiles' M5 grid and to the
+SRAMs, with finer straps over the SRAMs (runs annex_sdd-10 and annex_sdd-11).
+
+6.2 Static IR drop
+------------------
+
+The static drop limit of 3% of the supply on each rail is shared between the levels,
+because the drop inside a tile adds to the drop in the top's grid. The shares and the
+drops at the workload's power (section 6.3) are listed below. Each level is fed at its
+pins as ideal supplies, the tile at its M5 pins and the top at its M9 pins, so the drop
+of the DSP's own grid up to the M9 pins comes on top of the 3%.
+
+=======  ===================  ================  ================  ============
+Level    Share                VDD               VSS               Run
+=======  ===================  ================  ================  ============
+Tile     1.0% (7 mV)          0.133% (0.93 mV)  0.139% (0.97 mV)  sdd_tile-7
+Top      2.0% (14 mV)         1.722% (12.1 mV)  1.393% (9.75 mV)  annex_sdd-11
+Sum      3.0% (21 mV)         1.855%            1.531%            ``ir-sum``
+=======  ===================  ================  ================  ============
+
+6.3 Power at TT
+---------------
+
+The power of one copy at TT (0.7 V, 25 C) under the bench's workload is split below. The
+workload runs every beat valid at the 941 ps period with mixed noisy and random
+codewords and the default settings, over 973.8 ns. The figures are those of the power
+report of annex_sdd-11 and its table of instances, with the tile's own from sdd_tile-7.
+
+=====================================================  =====  ========  =========
+Part                                                   Count  Each, mW  Total, mW
+=====================================================  =====  ========  =========
+Tiles, the fixed power of the tile's own run           8      3.046     24.37
+SRAMs, the assumed power added by the sign-off         10     2.000     20.00
+SRAMs, the kit's typical SRAM view at the workload     10     5.856     58.56
+Top, registers                                                          4.23
+Top, clock buffers and clock gates                                      1.99
+Top, signal buffers                                                     17.47
+Top, logic                                                              0.49
+Total                                                                   127.11
+=====================================================  =====  ========  =========
+
+The top's own power is almost all in its signal buffers, which are the repair and hold
+buffers, the repeaters of the long wires, the port buffers and the APB feedthrough
+chains.
+
+The tiles' share does not come from their activity in the top's run. The sign-off
+counts each tile instance with the fixed power of the tile's own run, which is the
+activity of tile 0 under the same workload, so all eight tiles carry the same figure.
+
+The SRAMs' share holds two parts. The sign-off adds the assumed 2 mW of the Annex-SDD
+specification, section 14, to each SRAM, and the kit's typical SRAM view gives power of
+its own at the workload's activity, almost all of it internal power at the clock pins.
+Each SRAM therefore counts the sum of both rows. The drop of section 6.2 uses the same
+power for each instance, so it carries each SRAM at that sum, not at the assumed 2 mW.
+The SRAM view is a placeholder, so these figures and the total are estimates. The
+activity comes from a simulation without cell delays, so glitch power is left out.
+
+7 Scan
+======
+
+Scan is full scan with mux flops, and one ``scan_en`` serves every chain and the test
+enable of every clock gate. In shift, ``scan_en`` is held at 1, ``rst_n`` and
+``presetn`` are held high, and ``clk`` and ``pclk`` both run at 10 ns. The SRAMs are not
+scanned, and neither are the first flop of every synchronizer and the two asynchronous
+flops of each reset synchronizer. The chains are listed below, with the lengths and
+polarity that ``scan-shift`` found in the netlists of annex_sdd-11 and sdd_tile-7.
+
+===========================  ==========  =====  ============  ======================
+Chain                        Port bit    Clock  Flops         Polarity
+===========================  ==========  =====  ============  ======================
+2t + c, tile t chain c and   0 to 15     clk    1519 (even),  Even chains and chain
+a share of the top's                            1520 (odd),   15 invert, the other
+``clk`` registers                               1521 (15)     odd chains do not
+16, the top's ``pclk``       16          pclk   100           Does not invert
+registers
+Tile chain 0 and 1           Inside the  clk    1337 and      Chain 0 inverts,
+                             tile               1338          chain 1 does not
+===========================  ==========  =====  ============  ======================
+
+The macro holds 24,413 scan flops in all. The shift mode is timed at SS, TT and FF with
+the port budgets of section 3. Capture with ``scan_en`` at 0 is timed by the functional
+mode. The paths between ``clk`` and ``pclk`` have no hold check in either mode, so a
+capture should pulse one clock at a time.
+
+8 Hand-off views
 ================
 
-The views of the macro are made from the routed layout and are listed below.
+``make handoff`` writes the views of the macro from the routed layout of annex_sdd-11 and
+the tile of sdd_tile-7. They are listed below.
 
-============================  =====================================================
-View                          Source
-============================  =====================================================
-LEF abstract                  Pins, obstructions and supply pins of the routed macro
-GDS                           Routed top merged with the tile's GDS; the SRAM is an
-                              empty view of the platform
-Netlist                       Routed top and routed tile in one file, the SRAMs as
-                              instances
-Liberty, SS, TT and FF        Timing models, one corner a session, within 10 ps of
-                              the routed macro's port timing
-SPEF, SS, TT and FF           Extracted parasitics of the top and of the tile, to be
-                              read into each tile instance
-SDC                           ``func`` and ``shift`` constraints of the macro
-Pin order                     Every pin with its edge, layer and position
-Clock latency report          The figures of section 5 at each corner
-============================  =====================================================
+====================  =========================================================================
+View                  Contents
+====================  =========================================================================
+LEF abstract          Pins, supply pins (section 6.1) and obstructions of the routed macro
+GDS                   Routed top merged with the tile's GDS. The kit has no SRAM layout, so the
+                      ten SRAMs are empty cells.
+Netlist               Routed top and routed tile in one file, the SRAMs as instances
+Liberty, SS, TT, FF   Timing models, written one corner a session without driving cells. At
+                      every corner all 5,988 port arcs lie within 2.0 ps of the routed macro
+                      timed flat, against a limit of 10 ps (``liberty-vs-layout``).
+SPEF, SS, TT, FF      Extracted parasitics of the top, and of the tile to be read into each of
+                      its eight instances. One set of RC rules serves every corner.
+SDC                   Constraints of ``func`` and ``shift`` with the port constraints (section 3)
+Pin order file        Every signal pin with its edge, position and layer (section 1.2)
+Clock latency report  The clock insertion of section 2.1
+====================  =========================================================================
 
-Figures marked as estimates in the Annex-SDD specification rest on the SRAM's typical
-model, which is timed at every corner with a 10% derate.
+The SRAM has a typical Liberty view only. It is timed at every corner from that view
+with a derate of 10%, and every figure that rests on it is an estimate.
+
+9 Known weaknesses and open items
+=================================
+
+The tile gives SIGNOFF PASS (sdd_tile-7). The top gave SIGNOFF OPEN on annex_sdd-11 with
+one item open, the n-well item of LVS, which passes on annex_sdd-12 (lvs 7 of 7) after
+the top's rows took the tiles' tap cell and the GDS stream drew each kit cell once. The
+weaknesses that the DSP should know are listed below, each with its figure.
+
++----------------------+------------------------------------------------+--------------------+------------------------+
+| Item                 | Figure                                         | Run                | Status                 |
++======================+================================================+====================+========================+
+| Hold margin at FF    | +9.1 ps in the top, +9.0 ps flat and +10.0 ps  | annex_sdd-11,      | Met                    |
+|                      | in the tile                                    | ``flat-timing``,   |                        |
+|                      |                                                | sdd_tile-7         |                        |
++----------------------+------------------------------------------------+--------------------+------------------------+
+| Feedthrough window   | The window at SS is the worst setup path of    | Section 2.2        | Met                    |
+| and ``pclk_s`` lead  | the macro, and the least lead at FF lies close |                    |                        |
+|                      | to its 30 ps minimum.                          |                    |                        |
++----------------------+------------------------------------------------+--------------------+------------------------+
+| SRAM model           | Placeholder view, typical only. Each SRAM      | Section 6.3        | Estimate until a real  |
+|                      | counts about four times the assumed 2 mW in    |                    | SRAM is placed         |
+|                      | power and drop, and DRC and LVS take it as its |                    |                        |
+|                      | LEF pins.                                      |                    |                        |
++----------------------+------------------------------------------------+--------------------+------------------------+
+| Tile power in the    | One fixed figure for every tile, from tile 0's | Section 6.3        | Method of the sign-off |
+| top                  | activity                                       |                    |                        |
++----------------------+------------------------------------------------+--------------------+------------------------+
+| Keep-out in the      | M1 to M9 obstructed over 415.8 x 166.32 um,    | annex_sdd-11       | Open. The monitor      |
+| abstract             | the keep-out included                          |                    | shows as an overlap in |
+|                      |                                                |                    | the DSP's placement.   |
++----------------------+------------------------------------------------+--------------------+------------------------+
+| M8 pins in a stack   | Their phase steps by 6.32 um from copy to copy | Section 6.1        | Open. The M9 pins line |
+|                      |                                                |                    | up.                    |
++----------------------+------------------------------------------------+--------------------+------------------------+
+| Hand-off constraints | The port constraints source a helper of the    | annex_sdd-11       | Open. Without that     |
+|                      | sign-off tool (``at_mean_arrival``) for their  |                    | tool the budgets count |
+|                      | reference pins.                                |                    | from the means of      |
+|                      |                                                |                    | section 2.1.           |
++----------------------+------------------------------------------------+--------------------+------------------------+
+| Static drop          | Supplies ideal at the M9 pins, the DSP's grid  | Section 6.2        | Part of the DSP's      |
+|                      | not included                                   |                    | budget                 |
++----------------------+------------------------------------------------+--------------------+------------------------+
+| DRC on a sample      | 143 of 714 windows in the top and 36 of 64 in  | annex_sdd-11,      | 0 violations in the    |
+|                      | the tile. 92,405 markers in 16 rules that      | sdd_tile-7         | windows run            |
+|                      | stock blocks also break are not judged.        |                    |                        |
++----------------------+------------------------------------------------+--------------------+------------------------+
+| LVS of the kit       | No device extraction. Metal and vias are       | annex_sdd-11,      | Limit of the kit       |
+|                      | traced to the cells' pins, and the tiles only  | sdd_tile-7         |                        |
+|                      | to their pins.                                 |                    |                        |
++----------------------+------------------------------------------------+--------------------+------------------------+
+| Corners              | One set of RC rules at SS, TT and FF, with     | annex_sdd-11       | Limit of the kit       |
+|                      | 113.7 pF of wire at each                       |                    |                        |
++----------------------+------------------------------------------------+--------------------+------------------------+
+| Flat analyses        | 646 of 210,774 cells drive a net without       | ``clock-tree``,    | Within the 1% that the |
+|                      | parasitics                                     | ``flat-timing``    | checks allow           |
++----------------------+------------------------------------------------+--------------------+------------------------+
+| Equivalence          | Proved with ``scan_en`` at 0 only, the         | annex_sdd-11       | Shift covered by       |
+|                      | ``scan_out`` ports not compared                |                    | ``scan-shift``         |
++----------------------+------------------------------------------------+--------------------+------------------------+
+| Surviving mutants    | Tile 13 and 105, top 96. They are not          | sdd_tile-7,        | Studied (Annex-SDD     |
+|                      | observable, equivalent, and beyond the bench's | annex_sdd-11       | verification, section  |
+|                      | run length, in that order.                     |                    | 2)                     |
++----------------------+------------------------------------------------+--------------------+------------------------+
+| Size                 | 35,980 placed cells in the top against an      | annex_sdd-11       | Open in the sign-off   |
+|                      | estimate of 14,000, for repeaters, feedthrough |                    | list. The locked       |
+|                      | chains and hold buffers. Synthesis gives       |                    | planned sizes are      |
+|                      | 19,732 cells a tile and 7,638 in the top.      |                    | twice the estimates.   |
++----------------------+------------------------------------------------+--------------------+------------------------+

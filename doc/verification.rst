@@ -146,13 +146,12 @@ constraints' derates, and clock to output and the feedthrough arcs without, beca
 timer derates a view's delay arcs but not its checks. ``rst_n`` and ``presetn`` are left
 out, since the constraints bound them with a delay of their own.
 
-**Tile GDS.** The sign-off's n-well item at the top counts the wells inside the tiles
-but not their taps, so the tiles' wells are judged by the tile's own sign-off. The check
-requires eight tile instances in the top's GDS and holds the tile cell there to the
-tile's own GDS: the same tap count, the same placements and, cell by cell, the same
-merged shapes on every layer. Shapes are compared merged because the top's GDS merge
-reads each kit cell from the kit and again from the tile, which doubles its shapes in
-place.
+**Tile GDS.** The check requires eight tile instances in the top's GDS and holds the
+tile cell there to the tile's own GDS, which the tile's sign-off judged: the same tap
+count, the same placements and, cell by cell, the same merged shapes on every layer.
+Shapes are compared merged, so that the check does not depend on how the GDS writer
+splits them. The macro's GDS holds each kit cell once since annex_sdd-12, and the
+stream script stops on a kit cell whose shape count differs from the kit's.
 
 **IR sum.** The drop of each supply net is read from both levels' sign-off reports (the
 items ``drop/NET`` of the check ir) and added, since the tile's drop stacks on the
