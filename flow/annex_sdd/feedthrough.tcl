@@ -7,12 +7,14 @@ source [file dirname [info script]]/outline.tcl
 # Every feedthrough crosses the die from its north pin to its south twin
 # and is rebuilt here as the same short chain of cells, placed in the row
 # channel under its pins. Forward data take three more stages than pclk_s,
-# which gives the clock its lead at every corner: two of the smallest
+# which gives the clock its lead at every corner: three of the smallest
 # delay cell, whose rise and fall match where the larger ones differ by up
-# to 25%, and a buffer that centres the lead between 30 ps at FF and
-# 100 ps at SS. The chains are fixed and kept from repairs, so the router
-# and the tree builder leave them as built.
-set ::feed_delays {HB1xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_L}
+# to 25%. The outer two are LVT because the RVT cell is twice as slow at
+# SS as at FF and spreads its rise and fall there; the RVT one in the
+# middle lifts the lead at FF to about 34 ps and keeps it under 90 ps at
+# SS. The chains are fixed and kept from repairs, so the router and the
+# tree builder leave them as built.
+set ::feed_delays {HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_L}
 set ::feed_cells {
   input   BUFx4f_ASAP7_75t_L
   output  BUFx6f_ASAP7_75t_L
