@@ -162,7 +162,7 @@ pictures:
 # Cell counts against the estimates
 # ----------------------------------------------------------------------
 
-CENSUS_RUNS  := --tile-run sdd_tile-7 --top-run annex_sdd-12
+CENSUS_RUNS  := --tile-run sdd_tile-7 --top-run annex_sdd-13
 CENSUS_LEFS  := $(CELL_LEFS) $(ASAP7_LEF)/fakeregfile_128x64.lef $(TILE_WORK)/views/sdd_tile.lef
 CENSUS_FAULT := build/stamps/cell_census_fault
 cell_census = python3 scripts/cell_census.py $(CENSUS_RUNS) $(addprefix --lef ,$(CENSUS_LEFS)) \
