@@ -198,9 +198,9 @@ cell-census-fault:
 # project's own checks
 # ----------------------------------------------------------------------
 
-.PHONY: signoff annex_sdd-layout handoff release-views
+.PHONY: signoff signoff-release annex_sdd-layout handoff release-views
 
-SIGNOFF_FLAGS ?= --record --release
+SIGNOFF_FLAGS ?= --record
 VIEWS_SIGNOFF := build/signoff/annex_sdd.views
 
 annex_sdd-layout: sdd_tile-views
@@ -218,6 +218,14 @@ signoff: sdd_tile-views annex_sdd-layout
 	signoff run signoff/annex_sdd.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || true
 	$(MAKE) own-checks
 	grep -h '"verdict"' build/signoff/sdd_tile/report.json build/signoff/annex_sdd/report.json
+
+# The release bars, after make signoff: each level again with --release,
+# which compares its figures with the record that make signoff wrote. A
+# folder of their own keeps the reports that the own checks read.
+signoff-release:
+	signoff run signoff/sdd_tile.toml -j $(SIGNOFF_CORES) --release --out build/signoff/sdd_tile.release || true
+	signoff run signoff/annex_sdd.toml -j $(SIGNOFF_CORES) --release --out build/signoff/annex_sdd.release || true
+	grep -h '"verdict"' build/signoff/sdd_tile.release/report.json build/signoff/annex_sdd.release/report.json
 
 # ----------------------------------------------------------------------
 # Hand-off views of the macro for the DSP team
