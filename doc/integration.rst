@@ -14,12 +14,14 @@ programmed over an APB bus that enters the north edge of copy 0 and passes from 
 copy by abutment. Function, ports and registers are defined in the Annex-SDD
 specification and the Annex-SDD interface.
 
-Every measured figure names the run that made it. annex_sdd-11 is the routed top and
-its whole sign-off on the design of commit 4f4c888, and sdd_tile-7 is the routed tile
-and its sign-off. A name in code type, such as ``apb-stack``, is one of the project's
-own checks, run on these two layouts, and its log is build/checks/NAME.log. Values
-without a run are design values of the Annex-SDD specification. A cell marked — is a
-figure that no report gives yet. The release run renews every figure.
+Every measured figure names the run that made it. The release run (annex_sdd-13,
+sdd_tile-7) is ``make signoff`` on a clean checkout of the release commit 221a5d4. It
+builds the routed top of annex_sdd-13 on the routed tile of sdd_tile-7 and signs off
+both levels whole, and the tables name it Release. A name in code type, such as
+``apb-stack``, is one of the project's own checks, run by the same ``make signoff`` on
+these two layouts, and its log is build/checks/NAME.log. Values without a run are
+design values of the Annex-SDD specification. A cell marked — is a figure that no
+report gives.
 
 1 Placement in the DSP
 ======================
@@ -32,15 +34,15 @@ The physical data of one copy are listed below.
 =============  ==========================================================  ============
 Item           Value                                                       Run
 =============  ==========================================================  ============
-Outline        415.8 x 166.32 um, 7,700 sites by 616 rows, 2.5 : 1         annex_sdd-11
+Outline        415.8 x 166.32 um, 7,700 sites by 616 rows, 2.5 : 1         Release
 Orientation    R0 in every copy
 Contents       Eight tiles of 76.68 x 76.68 um in two rows, ten SRAMs
                (``fakeregfile_128x64``) in the east region
-Keep-out       x = 400.788 to 415.8 um, y = 151.2 to 166.32 um,            annex_sdd-11
+Keep-out       x = 400.788 to 415.8 um, y = 151.2 to 166.32 um,            Release
                15.012 x 15.12 um
-Signal layers  M1 to M7 in the top, M1 to M5 in the tiles                  annex_sdd-11
-Supply layers  M8 and M9, no signal wire                                   annex_sdd-11
-Abstract       M1 to M9 obstructed over the whole outline                  annex_sdd-11
+Signal layers  M1 to M7 in the top, M1 to M5 in the tiles                  Release
+Supply layers  M8 and M9, no signal wire                                   Release
+Abstract       M1 to M9 obstructed over the whole outline                  Release
 =============  ==========================================================  ============
 
 Every copy is placed R0. A mirrored copy would turn either its data pins away from the
@@ -86,7 +88,7 @@ The pin order file of the hand-off (``annex_sdd_pin_order.txt``) gives every sig
 pin with its edge, position and layer. ``make handoff`` writes it from the routed DEF
 with ``scripts/pin_order.py``, one line a pin, grouped by edge in the order west, north,
 east and south, and along each edge from south to north or from west to east. The pin
-counts and positions above are those of annex_sdd-11.
+counts and positions above are those of the release run.
 
 1.3 Abutment of stacked copies
 ------------------------------
@@ -96,7 +98,7 @@ the north edge of copy k + 1. Each south pin then meets the north pin of the sam
 and index in the copy below, and the APB bus needs no wire of the DSP between copies.
 The select shifts by one bit in every copy (``apb_s_psel`` = {1'b0,
 ``apb_n_psel[7:1]``}), so copy k answers to bit k of the select that the DSP drives into
-copy 0. In annex_sdd-11 all 90 south pins meet their north twin at the same x and
+copy 0. In the release run all 90 south pins meet their north twin at the same x and
 layer, and none touches another net's pin (``lef-abutment``).
 
 The DSP drives the north pins of copy 0 and ties ``apb_s_prdata``, ``apb_s_pready`` and
@@ -125,26 +127,32 @@ Clock     func    shift   Enters
 The core clock drives a balanced trunk in the channel between the tile rows, with taps
 to the eight tile clock pins, the west registers, and the east registers and SRAMs.
 ``pclk`` drives a small tree for the APB block in the north-west. The latencies from the
-clock pins are listed below for the DSP's clock balancing. The means are taken midway
-between early and late arrival over the top's own registers, and the flat figures
-without derate over every register and SRAM clock pin of the top and its eight tiles.
+clock pins are listed below for the DSP's clock balancing. The means over the top's
+registers are taken midway between early and late arrival. The flat figures are taken
+without derate over every register and SRAM clock pin of the top and its eight tiles,
+and are those of the clock latency report of the hand-off (section 8). ``clock-tree``
+holds the latest flat arrival and the flat skew of ``clk`` to their limits at SS and FF.
 
-=================================================  ======  ======  ======  ==============
-Latency, ps                                        SS      TT      FF      Run
-=================================================  ======  ======  ======  ==============
-``clk``, mean over the top's registers             346.6   260.9   213.0   annex_sdd-11
-``clk``, port registers from the mean, largest     9.1     9.0     8.4     annex_sdd-11
-``clk``, earliest flop or SRAM, flat               345.5   —       206.4   ``clock-tree``
-``clk``, latest flop or SRAM, flat (limit 595)     374.9   —       228.4   ``clock-tree``
-``clk``, skew, flat (limit 100)                    29.4    —       22.0    ``clock-tree``
-``pclk``, mean over the APB registers              169.9   119.6   92.0    annex_sdd-11
-``pclk``, earliest to latest register, flat        —       —       —
-=================================================  ======  ======  ======  ==============
+=================================================  ==============  ==============  ============  =======
+Latency, ps                                        SS              TT              FF            Run
+=================================================  ==============  ==============  ============  =======
+``clk``, mean over the top's registers             343.6           258.3           210.7         Release
+``clk``, port registers from the mean, largest     9.2             9.2             8.6           Release
+``clk``, earliest flop or SRAM, flat               342.6           255.2           204.3         Release
+``clk``, latest flop or SRAM, flat (limit 595)     373.3           279.3           226.6         Release
+``clk``, skew, flat (limit 100)                    30.7            24.1            22.3          Release
+``clk``, mean over every flop and SRAM, flat       366.8           274.1           221.8         Release
+``pclk``, mean over the APB registers              171.9           120.8           92.8          Release
+``pclk``, earliest to latest register, flat        174.3 to 176.0  122.2 to 123.9  93.4 to 95.3  Release
+``pclk``, mean over every register, flat           175.4           123.1           94.4          Release
+=================================================  ==============  ==============  ============  =======
 
-The DSP's clock tree should take the mean latency above as the insertion delay of each
-copy's ``clk`` pin, and of the ``pclk`` pin of copy 0. The port budgets of section 3
-count from that mean. The Liberty models count their port timing from the clock pin and
-include these latencies.
+The DSP's clock tree should take the mean latency over the top's registers as the
+insertion delay of each copy's ``clk`` pin, and of the ``pclk`` pin of copy 0. The port
+budgets of section 3 count from that mean. The column ``latency_ps`` of the clock
+latency report is the flat mean, which counts the tiles' registers as well and lies
+23.2 ps above it for ``clk`` at SS. The Liberty models count their port timing from
+the clock pin and include these latencies.
 
 2.2 Forwarded APB clock
 -----------------------
@@ -165,16 +173,19 @@ constraints check (section 4.2).
 ======================================================  ==============  =====  ==============  ===================
 Figure, ps                                              SS              TT     FF              Run
 ======================================================  ==============  =====  ==============  ===================
-``pclk`` to ``pclk_s``, rising edge                     73.9 to 75.6    —      43.4 to 44.2    ``apb-feedthrough``
-Forward, north pin to south pin, 53 signals             140.2 to 161.5  —      76.2 to 89.6    ``apb-feedthrough``
-``presetn`` to ``presetn_s``                            142.9 to 149.2  —      77.8 to 82.8    ``apb-feedthrough``
-Response OR, south pin to north pin, 34 signals         94.2 to 113.9   —      54.6 to 72.9    ``apb-feedthrough``
-Own response, ``pclk`` to north pin                     389.2 to 545.9  —      202.4 to 282.2  ``apb-stack``
-``pclk_s`` lead, least (at least 30)                    64.5            —      32.0            ``apb-feedthrough``
-``pclk_s`` lead, greatest (at most 100)                 87.6            —      46.3            ``apb-feedthrough``
-Window slack, data at most 125 ps behind ``pclk_s``     +20.4           +53.3  +71.2           annex_sdd-11
-Window slack, data never ahead of ``pclk_s``            +48.6           +33.4  +24.2           annex_sdd-11
+``pclk`` to ``pclk_s``, rising edge                     76.0 to 77.7    —      45.0 to 45.9    ``apb-feedthrough``
+Forward, north pin to south pin, 53 signals             150.9 to 160.1  —      80.7 to 91.7    ``apb-feedthrough``
+``presetn`` to ``presetn_s``                            150.5 to 153.2  —      80.9 to 85.9    ``apb-feedthrough``
+Response OR, south pin to north pin, 34 signals         93.1 to 109.8   —      54.0 to 69.3    ``apb-feedthrough``
+Own response, ``pclk`` to north pin                     399.7 to 552.5  —      208.7 to 280.3  ``apb-stack``
+``pclk_s`` lead, least (at least 30)                    73.2            —      34.9            ``apb-feedthrough``
+``pclk_s`` lead, greatest (at most 100)                 84.1            —      46.7            ``apb-feedthrough``
+Window slack, data at most 125 ps behind ``pclk_s``     +21.8           +54.3  +72.0           Release
+Window slack, data never ahead of ``pclk_s``            +50.7           +36.3  +26.6           Release
 ======================================================  ==============  =====  ==============  ===================
+
+The greatest lead is that of the edge which ``apb-feedthrough`` keeps for each forward
+output. Taken at the worse edge of each output, it is 88.2 ps at SS (section 9).
 
 3 Port budgets
 ==============
@@ -268,17 +279,18 @@ own hold margin.
 ``apb-stack`` chains the arcs of section 2.2 over seven copies, with a derate of 1.05
 late and 0.95 early on each, and adds the copy's own response and input paths as the
 functional constraints time them. The select of copy 7 enters copy 0 as
-``apb_n_psel[7]`` and passes ``psel[7]`` to ``psel[1]`` of the copies above it. The results for copy 7 are listed below.
+``apb_n_psel[7]`` and passes ``psel[7]`` to ``psel[1]`` of the copies above it. The
+results for copy 7 are listed below.
 
 =================================================================  ======  ======
 Copy 7 at 100 MHz, ps                                              SS      FF
 =================================================================  ======  ======
-Read, response at the DSP after ``pclk`` (at most 5500)            1939.3  1143.2
-Read, earliest response at the DSP (at least 0)                    1524.4  861.2
-Write, lag of the inputs gathered over seven copies (at most 875)  663.9   370.4
-Write, setup slack of copy 7's input paths                         4008.7  4712.8
-Write, hold margin gathered over seven copies (at least 0)         +414.1  +208.9
-Write, hold slack of copy 7's input paths                          556.7   279.2
+Read, response at the DSP after ``pclk`` (at most 5500)            1893.0  1117.4
+Read, earliest response at the DSP (at least 0)                    1536.1  878.0
+Write, lag of the inputs gathered over seven copies (at most 875)  654.9   364.9
+Write, setup slack of copy 7's input paths                         4000.0  4708.5
+Write, hold margin gathered over seven copies (at least 0)         +437.8  +209.7
+Write, hold slack of copy 7's input paths                          580.9   281.5
 =================================================================  ======  ======
 
 4.2 Same-edge check of the feedthrough
@@ -391,7 +403,7 @@ chains shift.
 The four-state check ``reset-x`` on the RTL saw every control output known from E + 2
 in both domains, over 2437 ``clk`` cycles and 227 ``pclk`` cycles. The bench runs of
 each reset alone, in mid-traffic, with a transfer in the first cycle after release, and
-of both together pass on the RTL and on both netlists in the sign-off of annex_sdd-11.
+of both together pass on the RTL and on both netlists in the release run.
 
 6 Power
 =======
@@ -401,7 +413,7 @@ of both together pass on the RTL and on both netlists in the sign-off of annex_s
 
 The supply grid of the macro ends in M8 and M9 straps at the DSP's grid pitch of 20 um
 for each net. Its pins are listed below, with centres from the lower left corner of the
-outline (annex_sdd-11).
+outline (release run).
 
 =======  =====  ==========  =======  ===================================  ========================
 Net      Layer  Direction   Width    Centres                              Pin
@@ -430,9 +442,9 @@ of the DSP's own grid up to the M9 pins comes on top of the 3%.
 =======  ===================  ================  ================  ============
 Level    Share                VDD               VSS               Run
 =======  ===================  ================  ================  ============
-Tile     1.0% (7 mV)          0.133% (0.93 mV)  0.139% (0.97 mV)  sdd_tile-7
-Top      2.0% (14 mV)         1.722% (12.1 mV)  1.393% (9.75 mV)  annex_sdd-11
-Sum      3.0% (21 mV)         1.855%            1.531%            ``ir-sum``
+Tile     1.0% (7 mV)          0.133% (0.93 mV)  0.139% (0.97 mV)  Release
+Top      2.0% (14 mV)         1.699% (11.9 mV)  1.432% (10.0 mV)  Release
+Sum      3.0% (21 mV)         1.832%            1.571%            ``ir-sum``
 =======  ===================  ================  ================  ============
 
 6.3 Power at TT
@@ -441,7 +453,8 @@ Sum      3.0% (21 mV)         1.855%            1.531%            ``ir-sum``
 The power of one copy at TT (0.7 V, 25 C) under the bench's workload is split below. The
 workload runs every beat valid at the 941 ps period with mixed noisy and random
 codewords and the default settings, over 973.8 ns. The figures are those of the power
-report of annex_sdd-11 and its table of instances, with the tile's own from sdd_tile-7.
+report of the release run and its table of instances, with the tile's own power from
+the tile's sign-off in the same run.
 
 =====================================================  =====  ========  =========
 Part                                                   Count  Each, mW  Total, mW
@@ -449,11 +462,11 @@ Part                                                   Count  Each, mW  Total, m
 Tiles, the fixed power of the tile's own run           8      3.046     24.37
 SRAMs, the assumed power added by the sign-off         10     2.000     20.00
 SRAMs, the kit's typical SRAM view at the workload     10     5.856     58.56
-Top, registers                                                          4.23
+Top, registers                                                          4.22
 Top, clock buffers and clock gates                                      1.99
-Top, signal buffers                                                     17.47
-Top, logic                                                              0.49
-Total                                                                   127.11
+Top, signal buffers                                                     17.45
+Top, logic                                                              0.48
+Total                                                                   127.07
 =====================================================  =====  ========  =========
 
 The top's own power is almost all in its signal buffers, which are the repair and hold
@@ -480,7 +493,7 @@ enable of every clock gate. In shift, ``scan_en`` is held at 1, ``rst_n`` and
 ``presetn`` are held high, and ``clk`` and ``pclk`` both run at 10 ns. The SRAMs are not
 scanned, and neither are the first flop of every synchronizer and the two asynchronous
 flops of each reset synchronizer. The chains are listed below, with the lengths and
-polarity that ``scan-shift`` found in the netlists of annex_sdd-11 and sdd_tile-7.
+polarity that ``scan-shift`` found in the routed netlists of the release run.
 
 ===========================  ==========  =====  ============  ======================
 Chain                        Port bit    Clock  Flops         Polarity
@@ -502,19 +515,20 @@ capture should pulse one clock at a time.
 8 Hand-off views
 ================
 
-``make handoff`` writes the views of the macro from the routed layout of annex_sdd-11 and
-the tile of sdd_tile-7. They are listed below.
+``make handoff`` writes the views of the macro from the routed layouts of the release run
+(annex_sdd-13, sdd_tile-7). They are listed below.
 
 ====================  =========================================================================
 View                  Contents
 ====================  =========================================================================
 LEF abstract          Pins, supply pins (section 6.1) and obstructions of the routed macro
-GDS                   Routed top merged with the tile's GDS. The kit has no SRAM layout, so the
-                      ten SRAMs are empty cells.
+GDS                   Routed top with the tile's GDS, each kit cell drawn once. The kit has no
+                      SRAM layout, so the ten SRAMs are empty cells.
 Netlist               Routed top and routed tile in one file, the SRAMs as instances
-Liberty, SS, TT, FF   Timing models, written one corner a session without driving cells. At
-                      every corner all 5,988 port arcs lie within 2.0 ps of the routed macro
-                      timed flat, against a limit of 10 ps (``liberty-vs-layout``).
+Liberty, SS, TT, FF   Timing models, written one corner a session without driving cells. All
+                      5,988 port arcs lie within 2.0 ps at SS, 2.0 ps at TT and 2.0 ps at FF
+                      of the routed macro timed flat, against a limit of 10 ps
+                      (``liberty-vs-layout``).
 SPEF, SS, TT, FF      Extracted parasitics of the top, and of the tile to be read into each of
                       its eight instances. One set of RC rules serves every corner.
 SDC                   Constraints of ``func`` and ``shift`` with the port constraints (section 3)
@@ -528,21 +542,28 @@ with a derate of 10%, and every figure that rests on it is an estimate.
 9 Known weaknesses and open items
 =================================
 
-The tile gives SIGNOFF PASS (sdd_tile-7). The top gave SIGNOFF OPEN on annex_sdd-11 with
-one item open, the n-well item of LVS, which passes on annex_sdd-12 (lvs 7 of 7) after
-the top's rows took the tiles' tap cell and the GDS stream drew each kit cell once. The
-weaknesses that the DSP should know are listed below, each with its figure.
+In the release run the tile gives SIGNOFF PASS and the top SIGNOFF PASS. The n-well item
+of the top's LVS, which failed on annex_sdd-11, passes since annex_sdd-12 (lvs 7 of 7)
+and in the release run, after the top's rows took the tiles' tap cell and the GDS stream
+drew each kit cell once. The weaknesses that the DSP should know are listed below, each
+with its figure.
 
 +----------------------+------------------------------------------------+--------------------+------------------------+
 | Item                 | Figure                                         | Run                | Status                 |
 +======================+================================================+====================+========================+
-| Hold margin at FF    | +9.1 ps in the top, +9.0 ps flat and +10.0 ps  | annex_sdd-11,      | Met                    |
-|                      | in the tile                                    | ``flat-timing``,   |                        |
-|                      |                                                | sdd_tile-7         |                        |
+| Hold margin at FF    | +10.9 ps in the top, +10.0 ps flat and         | Release,           | Met                    |
+|                      | +10.0 ps in the tile                           | ``flat-timing``    |                        |
 +----------------------+------------------------------------------------+--------------------+------------------------+
 | Feedthrough window   | The window at SS is the worst setup path of    | Section 2.2        | Met                    |
-| and ``pclk_s`` lead  | the macro, and the least lead at FF lies close |                    |                        |
-|                      | to its 30 ps minimum.                          |                    |                        |
+| and ``pclk_s`` lead  | the macro (+21.8 ps). The least lead at FF,    |                    |                        |
+|                      | 34.9 ps, lies 4.9 ps above its 30 ps minimum.  |                    |                        |
++----------------------+------------------------------------------------+--------------------+------------------------+
+| Lead check of the    | ``apb-feedthrough`` keeps one path per forward | annex_sdd-13       | Open in the check. The |
+| feedthrough          | output, chosen by arrival including the        |                    | lead meets 100 ps at   |
+|                      | assumed driver's delay, so it can report the   |                    | either edge.           |
+|                      | faster edge. Taken at the worse edge, the      |                    |                        |
+|                      | greatest lead at SS is 88.2 ps, against        |                    |                        |
+|                      | 84.1 ps reported.                              |                    |                        |
 +----------------------+------------------------------------------------+--------------------+------------------------+
 | SRAM model           | Placeholder view, typical only. Each SRAM      | Section 6.3        | Estimate until a real  |
 |                      | counts about four times the assumed 2 mW in    |                    | SRAM is placed         |
@@ -552,14 +573,14 @@ weaknesses that the DSP should know are listed below, each with its figure.
 | Tile power in the    | One fixed figure for every tile, from tile 0's | Section 6.3        | Method of the sign-off |
 | top                  | activity                                       |                    |                        |
 +----------------------+------------------------------------------------+--------------------+------------------------+
-| Keep-out in the      | M1 to M9 obstructed over 415.8 x 166.32 um,    | annex_sdd-11       | Open. The monitor      |
+| Keep-out in the      | M1 to M9 obstructed over 415.8 x 166.32 um,    | Release            | Open. The monitor      |
 | abstract             | the keep-out included                          |                    | shows as an overlap in |
 |                      |                                                |                    | the DSP's placement.   |
 +----------------------+------------------------------------------------+--------------------+------------------------+
 | M8 pins in a stack   | Their phase steps by 6.32 um from copy to copy | Section 6.1        | Open. The M9 pins line |
 |                      |                                                |                    | up.                    |
 +----------------------+------------------------------------------------+--------------------+------------------------+
-| Hand-off constraints | The port constraints source a helper of the    | annex_sdd-11       | Open. Without that     |
+| Hand-off constraints | The port constraints source a helper of the    | Release            | Open. Without that     |
 |                      | sign-off tool (``at_mean_arrival``) for their  |                    | tool the budgets count |
 |                      | reference pins.                                |                    | from the means of      |
 |                      |                                                |                    | section 2.1.           |
@@ -567,29 +588,40 @@ weaknesses that the DSP should know are listed below, each with its figure.
 | Static drop          | Supplies ideal at the M9 pins, the DSP's grid  | Section 6.2        | Part of the DSP's      |
 |                      | not included                                   |                    | budget                 |
 +----------------------+------------------------------------------------+--------------------+------------------------+
-| DRC on a sample      | 143 of 714 windows in the top and 36 of 64 in  | annex_sdd-11,      | 0 violations in the    |
-|                      | the tile. 92,405 markers in 16 rules that      | sdd_tile-7         | windows run            |
-|                      | stock blocks also break are not judged.        |                    |                        |
+| DRC on a sample      | The deck ran on 143 of the top's 714 windows   | Release            | 0 violations in the    |
+|                      | and 36 of the tile's 64 in the release run.    |                    | windows run. 370       |
+|                      | With further seeds on the same GDS, 344        |                    | windows of the top and |
+|                      | windows of the top (48%) and 63 of the tile    |                    | one of the tile are    |
+|                      | were checked in all (run records               |                    | unchecked.             |
+|                      | annex_sdd-signoff and sdd_tile-signoff,        |                    |                        |
+|                      | section DRC windows). The 91,292 markers of    |                    |                        |
+|                      | the top in 16 rules and 10,755 of the tile in  |                    |                        |
+|                      | 9 rules, which stock blocks also break, are    |                    |                        |
+|                      | not judged.                                    |                    |                        |
 +----------------------+------------------------------------------------+--------------------+------------------------+
-| LVS of the kit       | No device extraction. Metal and vias are       | annex_sdd-11,      | Limit of the kit       |
-|                      | traced to the cells' pins, and the tiles only  | sdd_tile-7         |                        |
+| LVS of the kit       | No device extraction. Metal and vias are       | Release            | Limit of the kit       |
+|                      | traced to the cells' pins, and the tiles only  |                    |                        |
 |                      | to their pins.                                 |                    |                        |
 +----------------------+------------------------------------------------+--------------------+------------------------+
-| Corners              | One set of RC rules at SS, TT and FF, with     | annex_sdd-11       | Limit of the kit       |
-|                      | 113.7 pF of wire at each                       |                    |                        |
+| Corners              | One set of RC rules at SS, TT and FF, with     | Release            | Limit of the kit       |
+|                      | 113.6 pF of wire at each                       |                    |                        |
 +----------------------+------------------------------------------------+--------------------+------------------------+
-| Flat analyses        | 646 of 210,774 cells drive a net without       | ``clock-tree``,    | Within the 1% that the |
+| Flat analyses        | 646 of 210,712 cells drive a net without       | ``clock-tree``,    | Within the 1% that the |
 |                      | parasitics                                     | ``flat-timing``    | checks allow           |
 +----------------------+------------------------------------------------+--------------------+------------------------+
-| Equivalence          | Proved with ``scan_en`` at 0 only, the         | annex_sdd-11       | Shift covered by       |
+| Equivalence          | Proved with ``scan_en`` at 0 only, the         | Release            | Shift covered by       |
 |                      | ``scan_out`` ports not compared                |                    | ``scan-shift``         |
 +----------------------+------------------------------------------------+--------------------+------------------------+
-| Surviving mutants    | Tile 13 and 105, top 96. They are not          | sdd_tile-7,        | Studied (Annex-SDD     |
-|                      | observable, equivalent, and beyond the bench's | annex_sdd-11       | verification, section  |
+| Surviving mutants    | Tile 13 and 105, top 96. They are not          | Release            | Studied (Annex-SDD     |
+|                      | observable, equivalent, and beyond the bench's |                    | verification, section  |
 |                      | run length, in that order.                     |                    | 2)                     |
 +----------------------+------------------------------------------------+--------------------+------------------------+
-| Size                 | 35,980 placed cells in the top against an      | annex_sdd-11       | Open in the sign-off   |
-|                      | estimate of 14,000, for repeaters, feedthrough |                    | list. The locked       |
-|                      | chains and hold buffers. Synthesis gives       |                    | planned sizes are      |
-|                      | 19,732 cells a tile and 7,638 in the top.      |                    | twice the estimates.   |
+| Size                 | The routed top places 35,918 cells of its own  | Release            | Closed. The locked     |
+|                      | against an estimate of 14,000, for repeaters,  |                    | counts are a ceiling   |
+|                      | feedthrough chains and hold buffers. The       |                    | on synthesis, not on   |
+|                      | locked counts bound synthesis, buffers and     |                    | the routed cells.      |
+|                      | ties aside. Synthesis gives 7,563 such cells   |                    |                        |
+|                      | in the top (28,000 planned, at most 42,000)    |                    |                        |
+|                      | and 19,729 in the tile (48,000 planned, at     |                    |                        |
+|                      | most 72,000).                                  |                    |                        |
 +----------------------+------------------------------------------------+--------------------+------------------------+

@@ -21,50 +21,51 @@ simulator and the timer that the checks use are set in ``tools/checks.mk``.
 1.1 Checks and status
 ---------------------
 
-The checks, their inputs and the data they were last run on are listed below. The
-routed tile is sdd_tile-7 and the routed top annex_sdd-11, and the flat runs take both
-levels' netlists and parasitics from the sign-off's export of these layouts in the whole
-runs at commit 4f4c888.
+The checks, their inputs and the data they were last run on are listed below. They ran
+in ``make signoff`` on a clean checkout of the release commit 221a5d4, on the routed tile
+sdd_tile-7 and the routed top annex_sdd-13, and the flat runs take both levels' netlists
+and parasitics from the sign-off's export of these layouts in that run's whole runs.
 
-=================  ==============================  =======================  ============================================  ==========================
-Check              Reads                           Target                   Status                                        Run
-=================  ==============================  =======================  ============================================  ==========================
-Scan shift         Netlists written from both      ``scan-shift``           Passed: tile chains of 1337 and 1338 flops,   sdd_tile-7, annex_sdd-11
+=================  ==============================  =======================  ============================================
+Check              Reads                           Target                   Status at release 1.0
+=================  ==============================  =======================  ============================================
+Scan shift         Netlists written from both      ``scan-shift``           Passed: tile chains of 1337 and 1338 flops,
                    levels' databases                                        top chains of 1519 to 1521 flops and the APB
                                                                             chain of 100
-Reset to known     RTL of the macro and its tiles  ``reset-x``              Passed: 2437 ``clk`` cycles with 1974 output  RTL as committed, seed 1
+Reset to known     RTL of the macro and its tiles  ``reset-x``              Passed: 2437 ``clk`` cycles with 1974 output
 outputs                                                                     beats and 227 ``pclk`` cycles with 35
-                                                                            answers, no unknown control output
-SLVT share         Final DEF of both levels        ``slvt-share``           Passed: 0.71% of 210,764 cells (tile 0.86%,   sdd_tile-7, annex_sdd-11
+                                                                            answers, no unknown control output (seed 1)
+SLVT share         Final DEF of both levels        ``slvt-share``           Passed: 0.71% of 210,702 cells (tile 0.86%,
                                                                             top 0)
-Clock tree         Routed netlists and parasitics  ``clock-tree``           Passed: insertion 374.9 ps (SS) and 228.4 ps  sdd_tile-7, annex_sdd-11
-                   of both levels, flat                                     (FF), skew 29.4 ps (SS) and 22.0 ps (FF)
+Clock tree         Routed netlists and parasitics  ``clock-tree``           Passed: insertion 373.3 ps (SS) and 226.6 ps
+                   of both levels, flat                                     (FF), skew 30.7 ps (SS) and 22.3 ps (FF)
                                                                             over 24,337 clock pins
-Flat timing        Routed netlists and parasitics  ``flat-timing``          Passed in both modes: setup +20.3 ps (SS, an  sdd_tile-7, annex_sdd-11
+Flat timing        Routed netlists and parasitics  ``flat-timing``          Passed in both modes: setup +21.8 ps (SS, an
                    of both levels, flat, both                               APB feedthrough), hold +32.0 ps (SS) and
-                   modes                                                    +9.0 ps (FF)
-Tile utilization   Final DEF of both levels, tile  ``tile-channels``        Passed: tile 52.62%, widest channel 9.72 um   sdd_tile-7, annex_sdd-11
+                   modes                                                    +10.0 ps (FF)
+Tile utilization   Final DEF of both levels, tile  ``tile-channels``        Passed: tile 52.62%, widest channel 9.72 um
 and channels       abstract
-APB feedthrough    Top netlist and parasitics,     ``apb-feedthrough``      Passed: slowest forward path 161.5 ps,        sdd_tile-7, annex_sdd-11
-                   flat                                                     response OR 113.9 ps and ``pclk_s`` 75.6 ps
-                                                                            (SS). ``pclk_s`` leads by 64.5 to 87.6 ps
-                                                                            (SS) and 32.0 to 46.3 ps (FF)
-APB stack          Arc tables of the feedthrough   ``apb-stack``            Passed: read of copy 7 at the DSP 1939.3 ps   sdd_tile-7, annex_sdd-11
+APB feedthrough    Top netlist and parasitics,     ``apb-feedthrough``      Passed: slowest forward path 160.1 ps,
+                   flat                                                     response OR 109.8 ps and ``pclk_s`` 77.7 ps
+                                                                            (SS). ``pclk_s`` leads by 73.2 to 84.1 ps
+                                                                            (SS) and 34.9 to 46.7 ps (FF)
+APB stack          Arc tables of the feedthrough   ``apb-stack``            Passed: read of copy 7 at the DSP 1893.0 ps
                    check                                                    after ``pclk`` (SS). Write at copy 7 with
-                                                                            setup slack 4008.7 ps (SS) and hold slack
-                                                                            279.2 ps (FF)
-LEF abutment       Abstract written from the       ``lef-abutment``         Passed: 90 south pins meet their north twins  annex_sdd-11
+                                                                            setup slack 4000.0 ps (SS) and hold slack
+                                                                            281.5 ps (FF)
+LEF abutment       Abstract written from the       ``lef-abutment``         Passed: 90 south pins meet their north twins
                    top's database
-IR sum             Both levels' sign-off reports   ``ir-sum``               Passed: VDD 1.855% (tile 0.133%, top          sdd_tile-7 and annex_sdd-11
-                                                                            1.722%), VSS 1.531% (0.139% and 1.393%),      sign-off
+IR sum             Both levels' sign-off reports   ``ir-sum``               Passed: VDD 1.832% (tile 0.133%, top
+                                                                            1.699%), VSS 1.571% (0.139% and 1.432%),
                                                                             limit 3%
-Timing views       Macro views written from the    ``liberty-vs-layout``    Passed: 5988 arcs at each corner within 2.0   Views of annex_sdd-11 with
-                   routed top, flat port timing                             ps (SS, TT and FF)                            the tile views of
-                                                                                                                          sdd_tile-7
-Tile GDS           GDS of both levels              ``tile-gds``             Passed: 8 tiles, each equal to the tile's     sdd_tile-7, annex_sdd-11
+Timing views       Macro views written from the    ``liberty-vs-layout``    Passed: 5988 arcs at each corner, largest
+                   routed top, flat port timing                             difference 2.0 ps at SS, TT and FF
+Tile GDS           GDS of both levels              ``tile-gds``             Passed: 8 tiles, each equal to the tile's
                                                                             own GDS (830 taps, 285,717 placements, every
                                                                             drawn layer)
-=================  ==============================  =======================  ============================================  ==========================
+Hand-off views     build/handoff and the           ``handoff-manifest``     Passed: 16 views, each of the size and
+                   committed manifest                                       SHA-256 in release/MANIFEST
+=================  ==============================  =======================  ============================================
 
 The checks take their inputs from the make variables below, whose defaults point at the
 builds of the two levels. Any of them can be set on the command line, for example to
@@ -153,6 +154,12 @@ Shapes are compared merged, so that the check does not depend on how the GDS wri
 splits them. The macro's GDS holds each kit cell once since annex_sdd-12, and the
 stream script stops on a kit cell whose shape count differs from the kit's.
 
+**Hand-off views.** The size and SHA-256 of every view in build/handoff are compared
+with release/MANIFEST, which ``make release-views`` writes beside the committed text
+views. A view that is missing, not listed or of other bytes fails, and so does a line of
+the manifest that cannot be read. The views are built to repeat byte for byte: the GDS
+has no time stamps and the parasitics no extraction date.
+
 **IR sum.** The drop of each supply net is read from both levels' sign-off reports (the
 items ``drop/NET`` of the check ir) and added, since the tile's drop stacks on the
 top's.
@@ -178,13 +185,14 @@ Target                       Bad input                                          
 ``ir-sum-fault``             Reports with 0.95% and 2.15% on VSS                                ``ir_sum/VSS``
 ``liberty-vs-layout-fault``  The slow view offered as the fast one                              ``liberty_vs_layout/.../FF``
 ``tile-gds-fault``           Tile GDS with its first tap cell removed                           ``tile_gds/taps`` or ``placements``
+``handoff-manifest-fault``   The built views with one byte of the netlist changed               ``handoff_manifest/annex_sdd.v``
 ===========================  =================================================================  =====================================
 
-Each fault case was seen to fail as required on sdd_tile-7 and annex_sdd-11, with the
-reports of the whole sign-off runs on the design of commit 4f4c888, on which every
-check passes. With the heavy tile parasitics, for example, the flat insertion grew from
-374.9 to 968.0 ps, the skew from 29.4 to 622.5 ps and the worst setup slack from +20.3
-to -3508.4 ps at SS.
+Each fault case was seen to fail as required in the release build (``make
+own-checks-faults`` after ``make signoff`` on a clean checkout of commit 221a5d4, 13 of
+13 in 592 s), on whose data every check passes. With the heavy tile parasitics, for
+example, the flat insertion at SS grew from 373.3 to 966.4 ps against its limit of
+595 ps, and the worst setup slack from +21.8 to -3508.4 ps.
 
 2 Surviving mutants
 ===================
@@ -204,8 +212,8 @@ Tile 13    The clock of the clock gate of the last      Not observable. The regi
                                                         half cycle reads it. Argued by hand, not proved by
                                                         a tool, and only for loads at least four cycles
                                                         apart.
-Tile 105   ``|cycle[EARLY_LRPS-2:0]`` stuck at 1 in the  Equivalent. The taken positions are read only in
-           load of the taken positions                  the early search cycles, each of which follows a
+Tile 105   ``|cycle[EARLY_LRPS-2:0]`` stuck at 1 in     Equivalent. The taken positions are read only in
+           the load of the taken positions              the early search cycles, each of which follows a
            (``sdd_lrp_search.sv``, line 41)             codeword load that clears them, and the original
                                                         loads with the same input in every cycle between.
                                                         A property check outside the repository agreed,

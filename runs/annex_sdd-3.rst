@@ -1,5 +1,5 @@
 annex_sdd-3: outline for the 61.56 um tile, placed at full size
-==============================================================
+===============================================================
 
 1. Run
 ------
@@ -26,18 +26,18 @@ collector strip of at least one SRAM gap, five SRAM columns, four gaps and
 the output strip, need 354.03 um. At 2.5 : 1 in an even number of rows
 that gives 526 rows. The regions add up as follows.
 
-==========================  =======  ==========  ========================================
-Region                      Sites    Width um    Contents
-==========================  =======  ==========  ========================================
-West                        222      11.988      input and dispatch registers, APB block
-Tile columns                4 x 1140 4 x 61.560  tiles 2p north (R0), 2p+1 south (MX)
-Column channels             3 x 180  3 x 9.720   bus repeaters, row OR gates
-Collector strip             98       5.292       row registers, west of SRAM column 0
-SRAM columns                5 x 155  5 x 8.360   bank 0 north (MX), bank 1 south (R0)
-SRAM gaps                   4 x 80   4 x 4.320   routing only, hard blockage
-Output strip                60       3.240       routing only, hard blockage
-Total                       6575     355.050
-==========================  =======  ==========  ========================================
+==========================  ========  ===========  ========================================
+Region                      Sites     Width um     Contents
+==========================  ========  ===========  ========================================
+West                        222       11.988       input and dispatch registers, APB block
+Tile columns                4 x 1140  4 x 61.560   tiles 2p north (R0), 2p+1 south (MX)
+Column channels             3 x 180   3 x 9.720    bus repeaters, row OR gates
+Collector strip             98        5.292        row registers, west of SRAM column 0
+SRAM columns                5 x 155   5 x 8.360    bank 0 north (MX), bank 1 south (R0)
+SRAM gaps                   4 x 80    4 x 4.320    routing only, hard blockage
+Output strip                60        3.240        routing only, hard blockage
+Total                       6575      355.050
+==========================  ========  ===========  ========================================
 
 The SRAM columns stand on the site grid, so their 8.36 um width and the
 gaps share the 98-site remainder of the east region with the collector

@@ -1,5 +1,5 @@
 annex_sdd-6: feedthrough chains, clock trunk and first route
-==========================================================
+============================================================
 
 1. Run
 ------

@@ -1,5 +1,5 @@
 annex_sdd-7: SRAM tap, and the pin edge of SRAM column 0
-=======================================================
+========================================================
 
 1. Run
 ------

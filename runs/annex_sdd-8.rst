@@ -1,5 +1,5 @@
 annex_sdd-8: SRAM columns moved against the M5 tracks
-===================================================
+=====================================================
 
 1. Cause sought
 ---------------

@@ -1,137 +1,163 @@
-annex_sdd-signoff: whole sign-off of the routed top
-===================================================
+annex_sdd-signoff: whole sign-off of annex_sdd-13 at release 1.0
+================================================================
 
 1. Run
 ------
 
-``signoff run signoff/annex_sdd.toml -j 4`` ran on the layout of
-annex_sdd-11 (``build/annex_sdd/results/asap7/annex_sdd/base/6_final.def``
-and its GDS with the tile's GDS of sdd_tile-7) in 84 min on 4 jobs,
-the DRC deck finishing last, at 79 min. Its verdict::
+A clean clone of commit 221a5d4 was built from its own checkout by
+``make signoff``: the tile and then the top were synthesized, placed and
+routed again, with the same DEF and GDS as sdd_tile-7 and annex_sdd-13.
+After the tile's whole run, the top's parasitics were extracted alone to
+write the hand-off views, and the top's whole sign-off ran with
+``--record``::
 
-    SIGNOFF FAIL annex_sdd (not signed off): 21 passed; failed: bench, coverage, gatesim, power, ir, lvs, levels, goals, record; not applicable: frozen, antenna, rebuilt, faults
+    signoff run signoff/annex_sdd.toml -j 7 --record
 
-The testbench was being changed while the run went on: every bench run
-stopped on a case file that the bench of that moment named and that no
-longer existed, so bench, coverage, gatesim, power, ir and goals failed
-with no figure::
+It took 42.5 min, the DRC deck finishing last, on a machine shared with
+other jobs. Its verdict was SIGNOFF PASS with every check passed. The
+record check is not applicable in a run that writes the record. Every
+committed hand-off view equalled the one just built (rebuilt, 8 of 8),
+and the tile's report of the same build gave levels its pass. The same
+build was then run with ``--release`` (section 4).
 
-    fail run/test=workload,seed=1: BENCH FAIL: 0 directed cases read from tests/cases/covered_symbols.hex ...
+2. Report
+---------
 
-Power and drop were therefore judged again on the same layout once the
-bench ran, with ``--only power,ir`` (11 min)::
+The summary lines of the report follow, with notes cut short::
 
-    PASS  power        4 of 4 items passed, 374 s
-    PASS  ir           2 of 2 items passed, 637 s
-    ir drop/VDD pass 1.7217 % (at most 2), 12.1 mV at hold17165 (0.783, 0.81)
-    ir drop/VSS pass 1.3927 % (at most 2), 9.75 mV at _10255_ (10.557, 160.92)
-
-2. Figures
-----------
-
-The main figures of the run are listed below.
-
-==============================  ===================================================
-Figure                          Value
-==============================  ===================================================
-Setup, worst                    +20.4 ps at SS, apb_n_paddr[9] to apb_s_paddr[9]
-                                (the feedthrough window)
-Setup, registers                +144.0 ps at SS
-Hold, worst                     +9.1 ps at FF, u_feeder.bus_a_llr[105] to
-                                bus_a_llr[89] (scan input)
-Feedthrough hold window         +24.2 ps at FF, apb_n_psel[1] to apb_s_psel[0]
-Clock latency, mean, SS         346.6 ps (top registers)
-Clock skew, top registers       21.0 ps
-Port registers from the mean    9.1 ps at SS, against 47.05 ps
-Clock pin slew, TT              27.0 ps, against 60 ps
-Drop, VDD and VSS               1.72% and 1.39%, against 2%
-DRC                             0 violations beyond the stock markers (92,405)
-Cells, top                      35,980 placed, 4,535 um2
-Cells, all levels               165,395
-==============================  ===================================================
-
-Crossings (9 of 9), exceptions, constraints, clocks, electrical, slack
-in both modes at SS, TT and FF, equivalence, RTL, structure, mutants
-(30 of 30) and the macros' views all passed.
-
-3. Open items
--------------
-
-Three failures are listed in signoff/pending:
-
-- ``lvs:wells`` reports all 1104 n-well strips of the eight tiles (138
-  row pairs each, centred on the tile's middle column) as reaching no
-  tap. The tiles' taps stand in those strips, and the tile's own run
-  passes the item, so the top's check does not see taps inside a block's
-  GDS.
-- ``levels`` needs a passing tile run on the current RTL; the tile's
-  report is FAIL and older than five RTL files.
-- ``record`` needs a whole run with ``--record``.
-
-The bench-fed checks are to be judged again in the next whole run, once
-the testbench has settled.
-
-4. Whole run on the design of commit 4f4c888
---------------------------------------------
-
-The same layout (annex_sdd-11, with the tile of sdd_tile-7) was run
-whole again once the testbench had settled at commit 4f4c888, after the
-tile's own run had given SIGNOFF PASS, with ``--record`` and
-``-j 4``. The rows ``annex_sdd:levels`` and ``annex_sdd:record`` were
-taken out of ``signoff/pending`` for it. It took 87 min, the DRC deck
-finishing last::
-
-    PASS  bench        16 of 16 items passed, 1759 s
-    PASS  coverage     3 of 3 items passed, 1839 s
-    PASS  power        4 of 4 items passed, 952 s
-    PASS  ir           2 of 2 items passed, 1980 s
-    PASS  gatesim      24 of 24 items passed, 2335 s
-    PASS  mutants      2 of 2 items passed, 4592 s
-            note: survivor 96 (control): rtl/sdd_saturating_counter.sv:28 ...
-            note: survivor 106 (control): rtl/sdd_config_sender.sv:65 ...
-    OPEN  lvs          6 of 7 items passed, 674 s
-            fail wells: 1104 n-wells reach no tap (fill every row) ... [open: tool: ...]
-    PASS  drc          3 of 3 items passed, 5206 s
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      8 of 8 items passed, 28 s
+    PASS  placement    4 of 4 items passed, 59 s
+    PASS  size         2 of 2 items passed, 68 s
+    PASS  structure    7 of 7 items passed, 74 s
+    PASS  grid         7 of 7 items passed, 78 s
+    PASS  design       14 of 14 items passed, 104 s
+    PASS  equiv        6 of 6 items passed, 213 s
+    PASS  parasitics   3 of 3 items passed, 363 s
+    PASS  electrical   13 of 13 items passed, 366 s
+    PASS  slack        42 of 42 items passed, 372 s
+    PASS  corners      11 of 11 items passed, 377 s
+    PASS  crossings    9 of 9 items passed, 497 s
+    PASS  rtl          6 of 6 items passed, 631 s
+    PASS  lvs          7 of 7 items passed, 656 s
+    PASS  macros       11 of 11 items passed, 656 s
+    PASS  power        4 of 4 items passed, 696 s
+    PASS  routing      6 of 6 items passed, 750 s
+    PASS  bench        16 of 16 items passed, 980 s
+    PASS  coverage     3 of 3 items passed, 1046 s
+    PASS  ir           2 of 2 items passed, 1351 s
+    PASS  clocks       16 of 16 items passed, 1464 s
+    PASS  constrained  19 of 19 items passed, 1465 s
+    PASS  exceptions   3 of 3 items passed, 1465 s
+    PASS  sdc          21 of 21 items passed, 1471 s
+    PASS  gatesim      24 of 24 items passed, 1471 s
+    PASS  mutants      2 of 2 items passed, 2468 s
+            note: survivor 96 (control): rtl/sdd_saturating_counter.sv:28: 'increment != 2'd0' inverted,
+              in the logic of u_counters.u_corrected.saturate
+    PASS  drc          3 of 3 items passed, 2550 s
             note: the deck ran on 143 of the die's 714 windows; --seed draws others
     PASS  levels       1 of 1 items passed, 0 s
-    PASS  goals        3 of 3 items passed, 0 s
-    SIGNOFF OPEN annex_sdd (not signed off): 28 passed; open: lvs; not applicable: frozen, antenna, rebuilt, faults, record
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS annex_sdd: 30 passed; not applicable: frozen, antenna, faults, record
 
-Every check but the n-well item of LVS passed. That item stays open as a
-fault of the command (``signoff/pending``), and the own check
-``tile-gds`` stands in for it. The record check is not applicable in a
-run that writes the record. The figures of section 2 were given again
-by this run, now with the bench-fed checks judged.
+Items of the checks that were open or thin in earlier runs::
 
-=============================  ==================================
-Figure                         annex_sdd-11, design of 4f4c888
-=============================  ==================================
-Setup, worst                   +20.4 ps at SS (feedthrough window)
-Setup, registers               +144.0 ps at SS
-Hold, worst                    +9.1 ps at FF
-Drop, VDD and VSS              1.72% and 1.39%, against 2%
-Power, workload at TT          127.1 mW (each tile at 3.05 mW)
-Lines and branches covered     98.8% and 97.7%
-Mutants caught                 30 of 30, control 18 of 20
-Gate-level runs                24 of 24
-=============================  ==================================
+    lvs     wells 0 n-wells reach no tap (fill every row)
+    slack   output_setup/func/SS 0.021775 ns (at least 0), apb_n_pwdata[10] to apb_s_pwdata[10]
+    slack   setup/func/SS 0.1413 ns (at least 0), u_counters.u_uncorrectable.count[2]$_DFFE_PP_/QN to ...count[30]$_DFFE_PP_/D
+    slack   hold/func/FF 0.01091 ns (at least 0), u_collector.row_payload[48]$_DFF_P_/QN to u_collector.row_payload[2]$_DFF_P_/SI
+    ir      drop/VDD 1.699 % (at most 2), 11.9 mV at hold17134 (0.783, 0.81)
+    ir      drop/VSS 1.4321 % (at most 2), 10 mV at load_slew24628 (10.206, 164.7)
+    goals   die_area_um2/min 69156 (at least 69155), die_area_um2/max 69156 (at most 69156)
 
-The bench of the next commit adds a sweep of short core resets to run
-``test=core_reset``, which catches survivor 106. It was judged with
-``--only lock,design,bench,coverage,mutants,gatesim`` at both levels,
-not in a whole run (doc/verification.rst, section 2).
+3. Figures
+----------
 
-5. Bench with the reset sweep
------------------------------
+The table sets the main figures against those of the last whole run,
+on annex_sdd-11 at commit 4f4c888.
 
-With the sweep of short core resets in ``test=core_reset``, both levels
-were run with ``--only lock,design,bench,coverage,mutants,gatesim``
-(``-j 8`` at the top, ``-j 5`` at the tile)::
+==============================  ====================  ====================
+Figure                          annex_sdd-11          annex_sdd-13
+==============================  ====================  ====================
+Verdict                         SIGNOFF OPEN          SIGNOFF PASS
+Open items                      lvs:wells             none
+Setup, worst (feedthrough), SS  +20.4 ps              +21.8 ps
+Setup, registers, SS            +144.0 ps             +141.3 ps
+Hold, FF                        +9.1 ps               +10.9 ps
+Hold, SS                        +46.1 ps              +46.1 ps
+Clock latency, mean, SS         346.6 ps              343.6 ps
+Clock skew, top registers       21.0 ps               21.1 ps
+Port registers from the mean    9.1 ps                9.2 ps
+Clock pin slew, TT              27.0 ps               26.8 ps
+Drop, VDD and VSS               1.72 % and 1.39 %     1.70 % and 1.43 %
+DRC markers judged              0                     0
+Cells, top, placed              35,980                35,918
+Wire length                     666,600 um            665,326 um
+Power, workload at TT           127.1 mW              127.1 mW
+Lines and branches covered      98.8 % and 97.7 %     98.8 % and 97.7 %
+Mutants, all and control        30 of 30, 19 of 20    30 of 30, 19 of 20
+Gate-level runs                 24 of 24              24 of 24
+==============================  ====================  ====================
 
-    annex_sdd  bench 16 of 16, gatesim 24 of 24, coverage 98.8% lines and 97.7% branches,
-               mutants 30 of 30 and control 19 of 20 (survivor 96)
-    sdd_tile   bench 15 of 15, gatesim 24 of 24, coverage 98.3% lines and 95.7% branches,
-               mutants 29 of 30 and control 19 of 20 (survivors 13 and 105)
+The rows of both levels in ``runs/signoff.csv`` were written by this
+run and the tile's.
 
-Throughput and latency are unchanged (272.05 Gb/s, 22 cycles). The
-workload run, whose activity gives the power figure, is unchanged.
+4. Release run
+--------------
+
+The same build was then judged with the release bars, in a folder of its
+own, so that the record run's reports stay where the own checks read
+them::
+
+    signoff run signoff/annex_sdd.toml -j 6 --release --out build/signoff/annex_sdd.release
+
+It was started once the record run had written its report, while the
+own checks still ran, and took 54.8 min. Every check passed again with
+the same figures, and the record check compared them with the rows that
+the record run wrote::
+
+    PASS  drc          3 of 3 items passed, 3282 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS annex_sdd: 31 passed; not applicable: frozen, antenna, faults
+
+5. DRC windows
+--------------
+
+The deck runs on 143 of the die's 714 windows of 9.900 x 9.784 um, drawn
+toward the windows with the most wires. The DRC check alone was run with
+four further seeds on the GDS of annex_sdd-13 (the same bytes as the
+release build), each into a folder of its own::
+
+    signoff run signoff/annex_sdd.toml --only drc --seed N -j 3 --out build/signoff/annex_sdd.drc-sN
+
+scripts/drc_windows.py mapped the clips of each run folder to their
+windows. Every run passed with no marker judged.
+
+=======================  ========  ===========  ================
+Run                      Windows   New windows  Checked in all
+=======================  ========  ===========  ================
+Whole run (no seed)      143       143          143
+Seed 1                   143       70           213
+Seed 2                   143       59           272
+Seed 3                   143       41           313
+Seed 4                   143       31           344
+=======================  ========  ===========  ================
+
+So 344 of the 714 windows were checked in all, 48%, every one without a
+marker judged. The seeded runs took 42 to 57 min each on 3 or 4 jobs.
+The same two first seeds had also been run on annex_sdd-12, before the
+feedthrough's delay cells changed, with no marker; those runs are not
+counted here.
+
+6. Not checked
+--------------
+
+The kit has no antenna rules, and its LVS traces metal to the cells'
+pins without extracting devices, and the tiles only to their pins. The
+SRAM has a typical view only, so its paths are estimates, and its power
+is what its Liberty and the sign-off's macro setting state. The drop is
+judged with the macro's 63 M9 pin shapes of each supply as ideal
+sources, not with the DSP's bumps. The own checks that span both levels
+are in doc/verification.rst.

@@ -24,3 +24,5 @@ sdd_tile-7,sdd_tile,signoff,44.6,0,10.0,0,0,2898.0,21848,whole sign-off at commi
 annex_sdd-11,annex_sdd,signoff,20.4,0,9.1,0.0985,0,69155.9,35980,whole sign-off on the design of 4f4c888 with --record; SIGNOFF OPEN with 28 checks passed and lvs wells open as a tool fault; drop 1.72% VDD 1.39% VSS
 annex_sdd-12,annex_sdd,signoff-partial,20.4,0,9.1,,,69155.9,35980,top's rows on the tiles' RVT tap cell and the GDS streamed with each kit cell once; lvs 7 of 7 (wells passes); parasitics slack clocks electrical as annex_sdd-11
 annex_sdd-13,annex_sdd,signoff-partial,21.8,0,10.9,,,69155.9,35918,forward delay cells of the APB feedthrough HB1xp67 L R L; pclk_s lead 73.2 to 84.1 ps SS and 34.9 to 46.7 ps FF; parasitics and slack of the sign-off on a byte-identical layout
+sdd_tile-7,sdd_tile,signoff,44.6,0,10.0,0,0,2898.0,21848,release 1.0: make signoff on a clean clone of 221a5d4 with --record; SIGNOFF PASS 27 checks; --release SIGNOFF PASS 28 checks
+annex_sdd-13,annex_sdd,signoff,21.8,0,10.9,,0,69155.9,35918,release 1.0: make signoff on a clean clone of 221a5d4 with --record; SIGNOFF PASS 30 checks; 13 own checks pass; DRC on 344 of 714 windows over the whole run and four seeds

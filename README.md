@@ -10,116 +10,156 @@ convolutional deinterleaver held in ten SRAMs in the top (`annex_sdd`).
 APB on its own clock programs it and feeds through north to south, so
 stacked copies connect by abutment. The function, floorplan and budgets are
 in [doc/specification.rst](doc/specification.rst), the ports and registers
-in [doc/interface.rst](doc/interface.rst).
+in [doc/interface.rst](doc/interface.rst), and what the DSP team needs to
+place it in [doc/integration.rst](doc/integration.rst).
 
 ![annex_sdd layout](doc/pictures/annex_sdd.png)
 
-**Status: not signed off.** The tile gives SIGNOFF PASS. The top gives
-SIGNOFF OPEN: 28 checks pass and the one open item, the n-well item of
-LVS, is a fault of the sign-off command, listed in `signoff/pending` with
-the own check that stands in for it. The RTL is frozen at commit f8b4c7b.
-The figures below come from the whole sign-off runs on the design of
-commit 4f4c888 (layouts sdd_tile-7 and annex_sdd-11, rebuilt unchanged from
-that commit in a clean clone) and from the own checks on them.
+**Status: release 1.0, signed off.** Both levels give SIGNOFF PASS from
+one `make signoff` on a clean checkout of commit 221a5d4: `sdd_tile` with
+27 checks and `annex_sdd` with 30, each with `--record`, and again with
+`--release` (28 and 31 checks, the record check included). All 13 own checks pass
+on that build. Nothing stands in `signoff/pending`. The RTL is frozen at
+commit f8b4c7b. Every figure below comes from that run (layouts
+sdd_tile-7 and annex_sdd-13) unless its row names another.
 
 ## Targets and results
 
-The table below sets each target of the specification against the last
-measured figure and the run that made it. Runs are recorded in `runs/`,
-the sign-off runs in runs/sdd_tile-signoff.rst and
-runs/annex_sdd-signoff.rst.
+The table below sets each target of the specification against the figure
+measured in the release run (section Release 1.0) and the check that
+made it. The layouts are sdd_tile-7 and annex_sdd-13, rebuilt from a clean
+checkout of the release commit.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Check |
 |---|---|---|---|
 | Throughput | 272 Gb/s coded at least | 272.05 Gb/s | bench `test=workload` |
-| Decode latency, same in bypass | 28 cycles at most | 22 cycles in every run | bench, all runs |
-| Core clock, setup at SS with 5% OCV | 941 ps | tile +44.6 ps, top +20.4 ps (feedthrough window; registers +144.0 ps), flat +20.3 ps | sign-off of sdd_tile-7 and annex_sdd-11, `flat-timing` |
-| Hold at SS and FF | met | tile +10.0 ps (FF), top +9.1 ps (FF), flat +32.0 ps (SS) and +9.0 ps (FF) | sign-off, `flat-timing` |
-| Clock insertion, clk pin to any flop | 595 ps at most | 374.9 ps (SS), 228.4 ps (FF) | `clock-tree` |
-| Clock skew, flat | 100 ps at most | 29.4 ps (SS), 22.0 ps (FF) | `clock-tree` |
-| Tile utilization | 52% | 52.6% | sdd_tile-7, `tile-channels` |
+| Decode latency, same in bypass | 28 cycles at most | 22 cycles in every run | bench, goals |
+| Core clock, setup at SS with 5% OCV | 941 ps | tile +44.6 ps, top +21.8 ps (feedthrough window; registers +141.3 ps), flat +21.8 ps | sign-off, `flat-timing` |
+| Hold at SS and FF | met | tile +10.0 ps (FF), top +10.9 ps (FF), flat +32.0 ps (SS) and +10.0 ps (FF) | sign-off, `flat-timing` |
+| Clock insertion, clk pin to any flop | 595 ps at most | 373.3 ps (SS), 226.6 ps (FF) | `clock-tree` |
+| Clock skew, flat | 100 ps at most | 30.7 ps (SS), 22.3 ps (FF) | `clock-tree` |
+| Tile utilization | 52% | 52.6% | sign-off, `tile-channels` |
 | Channels between tiles | 10 um at most | 9.72 um | `tile-channels` |
-| Outline | 2.5 : 1, long side east-west | 415.8 x 166.32 um | annex_sdd-11 |
-| SLVT share of all cells | 25% at most | 0.71% of 210,764 cells | `slvt-share` |
-| APB feedthrough per copy | 0.8 ns at most (design target 0.3 ns) | 161.5 ps forward, 113.9 ps response, pclk_s 75.6 ps leading by 64.5 to 87.6 ps (SS) and 32.0 to 46.3 ps (FF) | `apb-feedthrough` |
-| Eight stacked copies at 100 MHz | read within 5.5 ns, hold met | read at 1.94 ns, write hold +279 ps (FF) | `apb-stack` |
-| Static IR drop, both levels added | 3% per rail at most | VDD 1.86% (tile 0.13% + top 1.72%), VSS 1.53% (0.14% + 1.39%) | sign-off of both levels, `ir-sum` |
-| Liberty models against the routed macro | within 10 ps at SS, TT, FF | within 2.0 ps | `liberty-vs-layout` |
+| Outline | 415.8 x 166.32 um (2.5 : 1), tile 76.68 x 76.68 um | as targeted | sign-off goals |
+| SLVT share of all cells | 25% at most | 0.71% of 210,702 cells | `slvt-share` |
+| APB feedthrough per copy | 0.8 ns at most (design target 0.3 ns) | 160.1 ps forward, 109.8 ps response, pclk_s 77.7 ps (SS) | `apb-feedthrough` |
+| Lead of pclk_s over the forward APB outputs | 30 to 100 ps | 73.2 to 84.1 ps (SS), 34.9 to 46.7 ps (FF) | `apb-feedthrough` |
+| Eight stacked copies at 100 MHz | read within 5.5 ns, hold met | read at 1.89 ns (SS), write hold +281.5 ps (FF) | `apb-stack` |
+| Static IR drop, both levels added | 3% per rail at most | VDD 1.83% (tile 0.13% + top 1.70%), VSS 1.57% (0.14% + 1.43%) | sign-off, `ir-sum` |
+| Liberty models against the routed macro | within 10 ps at SS, TT, FF | 2.0 ps at each corner | `liberty-vs-layout` |
+| DRC | no marker | 0 judged in every window run: tile 63 of 64 windows, top 344 of 714 | sign-off and seeded DRC runs |
 | Coverage, lines and branches | 90% | tile 98.3% and 95.7%, top 98.8% and 97.7% | sign-off |
-| Tile cells | about 24,000 | 21,848 (32 test patterns) | sdd_tile-7 |
-| Top cells of its own | about 14,000 | 35,980 (with feedthrough, bus and hold buffers) | annex_sdd-11 |
+| Mutants, all and control | 85% and 70% | tile 29/30 and 19/20, top 30/30 and 19/20 | sign-off |
+| Power, workload at TT | none set | 127.1 mW, of which 102.9 mW in the tiles and SRAMs | sign-off |
+| Tile cells | about 24,000 | 21,848 (32 test patterns) | sign-off, `make cell-census` |
+| Top cells of its own | about 14,000 | 35,918 (bus, feedthrough and hold buffers; doc/specification.rst, section 15.1) | sign-off, `make cell-census` |
 
+## Release 1.0
+
+Release 1.0 is commit 221a5d4. A clean clone of it, with an empty build
+folder, ran `make signoff` in 97 min (exit 0) on a machine shared with
+other jobs: both levels to GDS, the tile's whole sign-off with `--record`,
+the top's parasitics and the hand-off views, the top's whole sign-off with
+`--record`, and the 13 own checks. Each level was then run with
+`--release` in the same build, with the commands of `make signoff-release`
+(the tile's beside the top's record run). The verdicts and their records are in
+[runs/sdd_tile-signoff.rst](runs/sdd_tile-signoff.rst) and
+[runs/annex_sdd-signoff.rst](runs/annex_sdd-signoff.rst).
+
+| Level | `--record` | `--release` |
+|---|---|---|
+| sdd_tile | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks |
+| annex_sdd | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
+
+The hand-off (`make handoff`) holds the macro's GDS and LEF, the netlist
+of the top with the tile, Liberty at SS, TT and FF, SPEF of both levels at
+each corner, the SDC of each mode, the pin order file and the clock
+latency report. The text views are committed in [release/](release/),
+which the sign-off holds equal to the rebuilt ones; the GDS, netlist and
+SPEF are built, and [release/MANIFEST](release/MANIFEST) gives the size
+and SHA-256 of every view, which the own check `handoff-manifest`
+compares byte for byte (16 of 16 in the release build). The GDS carries
+no time stamps. How to place the macro, its clocks, budgets, resets,
+power and scan are in [doc/integration.rst](doc/integration.rst).
 
 ## What is closed and what is open
 
 Closed:
 
-- Specification, interface description and plan review table (doc/), with
-  the outline and budgets derived; integration notes for the DSP team.
+- Specification, interface description, plan review, integration
+  datasheet and verification notes (doc/), with the outline, budgets and
+  measured cell counts derived.
 - Reference model and self-checking testbench of twelve runs, passing on
-  the RTL and on both netlists of each level in the simulator of the
-  sign-off; its case files are written by tests/cases/make_cases.py.
-- RTL at full size: eight tiles of 32 test patterns (chosen at the first
-  synthesis as nearest the 24,000-cell estimate), ten SRAMs, feeder,
+  the RTL and on both netlists of each level; its case files are written
+  by tests/cases/make_cases.py.
+- RTL at full size: eight tiles of 32 test patterns, ten SRAMs, feeder,
   collector, deinterleaver, APB block and feedthrough, crossings, reset
-  synchronizers, clock gates and scan ports. RTL freeze is declared at
-  commit f8b4c7b; later RTL changes need a reason from a report, a review
-  or a failing test.
-- Both levels placed, routed and streamed to GDS on the designed
-  floorplans, with scan chains (2 a tile, 17 at the top), clock trees to
-  the plan and the APB feedthrough built as matched chains.
-- The tile's sign-off: SIGNOFF PASS, 27 checks, on sdd_tile-7.
-- The top's sign-off: 28 checks pass on annex_sdd-11 (timing in both modes
-  at SS, TT and FF, drop, DRC on the sampled windows, crossings, gate-level
-  simulation, coverage, mutants, levels and goals).
-- The project's own checks (doc/verification.rst): all twelve pass on
-  sdd_tile-7 and annex_sdd-11 with the reports of the whole runs, and each
-  was seen to fail on its fault case.
-- The hand-off views (`make handoff`) were written from these layouts.
-- The layout picture above is of annex_sdd-11.
+  synchronizers, clock gates and scan ports.
+- Both levels routed and streamed to GDS on the designed floorplans, with
+  17 scan chains at the top and 2 a tile, the clock trees to the plan and
+  the APB feedthrough as matched chains. The top's rows use the tiles' tap
+  cell and its GDS draws each kit cell once (runs/annex_sdd-12.rst); the
+  forward delay cells of the feedthrough centre the lead of `pclk_s`
+  (runs/annex_sdd-13.rst).
+- Sign-off: SIGNOFF PASS at both levels, with and without `--release`.
+- Own checks: 13 of 13 pass on the release build, and each failed on its
+  fault case (`make own-checks-faults`, 13 of 13 in the release build).
+- Hand-off views, committed text views and manifest, as above.
 
-Open (each row of `signoff/pending` gives the figure and the cause):
+Open, and weaknesses (doc/integration.rst, section 9, gives each with
+its figure):
 
-- The top's n-well item of LVS counts the 1104 n-well strips inside the
-  eight tiles as untapped, while it traces the tiles only to their pins
-  and so sees none of their taps. It is listed as a fault of the command.
-  The own check `tile-gds` stands in: every tile in the top's GDS equals
-  the tile's own GDS, whose wells pass in the tile's sign-off.
-- The top holds about 36,000 cells of its own against the estimate of
-  14,000: repeaters of the broadcast buses, the feedthrough chains and
-  hold buffers.
-- Weaknesses: hold at FF is +9.1 ps at the top and +9.0 ps flat; the lead
-  of `pclk_s` at FF is 2.0 ps inside its 30 ps minimum; three mutants
-  survive the bench (doc/verification.rst, section 2); the DRC deck ran on
-  a sample of windows (36 of 64 in the tile, 143 of 714 at the top); the
-  drop is judged with the M9 pins of the macro as ideal supplies.
-- The bench change that catches mutant 106 (commit 7ced4bc) was judged
-  with the sign-off's lock, design, bench, coverage, mutant and gate-level
-  checks at both levels, not in a whole run.
-
+- Thin margins: hold at FF is +10.9 ps at the top, +10.0 ps in the tile
+  and +10.0 ps flat; the lead of `pclk_s` at FF is 4.9 ps above its 30 ps
+  minimum. The own check `apb-feedthrough` keeps one edge for each output
+  and can report the faster one: taking the worse edge, the SS maximum of
+  the lead is 88.2 ps, not 84.1 ps.
+- DRC ran on sampled windows: 63 of the tile's 64 windows over eight
+  runs and 344 of the top's 714 over the release run and four seeded
+  runs, all with no marker. The tile's window (5,0) was not drawn by any seed tried.
+- Three mutants survive the bench (tile 13 and 105, top 96;
+  doc/verification.rst, section 2).
+- The drop is judged with the macro's M9 pins as ideal supplies; one set
+  of RC rules serves every corner, so the three SPEFs of a level are
+  equal; the SRAM has a typical view only, and the sign-off adds its
+  2 mW setting to the 5.86 mW of that view.
+- The hand-off SDCs source the sign-off tool's helper for the mean clock
+  arrival (`at_mean_arrival`), and the LEF abstract obstructs every layer
+  over the whole outline, the keep-out included.
+- The clock latency report advises its flat mean over every sink, tiles
+  included (`clk` 366.8 ps at SS), as the insertion for the DSP's tree,
+  while the port budgets count from the mean over the top's own registers
+  (343.6 ps at SS); doc/integration.rst, section 2.1, gives the latter.
+- The top holds 35,918 cells of its own against the estimate of 14,000
+  (doc/specification.rst, section 15.1).
 
 ## Building and checking
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts
-with its ASAP7 platform (`$FLOW_HOME`), OpenROAD (pictures), Verilator and
-the synthesis, layout, simulation and equivalence tools named in
-[tools/README.rst](tools/README.rst), which also says which tool runs each
-step. `build/` holds every result and may be a link to a larger disk.
+with its ASAP7 platform (`$FLOW_HOME`), KLayout, OpenROAD (pictures),
+Verilator and the synthesis, layout, simulation and equivalence tools named
+in [tools/README.rst](tools/README.rst), which also says which tool runs
+each step. `build/` holds every result and may be a link to a larger disk.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | What CI runs: lock, design and bench (with coverage and mutants) at both levels, the case files against their generator with a fault case, the tile through placement, its equivalence to the RTL, the early sign-off of both levels, the top through placement, and the floorplan and scan check with its fault case |
+| `.ci/run` | What CI runs, in three groups side by side: lock, design and bench (with coverage and mutants) of each level, and in turn the case files against their generator with a fault case, the tile through placement, its equivalence to the RTL, the early sign-off of both levels, the top through placement, and the floorplan and scan check with its fault case |
 | `make function` | Lock, design and bench of both levels |
 | `make sdd_tile-place`, `make sdd_tile-route`, `make sdd_tile-views` | The tile through placement, to GDS, and its LEF and Liberty views |
 | `make -f tools/annex_sdd.mk annex_sdd-place` | The top through placement on the tile's views |
 | `make annex_sdd-layout` | The tile to GDS with its views, then the top to GDS |
-| `make signoff` | Both levels from a clean checkout to GDS, the sign-off of each level and the own checks |
-| `make handoff` | The hand-off views of the macro in build/handoff: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order and clock latency report |
+| `make signoff` | Both levels from a clean checkout to GDS, the sign-off of each level with `--record`, the hand-off views and the own checks |
+| `make signoff-release` | Each level's sign-off again with `--release`, after `make signoff` |
+| `make handoff` | The hand-off views in build/handoff: GDS, LEF, Liberty at SS, TT and FF, netlist of both levels, SPEF of both levels at each corner, SDC of each mode, pin order and clock latency report |
+| `make release-views` | Copies the text views into release/ and writes release/MANIFEST |
+| `make own-checks`, `make own-checks-faults` | The project's own checks (doc/verification.rst), and the fault case of each |
+| `make cell-census`, `make cell-census-check` | The cell counts by class, and the specification's table against them |
 | `make cases-check` | The testbench's case files against their generator |
 | `make check-floorplan` | The placed layouts against the floorplan and scan targets |
-| `make own-checks` | The project's own sign-off scripts (see doc/verification.rst) |
-| `make pictures` | The layout pictures in doc/pictures |
+| `make -f tools/annex_sdd.mk annex_sdd-picture` | The layout picture above |
 
 Open items stand in [signoff/pending](signoff/pending), each with its
-figure. Each run that decided something has a record in [runs/](runs/),
-with the table of runs in [runs/runs.csv](runs/runs.csv).
+figure; the list is empty at this release. Each run that decided something
+has a record in [runs/](runs/), with the table of runs in
+[runs/runs.csv](runs/runs.csv) and the sign-off's figures in
+[runs/signoff.csv](runs/signoff.csv).
