@@ -6,13 +6,10 @@
 #
 # The sign-off's DRC clips the GDS to sampled windows of a grid of about
 # 10 um, writes each clip as drc/windowN.gds and runs the deck on it. A
-# clip holds the shapes of its window and a small halo, and a marker
-# layer that spans the die. A clip keeps whole each shape that meets its
-# window, so a long wire reaches out of it in one direction. The window
-# is found as the intersection of the extents of the clip's dense layers
-# (a fifth of the shapes of the densest or more), less the layer that
-# spans the die, and mapped to the grid of ceil(W / 10) by ceil(H / 10)
-# windows.
+# clip keeps whole each shape that meets its window and a small halo, so
+# a long wire or strap reaches out of the window in one direction. Vias
+# are small, so the extent of the clip's vias gives the window. Its
+# centre is mapped to the grid of ceil(W / 10) by ceil(H / 10) windows.
 
 import argparse
 import glob
@@ -23,6 +20,9 @@ import sys
 
 import klayout.db as db
 
+# The kit's via layers, V0 to V8
+VIA_LAYERS = {(18, 0), (21, 0), (25, 0), (35, 0), (45, 0), (55, 0), (65, 0), (75, 0), (85, 0)}
+
 
 def window_of(path, die_width, die_height, columns, rows):
     layout = db.Layout()
@@ -31,21 +31,16 @@ def window_of(path, die_width, die_height, columns, rows):
     if len(tops) != 1:
         raise ValueError(f"{path}: {len(tops)} top cells")
     top = tops[0]
-    extents = []
-    for layer in layout.layer_indexes():
-        extent = top.dbbox_per_layer(layer)
-        if extent.empty():
-            continue
-        if extent.width() >= die_width - 1e-3 and extent.height() >= die_height - 1e-3:
-            continue
-        extents.append((top.shapes(layer).size(), extent))
-    most = max((count for count, _ in extents), default=0)
     box = None
-    for count, extent in extents:
-        if count >= most / 5:
-            box = extent if box is None else box & extent
+    for layer in layout.layer_indexes():
+        info = layout.get_info(layer)
+        if (info.layer, info.datatype) not in VIA_LAYERS:
+            continue
+        extent = top.dbbox_per_layer(layer)
+        if not extent.empty():
+            box = extent if box is None else box + extent
     if box is None or box.empty():
-        raise ValueError(f"{path}: no clipped layer, or the layers' extents do not meet")
+        raise ValueError(f"{path}: no via in the clip")
     column = math.floor(box.center().x / (die_width / columns))
     row = math.floor(box.center().y / (die_height / rows))
     if not (0 <= column < columns and 0 <= row < rows):
