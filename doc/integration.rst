@@ -590,9 +590,9 @@ with its figure.
 +----------------------+------------------------------------------------+--------------------+------------------------+
 | DRC on a sample      | The deck ran on 143 of the top's 714 windows   | Release            | 0 violations in the    |
 |                      | and 36 of the tile's 64 in the release run.    |                    | windows run. 370       |
-|                      | With further seeds on the same GDS, 344        |                    | windows of the top and |
-|                      | windows of the top (48%) and 63 of the tile    |                    | one of the tile are    |
-|                      | were checked in all (run records               |                    | unchecked.             |
+|                      | With further seeds on the same GDS, 344        |                    | windows of the top are |
+|                      | windows of the top (48%) and all 64 of the     |                    | unchecked.             |
+|                      | tile were checked in all (run records          |                    |                        |
 |                      | annex_sdd-signoff and sdd_tile-signoff,        |                    |                        |
 |                      | section DRC windows). The 91,292 markers of    |                    |                        |
 |                      | the top in 16 rules and 10,755 of the tile in  |                    |                        |

@@ -126,16 +126,17 @@ Seed 4                   36        0            57
 Seed 5                   36        2            59
 Seed 14                  36        1            60
 Seed 20                  36        3            63
+Seed 126                 36        1            64
 =======================  ========  ===========  ================
 
 After seed 5 the windows left were on the die's edges, where the draw
-rarely falls. Seeds 6 to 160 were therefore screened: each run was
+rarely falls. Seeds 6 to 156 were therefore screened: each run was
 started, the windows of its clips were read once they were written, and
-the run was stopped before the deck. Seeds 14 and 20 drew windows not yet
-checked and were run whole. So 63 of the 64 windows were checked, every
-one without a marker judged. Window (5, 0), the sixth of the bottom row
-(x 47.9 to 57.5 um, y 0 to 9.6 um), was drawn by none of the 160 seeds,
-and stays unchecked.
+the run was stopped before the deck. For 14 of those seeds the clips were
+not all written in time under the machine's load, and they were left.
+Seeds 14, 20 and 126 drew windows not yet checked and were run whole,
+seed 126 for window (5, 0), the sixth of the bottom row. So every one of
+the 64 windows was checked at least once, none with a marker judged.
 
 6. Not checked
 --------------

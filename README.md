@@ -47,7 +47,7 @@ checkout of the release commit.
 | Eight stacked copies at 100 MHz | read within 5.5 ns, hold met | read at 1.89 ns (SS), write hold +281.5 ps (FF) | `apb-stack` |
 | Static IR drop, both levels added | 3% per rail at most | VDD 1.83% (tile 0.13% + top 1.70%), VSS 1.57% (0.14% + 1.43%) | sign-off, `ir-sum` |
 | Liberty models against the routed macro | within 10 ps at SS, TT, FF | 2.0 ps at each corner | `liberty-vs-layout` |
-| DRC | no marker | 0 judged in every window run: tile 63 of 64 windows, top 344 of 714 | sign-off and seeded DRC runs |
+| DRC | no marker | 0 judged in every window run: tile 64 of 64 windows, top 344 of 714 | sign-off and seeded DRC runs |
 | Coverage, lines and branches | 90% | tile 98.3% and 95.7%, top 98.8% and 97.7% | sign-off |
 | Mutants, all and control | 85% and 70% | tile 29/30 and 19/20, top 30/30 and 19/20 | sign-off |
 | Power, workload at TT | none set | 127.1 mW, of which 102.9 mW in the tiles and SRAMs | sign-off |
@@ -114,9 +114,9 @@ its figure):
   minimum. The own check `apb-feedthrough` keeps one edge for each output
   and can report the faster one: taking the worse edge, the SS maximum of
   the lead is 88.2 ps, not 84.1 ps.
-- DRC ran on sampled windows: 63 of the tile's 64 windows over eight
-  runs and 344 of the top's 714 over the release run and four seeded
-  runs, all with no marker. The tile's window (5,0) was not drawn by any seed tried.
+- DRC ran on sampled windows at the top: 344 of its 714 windows over the
+  release run and four seeded runs, all with no marker. Every one of the
+  tile's 64 windows was checked over nine runs.
 - Three mutants survive the bench (tile 13 and 105, top 96;
   doc/verification.rst, section 2).
 - The drop is judged with the macro's M9 pins as ideal supplies; one set
