@@ -107,8 +107,9 @@ first run wrote::
 
 The deck runs on 36 of the die's 64 windows of 9.585 um, drawn toward
 the windows with the most wires, and ``--seed`` draws others. The DRC
-check alone was run with further seeds on the same GDS, each into a
-folder of its own::
+check alone was run with further seeds, each into a folder of its own,
+on a build of the same DEF whose GDS differs from the release build's
+only in the time stamps that the flow writes into the tile's GDS::
 
     signoff run signoff/sdd_tile.toml --only drc --seed N -j 4 --out build/signoff/sdd_tile.drc-sN
 
