@@ -32,10 +32,12 @@ Via cells drawn twice          0 of 8           7 of 8          0
   the first threshold voltage, while the tiles use the RVT one. The well
   item counts the taps of the cell that the top's own rows use.
 
-Each fault alone was tried with the LVS check of the sign-off on
-annex_sdd-11. With the kit cells once and the LVT taps the item still
+The two were mended in turn and tried with the LVS check of the sign-off
+on annex_sdd-11. With the kit cells once and the LVT taps the item still
 failed on the same 1104 strips. With the kit cells once and the top's
-taps changed to the RVT cell in the DEF, it passed.
+taps changed to the RVT cell in the DEF, it passed. The RVT taps with the
+cells drawn twice were not tried, so whether the doubled cells alone
+would also fail the item is not known.
 
 2. Fix
 ------
