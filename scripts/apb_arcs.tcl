@@ -5,9 +5,10 @@
 # One corner a session. CHECK_APB_SDC names the functional constraints,
 # read after the arcs are measured. Writes CHECK_ARCS, a table read by
 # apb_feedthrough.py and apb_stack.py:
-#   arc  KIND FROM TO EARLY LATE   pin to pin, no derate
-#   own  response PORT EARLY LATE  arrival from the pclk edge at the pin
-#   own  input PORT SETUP HOLD     slack of the copy's own input paths
+#   edge KIND FROM TO EDGE EARLY LATE  pin to pin from a rise or a fall
+#   arc  KIND FROM TO EARLY LATE       both edges together, no derate
+#   own  response PORT EARLY LATE      arrival from the pclk edge at the pin
+#   own  input PORT SETUP HOLD         slack of the copy's own input paths
 # Times are in ps, "none" where no path was found.
 
 set check_name apb_arcs
@@ -77,8 +78,31 @@ foreach port [get_ports {apb_s_*}] {
 }
 lappend pairs reset presetn presetn_s
 
+# Each edge of the input on its own, since the path that find_timing_paths
+# keeps for a pair is chosen by its arrival with the driver's delay, and
+# so can be the faster edge from pin to pin.
+proc pick {values side} {
+  set found none
+  foreach value $values {
+    if {$value eq "none"} { return none }
+    if {$found eq "none" || ($side eq "min" && $value < $found) || ($side eq "max" && $value > $found)} {
+      set found $value
+    }
+  }
+  return $found
+}
+
 foreach {kind from to} $pairs {
-  puts $table "arc\t$kind\t$from\t$to\t[ps_or_none [pin_to_pin $from $to min]]\t[ps_or_none [pin_to_pin $from $to max]]"
+  set earlies {}
+  set lates {}
+  foreach edge {rise fall} {
+    set early [pin_to_pin $from $to min [list -${edge}_from -to]]
+    set late  [pin_to_pin $from $to max [list -${edge}_from -to]]
+    puts $table "edge\t$kind\t$from\t$to\t$edge\t[ps_or_none $early]\t[ps_or_none $late]"
+    lappend earlies $early
+    lappend lates $late
+  }
+  puts $table "arc\t$kind\t$from\t$to\t[ps_or_none [pick $earlies min]]\t[ps_or_none [pick $lates max]]"
 }
 
 # The rising edge of pclk alone clocks the copy below.

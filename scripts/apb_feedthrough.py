@@ -29,7 +29,7 @@ def main():
         result(False, "apb_feedthrough/inputs", str(error))
         finish()
 
-    for corner, (arcs, _) in tables.items():
+    for corner, (arcs, edges, _) in tables.items():
         missing = [f"{source} to {sink}" for (kind, source, sink), values in arcs.items() if None in values]
         if missing:
             result(False, f"apb_feedthrough/arcs/{corner}", f"{len(missing)} arcs without a path: {', '.join(missing[:4])}")
@@ -50,13 +50,22 @@ def main():
                 result(late <= bound, f"apb_feedthrough/{kind}/{name}/{corner}",
                        f"slowest {late:.1f} ps, {source} to {sink}, of {count} arcs, {name} {bound:g} ps")
 
-        # pclk_s leads every forward signal of the bus; the earliest data
-        # against the latest clock and the latest data against the earliest.
+        # pclk_s leads every forward signal of the bus at both its edges;
+        # the earliest data against the latest clock and the latest data
+        # against the earliest.
         clock_early, clock_late = next(iter(groups["clock"].values()))
-        least = min((early - clock_late, source) for (source, _), (early, _) in groups["forward"].items())
-        most = max((late - clock_early, source) for (source, _), (_, late) in groups["forward"].items())
+        forward = {key: values for key, values in edges.items() if key[0] == "forward"}
+        unmeasured = [f"{source} {edge}" for source, sink in groups["forward"] for edge in ("rise", "fall")
+                      if None in forward.get(("forward", source, sink, edge), (None, None))]
+        if unmeasured:
+            result(False, f"apb_feedthrough/lead/{corner}",
+                   f"{len(unmeasured)} forward edges without a path: {', '.join(unmeasured[:4])}")
+            continue
+        least = min((early - clock_late, f"{source} {edge}") for (_, source, _, edge), (early, _) in forward.items())
+        most = max((late - clock_early, f"{source} {edge}") for (_, source, _, edge), (_, late) in forward.items())
         result(least[0] >= LEAD_PS[0] and most[0] <= LEAD_PS[1], f"apb_feedthrough/lead/{corner}",
-               f"pclk_s leads by {least[0]:.1f} ps ({least[1]}) to {most[0]:.1f} ps ({most[1]}), "
+               f"pclk_s leads by {least[0]:.1f} ps ({least[1]}) to {most[0]:.1f} ps ({most[1]}) "
+               f"over {len(forward)} edges of {len(groups['forward'])} signals, "
                f"clock {clock_early:.1f} to {clock_late:.1f} ps, range {LEAD_PS[0]:g} to {LEAD_PS[1]:g} ps")
     finish()
 

@@ -26,7 +26,7 @@ def main():
         result(False, "apb_stack/inputs", str(error))
         finish()
 
-    for corner, (arcs, own) in tables.items():
+    for corner, (arcs, _, own) in tables.items():
         by_end = {(kind, sink): values for (kind, source, sink), values in arcs.items()}
         clock = by_end.get(("clock", "pclk_s"), (None, None))
         if None in clock:

@@ -273,16 +273,24 @@ apb-stack: apb-arcs
 # that wrote them passed.
 apb_tables = -$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) apb-arcs
 
-# pclk_s 0.9 ns behind pclk at SS
+# pclk_s 0.9 ns behind pclk at SS; and, in a second table, the falling
+# edge of one forward signal at FF 110 ps behind the earliest pclk_s,
+# with its rising edge and the arc of both edges left in range.
 apb-feedthrough-fault:
 	$(apb_tables)
 	$(call require,$(APB_ARCS)/arcs_SS.tsv $(APB_ARCS)/arcs_FF.tsv)
-	mkdir -p $(CHECKS_FAULT)/apb
+	mkdir -p $(CHECKS_FAULT)/apb $(CHECKS_FAULT)/apb_edge
 	awk -F'\t' -v OFS='\t' '$$1 == "arc" && $$2 == "clock" { $$5 = 850; $$6 = 900 } { print }' \
 	  $(APB_ARCS)/arcs_SS.tsv > $(CHECKS_FAULT)/apb/arcs_SS.tsv
 	cp $(APB_ARCS)/arcs_FF.tsv $(CHECKS_FAULT)/apb/arcs_FF.tsv
 	@$(expect_failure) $@ 'apb_feedthrough/clock/limit/SS' $(CHECKS_FAULT)/apb-feedthrough.log \
 	  python3 scripts/apb_feedthrough.py $(call apb_corners,$(CHECKS_FAULT)/apb)
+	cp $(APB_ARCS)/arcs_SS.tsv $(CHECKS_FAULT)/apb_edge/arcs_SS.tsv
+	awk -F'\t' -v OFS='\t' 'FNR == NR { if ($$1 == "arc" && $$2 == "clock") clock = $$5; next } \
+	  $$1 == "edge" && $$2 == "forward" && $$5 == "fall" && !done { $$7 = clock + 110; done = 1 } { print }' \
+	  $(APB_ARCS)/arcs_FF.tsv $(APB_ARCS)/arcs_FF.tsv > $(CHECKS_FAULT)/apb_edge/arcs_FF.tsv
+	@$(expect_failure) $@ 'apb_feedthrough/lead/FF' $(CHECKS_FAULT)/apb-feedthrough-edge.log \
+	  python3 scripts/apb_feedthrough.py $(call apb_corners,$(CHECKS_FAULT)/apb_edge)
 
 # Response OR stages of 0.7 ns at SS: each within the 0.8 ns limit, yet
 # seven of them miss the read of copy 7
