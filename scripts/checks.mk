@@ -60,7 +60,8 @@ run_check = scripts/run_check.sh
 expect_failure = scripts/expect_failure.sh
 
 OWN_CHECKS = scan-shift reset-x slvt-share clock-tree flat-timing tile-channels \
-  apb-feedthrough apb-stack lef-abutment ir-sum liberty-vs-layout tile-gds handoff-manifest
+  apb-feedthrough apb-stack lef-abutment keepout keepout-route ir-sum liberty-vs-layout tile-gds \
+  handoff-manifest
 
 .PHONY: own-checks own-checks-faults $(OWN_CHECKS) $(addsuffix -fault,$(OWN_CHECKS)) \
   check-netlists macro-lef macro-views apb-arcs clock-latency
@@ -445,3 +446,9 @@ handoff-manifest-fault:
 	  open(sys.argv[2], "wb").write(data)' $(HANDOFF_VIEWS)/annex_sdd.v $(CHECKS_FAULT)/handoff/annex_sdd.v
 	@$(expect_failure) $@ 'handoff_manifest/annex_sdd\.v' $(CHECKS_FAULT)/handoff-manifest.log \
 	  python3 scripts/manifest.py check --folder $(CHECKS_FAULT)/handoff --manifest $(CHECKS_FAULT)/handoff_MANIFEST
+
+# ----------------------------------------------------------------------
+# Monitor keep-out
+# ----------------------------------------------------------------------
+
+include scripts/keepout.mk
