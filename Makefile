@@ -99,10 +99,19 @@ sdd_tile-placed-views: $(TILE_WORK)/placed.def
 	    > $(TILE_WORK)/views_$$corner.log 2>&1 || { tail -20 $(TILE_WORK)/views_$$corner.log; exit 1; }; \
 	done
 
+# The tile's GDS is streamed again from the routed DEF as the macro's is,
+# with each kit cell once and without time stamps, so that a clean build
+# gives the same bytes. The flow's file stays as 6_1_merged.gds.
+TILE_CELL_GDS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TILE_STREAM_LOG = $(TILE_WORK)/logs/asap7/sdd_tile/base/6_2_stream.log
+
 sdd_tile-route: $(TILE_WORK)/placed.def
 	$(TILE_FLOW) finish > $(TILE_WORK)/route.log 2>&1 || { tail -30 $(TILE_WORK)/route.log; exit 1; }
 	$(TILE_FLOW) 6_final.odb.def >> $(TILE_WORK)/route.log 2>&1
 	cp $(TILE_BASE)/6_final.odb.def $(TILE_BASE)/6_final.def
+	klayout -zz -r scripts/gds_stream.py -rd tech=$(TILE_WORK)/objects/asap7/sdd_tile/base/klayout.lyt \
+	  -rd def_file=$(TILE_BASE)/6_final.def -rd top=sdd_tile -rd cells="$(TILE_CELL_GDS)" \
+	  -rd out=$(TILE_BASE)/6_final.gds > $(TILE_STREAM_LOG) 2>&1 || { tail -5 $(TILE_STREAM_LOG); exit 1; }
 
 sdd_tile-views: sdd_tile-route
 	for corner in slow typical fast; do \
@@ -235,15 +244,18 @@ HANDOFF        := $(HANDOFF_VIEWS)
 HANDOFF_HEADER := Written by make handoff
 RELEASE        := release
 HANDOFF_SPEFS  := $(foreach level,annex_sdd sdd_tile,$(foreach corner,SS TT FF,$(level)_$(corner).spef))
+HANDOFF_SDCS   := $(foreach mode,func shift,$(foreach corner,SS TT FF,annex_sdd_$(mode)_$(corner).sdc))
+HANDOFF_RUN    := annex_sdd-13
 RELEASE_VIEWS  := annex_sdd.lef annex_sdd_slow.lib annex_sdd_typical.lib annex_sdd_fast.lib \
-  annex_sdd_func.sdc annex_sdd_shift.sdc annex_sdd_pin_order.txt annex_sdd_clock_latency.rpt
+  $(HANDOFF_SDCS) annex_sdd_pin_order.txt annex_sdd_clock_latency.rpt
 
 # Text views begin with a line naming this target, in the comment of
-# their format, in place of the writer's own line. The parasitics lose their extraction date, so that the
-# same layout gives the same bytes. Each mode's constraints take the
-# shared port constraints in place of their source line.
-handoff: macro-views macro-lef clock-latency
-	$(call require,$(CHECK_TOP_GDS) $(CHECK_TOP_DEF) $(CHECK_TOP_FINAL_V) $(CHECK_TILE_FINAL_V))
+# their format, in place of the writer's own line. The parasitics lose
+# their extraction date, so that the same layout gives the same bytes.
+# The constraints come one file a mode and corner, with the shared port
+# constraints inlined and the reference clock arrivals as numbers.
+handoff: macro-views macro-lef clock-latency clock-reference
+	$(call require,$(CHECK_TOP_GDS) $(CHECK_TILE_GDS) $(CHECK_TOP_DEF) $(CHECK_TOP_FINAL_V) $(CHECK_TILE_FINAL_V))
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 
@@ -254,28 +266,25 @@ handoff: macro-views macro-lef clock-latency
 	done
 
 	for mode in func shift; do \
-	  { echo "# $(HANDOFF_HEADER)"; \
-	    sed -e '/^source constraints\/annex_sdd_ports\.sdc$$/{r constraints/annex_sdd_ports.sdc' -e 'd}' \
-	      constraints/annex_sdd_$$mode.sdc; } > $(HANDOFF)/annex_sdd_$$mode.sdc; \
-	  grep -q '^set_load 4 \[all_outputs\]$$' $(HANDOFF)/annex_sdd_$$mode.sdc; \
-	  if grep -q '^source constraints/' $(HANDOFF)/annex_sdd_$$mode.sdc; then exit 1; fi; \
+	  for corner in SS TT FF; do \
+	    python3 scripts/handoff_sdc.py --mode-sdc constraints/annex_sdd_$$mode.sdc \
+	      --ports-sdc constraints/annex_sdd_ports.sdc --reference <(cat $(CLOCK_REFERENCE)/reference_*.txt) \
+	      --mode $$mode --corner $$corner --run $(HANDOFF_RUN) --header "$(HANDOFF_HEADER)" \
+	      --out $(HANDOFF)/annex_sdd_$${mode}_$$corner.sdc; \
+	    grep -q '^set_load 4 \[all_outputs\]$$' $(HANDOFF)/annex_sdd_$${mode}_$$corner.sdc; \
+	  done; \
 	done
 
 	python3 scripts/pin_order.py $(CHECK_TOP_DEF) $(HANDOFF)/pin_order.txt
 	{ echo "# $(HANDOFF_HEADER)"; cat $(HANDOFF)/pin_order.txt; } > $(HANDOFF)/annex_sdd_pin_order.txt
 	rm $(HANDOFF)/pin_order.txt
 
-	{ echo "# $(HANDOFF_HEADER)"; \
-	  echo "# Clock insertion of annex_sdd, flat over the top and its tiles, in the functional mode without derate:"; \
-	  echo "# rising edge from the clock pin to every register clock pin of that clock, and for clk every SRAM clock pin."; \
-	  echo "# latency_ps is the mean insertion over those pins. The macro's port budgets count from the mean clock"; \
-	  echo "# arrival, so the DSP's clock tree should take latency_ps as the insertion delay of the clock pin."; \
-	  printf '%-8s %-6s %6s %11s %9s %9s %10s\n' '# clock' corner sinks earliest_ps latest_ps skew_ps latency_ps; \
-	  for clock in clk pclk; do \
-	    for corner in SS TT FF; do grep "^$$clock " $(CLOCK_LATENCY)/latency_$$corner.txt; done; \
-	  done; } > $(HANDOFF)/annex_sdd_clock_latency.rpt
+	python3 scripts/clock_report.py --reference <(cat $(CLOCK_REFERENCE)/reference_func_*.txt) \
+	  --latency <(cat $(CLOCK_LATENCY)/latency_*.txt) --run $(HANDOFF_RUN) --header "$(HANDOFF_HEADER)" \
+	  > $(HANDOFF)/annex_sdd_clock_latency.rpt
 
 	cp $(CHECK_TOP_GDS) $(HANDOFF)/annex_sdd.gds
+	cp $(CHECK_TILE_GDS) $(HANDOFF)/sdd_tile.gds
 	cat $(CHECK_TOP_FINAL_V) $(CHECK_TILE_FINAL_V) > $(HANDOFF)/annex_sdd.v
 	for corner in SS TT FF; do \
 	  sed '1,20s/^\*DATE .*/*DATE ""/' $(subst CORNER,$$corner,$(CHECK_TOP_SPEFS)) > $(HANDOFF)/annex_sdd_$$corner.spef; \
@@ -285,7 +294,7 @@ handoff: macro-views macro-lef clock-latency
 # Commit-ready text views and the manifest of every view, from the last
 # make handoff. The GDS, netlist and parasitics stay in the build.
 release-views:
-	@for view in $(RELEASE_VIEWS) annex_sdd.gds annex_sdd.v $(HANDOFF_SPEFS); do \
+	@for view in $(RELEASE_VIEWS) annex_sdd.gds sdd_tile.gds annex_sdd.v $(HANDOFF_SPEFS); do \
 	  [ -s $(HANDOFF)/$$view ] || { echo "$(HANDOFF)/$$view is missing, run make handoff first"; exit 1; }; \
 	done
 	mkdir -p $(RELEASE)

@@ -45,6 +45,23 @@ check_libs = $(foreach vt,R L SL,$(foreach entry,$(check_lib_releases), \
   $(wildcard $(CHECK_ASAP7)/lib/NLDM/asap7sc7p5t_$(firstword $(subst :, ,$(entry)))_$(vt)VT_$(1)_nldm_$(lastword $(subst :, ,$(entry))).lib*))) \
   $(CHECK_ASAP7)/lib/NLDM/fakeregfile_128x64.lib
 
+# The kit's register groups with the condition taken off the clock arcs
+# of the clock gates, as the sign-off reads them. With the condition,
+# OpenSTA passes no edge through a gate whose SE is held at 1, so that
+# in shift mode every register behind a gate is left unclocked. Run-time
+# copies in the build, written by kit-libs.
+GATED_LIBS := $(CHECKS_WORK)/kit_libs
+gated_libs = $(foreach lib,$(call check_libs,$(1)),$(if $(findstring _SEQ_,$(lib)),$(GATED_LIBS)/$(notdir $(lib)),$(lib)))
+
+kit-libs:
+	mkdir -p $(GATED_LIBS)
+	for lib in $(foreach corner,SS TT FF,$(foreach lib,$(call check_libs,$(corner)),$(if $(findstring _SEQ_,$(lib)),$(lib)))); do \
+	  awk '/^[ \t]*(timing|internal_power|leakage_power|pin) *\(/ { group = $$1; typed = 0 } \
+	    /^[ \t]*timing_type *: *combinational/ { typed = 1 } \
+	    group ~ /^timing/ && typed && /^[ \t]*when : "\(ENA\) \+ \(!ENA \* SE\)";/ { sub(/when : .*/, ""); removed++ } \
+	    { print } END { if (!removed) exit 1 }' $$lib > $(GATED_LIBS)/$$(basename $$lib); \
+	done
+
 # Both levels' routed netlists and parasitics of a corner, linked flat.
 # CORNER in a parasitics file name stands for SS, TT or FF.
 flat_env = CHECK_SDC= CHECK_TOP= CHECK_CORNER=$(1) CHECK_LIBS="$(strip $(call check_libs,$(1)))" \
@@ -61,10 +78,10 @@ expect_failure = scripts/expect_failure.sh
 
 OWN_CHECKS = scan-shift reset-x slvt-share clock-tree flat-timing tile-channels \
   apb-feedthrough apb-stack lef-abutment keepout keepout-route ir-sum liberty-vs-layout tile-gds \
-  handoff-manifest
+  handoff-manifest handoff-sdc
 
 .PHONY: own-checks own-checks-faults $(OWN_CHECKS) $(addsuffix -fault,$(OWN_CHECKS)) \
-  check-netlists macro-lef macro-views apb-arcs clock-latency
+  check-netlists macro-lef macro-views apb-arcs clock-latency clock-reference kit-libs
 
 # Every check runs, and the target fails if any of them failed.
 own-checks:
@@ -191,6 +208,27 @@ clock-latency:
 	@$(call clock_latency,SS)
 	@$(call clock_latency,TT)
 	@$(call clock_latency,FF)
+
+# Reference arrivals of the port budgets for the hand-off constraints:
+# each mode and corner read as the sign-off reads it, on its database
+# with the tiles by their Liberty
+CLOCK_REFERENCE := $(CHECKS_WORK)/clock_reference
+CHECK_TOP_SIGNOFF_DB = $(CHECK_TOP_SIGNOFF)/layout/final.odb
+reference_libs = $(call gated_libs,$(1)) $(CHECK_TILE_VIEWS)/sdd_tile_$(call view_name,$(1)).lib
+
+clock_reference = env CHECK_LIBS="$(strip $(call reference_libs,$(2)))" CHECK_DB=$(CHECK_TOP_SIGNOFF_DB) \
+  CHECK_SPEF=$(subst CORNER,$(2),$(CHECK_TOP_SPEFS)) CHECK_SDC=constraints/annex_sdd_$(1).sdc \
+  CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_REFERENCE=$(CLOCK_REFERENCE)/reference_$(1)_$(2).txt \
+  $(run_check) $(CLOCK_REFERENCE)/reference-$(1)-$(2).log openroad -threads 1 -exit -no_init -no_splash scripts/clock_reference.tcl
+
+clock-reference: kit-libs
+	$(call require,$(CHECK_TOP_SIGNOFF_DB) $(foreach corner,SS TT FF,$(subst CORNER,$(corner),$(CHECK_TOP_SPEFS))))
+	rm -rf $(CLOCK_REFERENCE)
+	mkdir -p $(CLOCK_REFERENCE)
+	@status=0; \
+	$(foreach mode,func shift,$(foreach corner,SS TT FF,$(call clock_reference,$(mode),$(corner)) & )) \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	exit $$status
 
 flat_timing = env $(call flat_env,$(1)) CHECK_MODE=$(2) CHECK_SDC=$(3) \
   $(run_check) $(CHECKS_WORK)/flat-timing-$(2)-$(1).log $(CHECK_TIMER) scripts/flat_timing.tcl
@@ -423,6 +461,55 @@ tile-gds-fault:
 	  --top-gds $(CHECK_TOP_GDS) --tile-gds $(CHECKS_FAULT)/sdd_tile_tap_removed.gds
 
 # ----------------------------------------------------------------------
+# Hand-off constraints on the hand-off views alone
+# ----------------------------------------------------------------------
+
+# Each mode at SS and FF: the sign-off's port paths, timed in plain
+# OpenSTA with the kit's Liberty, the hand-off netlist, parasitics and
+# constraints, must keep the sign-off's slacks within 2 ps.
+HANDOFF_TIMING := $(CHECKS_WORK)/handoff_timing
+handoff_facts   = $(CHECK_TOP_SIGNOFF)/timing/$(1)/$(2)/sta.tsv
+
+handoff_timing = python3 scripts/port_slacks.py paths --facts $(call handoff_facts,$(1),$(2)) \
+    --out $(3)/paths_$(1)_$(2).txt > /dev/null && \
+  env CHECK_LIBS="$(strip $(call gated_libs,$(2)))" CHECK_NETLIST=$(HANDOFF_VIEWS)/annex_sdd.v \
+    CHECK_TOP_SPEF=$(HANDOFF_VIEWS)/annex_sdd_$(2).spef CHECK_TILE_SPEF=$(HANDOFF_VIEWS)/sdd_tile_$(2).spef \
+    CHECK_SDC=$(4) CHECK_PATHS=$(3)/paths_$(1)_$(2).txt CHECK_SLACKS=$(3)/slacks_$(1)_$(2).tsv \
+    CHECK_MODE=$(1) CHECK_CORNER=$(2) \
+    $(run_check) $(3)/timing-$(1)-$(2).log sta -no_init -no_splash -exit scripts/handoff_timing.tcl
+
+handoff_compare = $(run_check) $(3)/compare-$(1)-$(2).log python3 scripts/port_slacks.py compare \
+  --facts $(call handoff_facts,$(1),$(2)) --slacks $(3)/slacks_$(1)_$(2).tsv --item $(1)/$(2)
+
+HANDOFF_CHECKED = func:SS func:FF shift:SS shift:FF
+
+handoff-sdc: kit-libs
+	$(call require,$(HANDOFF_VIEWS)/annex_sdd.v $(foreach item,$(HANDOFF_CHECKED),$(call handoff_facts,$(firstword $(subst :, ,$(item))),$(lastword $(subst :, ,$(item))))))
+	rm -rf $(HANDOFF_TIMING)
+	mkdir -p $(HANDOFF_TIMING)
+	@status=0; \
+	$(foreach item,$(HANDOFF_CHECKED),$(call handoff_timing,$(firstword $(subst :, ,$(item))),$(lastword $(subst :, ,$(item))),$(HANDOFF_TIMING),$(HANDOFF_VIEWS)/annex_sdd_$(subst :,_,$(item)).sdc) & ) \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	$(foreach item,$(HANDOFF_CHECKED),$(call handoff_compare,$(firstword $(subst :, ,$(item))),$(lastword $(subst :, ,$(item))),$(HANDOFF_TIMING)) || status=1; ) \
+	exit $$status
+
+# The functional constraints at SS with the reference arrival of clk
+# 5 ps late
+handoff-sdc-fault: kit-libs
+	$(call require,$(HANDOFF_VIEWS)/annex_sdd.v $(CLOCK_REFERENCE)/reference_func_SS.txt $(call handoff_facts,func,SS))
+	rm -rf $(CHECKS_FAULT)/handoff_timing
+	mkdir -p $(CHECKS_FAULT)/handoff_timing
+	awk '$$1 == "clk" { $$5 += 5; $$6 += 5 } { print }' $(CLOCK_REFERENCE)/reference_func_SS.txt \
+	  > $(CHECKS_FAULT)/handoff_timing/reference_func_SS.txt
+	python3 scripts/handoff_sdc.py --mode-sdc constraints/annex_sdd_func.sdc --ports-sdc constraints/annex_sdd_ports.sdc \
+	  --reference $(CHECKS_FAULT)/handoff_timing/reference_func_SS.txt --mode func --corner SS --run fault \
+	  --header "fault case" --out $(CHECKS_FAULT)/handoff_timing/annex_sdd_func_SS.sdc
+	-@$(call handoff_timing,func,SS,$(CHECKS_FAULT)/handoff_timing,$(CHECKS_FAULT)/handoff_timing/annex_sdd_func_SS.sdc)
+	@$(expect_failure) $@ 'port_slacks/func/SS/(setup|hold)' $(CHECKS_FAULT)/handoff-sdc.log \
+	  python3 scripts/port_slacks.py compare --facts $(call handoff_facts,func,SS) \
+	  --slacks $(CHECKS_FAULT)/handoff_timing/slacks_func_SS.tsv --item func/SS
+
+# ----------------------------------------------------------------------
 # Hand-off views against the committed manifest
 # ----------------------------------------------------------------------
 
@@ -434,7 +521,8 @@ handoff-manifest:
 	  --folder $(HANDOFF_VIEWS) --manifest $(HANDOFF_MANIFEST)
 
 # The views as built, against a manifest of themselves, with one byte of
-# the netlist changed
+# the netlist changed; then with a constraint file that sources the
+# sign-off tool's helper, in a manifest that records it
 handoff-manifest-fault:
 	$(call require,$(HANDOFF_VIEWS)/annex_sdd.v)
 	rm -rf $(CHECKS_FAULT)/handoff
@@ -446,6 +534,12 @@ handoff-manifest-fault:
 	  open(sys.argv[2], "wb").write(data)' $(HANDOFF_VIEWS)/annex_sdd.v $(CHECKS_FAULT)/handoff/annex_sdd.v
 	@$(expect_failure) $@ 'handoff_manifest/annex_sdd\.v' $(CHECKS_FAULT)/handoff-manifest.log \
 	  python3 scripts/manifest.py check --folder $(CHECKS_FAULT)/handoff --manifest $(CHECKS_FAULT)/handoff_MANIFEST
+	rm $(CHECKS_FAULT)/handoff/annex_sdd.v $(CHECKS_FAULT)/handoff/annex_sdd_func_SS.sdc
+	ln -sr -t $(CHECKS_FAULT)/handoff $(HANDOFF_VIEWS)/annex_sdd.v
+	{ cat $(HANDOFF_VIEWS)/annex_sdd_func_SS.sdc; echo 'source /opt/signoff/sdc.tcl'; } > $(CHECKS_FAULT)/handoff/annex_sdd_func_SS.sdc
+	python3 scripts/manifest.py write --folder $(CHECKS_FAULT)/handoff > $(CHECKS_FAULT)/handoff_source_MANIFEST
+	@$(expect_failure) $@ 'handoff_manifest/annex_sdd_func_SS\.sdc/standalone' $(CHECKS_FAULT)/handoff-manifest-source.log \
+	  python3 scripts/manifest.py check --folder $(CHECKS_FAULT)/handoff --manifest $(CHECKS_FAULT)/handoff_source_MANIFEST
 
 # ----------------------------------------------------------------------
 # Monitor keep-out

@@ -1,6 +1,5 @@
 # ----------------------------------------------------------------------
-# gds_stream.py    The macro's GDS: the routed DEF with the kit's cells
-#                  and the tile's GDS, each cell once, no time stamps
+# gds_stream.py    GDS of a routed level, each cell once, no time stamps
 # ----------------------------------------------------------------------
 #
 # Run inside KLayout:
@@ -18,7 +17,7 @@
 # kit's, which draws every shared cell twice.
 #
 # The result is written without the GDS time stamps, so that the same
-# layout gives the same bytes.
+# layout gives the same bytes. The tile is streamed without blocks.
 
 import re
 import sys

@@ -12,6 +12,10 @@ from check_results import finish, result
 
 ENTRY = re.compile(r"^([0-9a-f]{64})\s+(\d+)\s+(\S+)$")
 
+# A hand-off constraint file must read in any timer with the views alone,
+# so no command of it may source, read, open or run another file.
+READS = re.compile(r"(^|[\[;{]|\beval\s)\s*(source|read_\w+|open|exec|load|package|file|glob|include)\b")
+
 
 def digest(path):
     sha = hashlib.sha256()
@@ -76,6 +80,14 @@ def check(folder, manifest):
         if not same:
             detail += f", recorded {recorded_size} bytes, sha256 {recorded_sha[:16]}"
         result(same, f"handoff_manifest/{name}", detail)
+
+    for name, path in built.items():
+        if not name.endswith(".sdc"):
+            continue
+        reads = [f"line {number}: {line.strip()}" for number, line in enumerate(path.read_text().splitlines(), 1)
+                 if READS.search(line.split("#", 1)[0])]
+        result(not reads, f"handoff_manifest/{name}/standalone",
+               f"{len(reads)} commands that read another file{': ' + reads[0] if reads else ''}")
     finish()
 
 

@@ -179,12 +179,28 @@ committed = "release/annex_sdd_fast.lib"
 built     = "build/handoff/annex_sdd_fast.lib"
 
 [[rebuilt]]
-committed = "release/annex_sdd_func.sdc"
-built     = "build/handoff/annex_sdd_func.sdc"
+committed = "release/annex_sdd_func_SS.sdc"
+built     = "build/handoff/annex_sdd_func_SS.sdc"
 
 [[rebuilt]]
-committed = "release/annex_sdd_shift.sdc"
-built     = "build/handoff/annex_sdd_shift.sdc"
+committed = "release/annex_sdd_func_TT.sdc"
+built     = "build/handoff/annex_sdd_func_TT.sdc"
+
+[[rebuilt]]
+committed = "release/annex_sdd_func_FF.sdc"
+built     = "build/handoff/annex_sdd_func_FF.sdc"
+
+[[rebuilt]]
+committed = "release/annex_sdd_shift_SS.sdc"
+built     = "build/handoff/annex_sdd_shift_SS.sdc"
+
+[[rebuilt]]
+committed = "release/annex_sdd_shift_TT.sdc"
+built     = "build/handoff/annex_sdd_shift_TT.sdc"
+
+[[rebuilt]]
+committed = "release/annex_sdd_shift_FF.sdc"
+built     = "build/handoff/annex_sdd_shift_FF.sdc"
 
 [[rebuilt]]
 committed = "release/annex_sdd_pin_order.txt"
