@@ -42,16 +42,17 @@ Keep-out       x = 400.788 to 415.8 um, y = 151.2 to 166.32 um,            Relea
                15.012 x 15.12 um
 Signal layers  M1 to M7 in the top, M1 to M5 in the tiles                  Release
 Supply layers  M8 and M9, no signal wire                                   Release
-Abstract       M1 to M9 obstructed over the whole outline                  Release
+Abstract       Base layers, OVERLAP and M1 to M5 obstructed over the       Release
+               outline but the keep-out, M6 to M9 over the whole outline
 =============  ==========================================================  ============
 
 Every copy is placed R0. A mirrored copy would turn either its data pins away from the
 equalizers and RS decoders or its south APB pins away from the copy below.
 
 The keep-out at the north-east corner holds the lane's voltage and temperature monitor.
-It contains no cell of the macro and no wire on M1 to M5, and wires above M5 may cross
-it. Note that the abstract is written with every occupied layer bloated to the outline,
-so it obstructs the keep-out on every layer too (section 9).
+It contains no cell of the macro and no wire or via below M6, and the macro's supply
+straps on M6 to M9 cross it. The abstract leaves it open on every layer below M6
+(section 1.4).
 
 1.2 Pins
 --------
@@ -107,6 +108,46 @@ has its own ``clk``, ``rst_n``, LLR inputs and decoded outputs on its west and e
 edges. The keep-outs of the copies stand one above the other at the east end of the
 stack, and the M9 supply straps of all copies line up (section 6.1).
 
+1.4 Monitor in the keep-out
+---------------------------
+
+The DSP places the monitor inside the keep-out of each copy, x = 400.788 to 415.8 um and
+y = 151.2 to 166.32 um, and may route to it on M1 to M5. The abstract obstructs the rest
+of the outline on those layers and the whole outline, the keep-out included, on M6 to
+M9. Its footprint for placement is given on the OVERLAP layer as the outline without the
+keep-out. OpenROAD's detailed placer and placement check read a block's footprint from
+that layer and block the whole outline of a block without one. The kit's technology LEF
+holds the OVERLAP layer as a comment only, so the DSP's technology LEF must declare it
+(``LAYER OVERLAP`` with ``TYPE OVERLAP``). Without it, the placement check reports the
+monitor as an overlap with the macro, while routing to it stays legal.
+
+In a stack the north edge of the keep-out meets the south edge of the copy above, which
+is obstructed there, so the monitor of every copy is reached across the 15.12 um east
+edge of its keep-out, and that of copy 0 across its north edge too. The nearest signal
+pin is ``out_data[143]`` on M4, whose pin ends 5.832 um below the keep-out on the east
+edge. The macro has no supply pin in the keep-out. Its M6 straps (VDD and VSS every
+2.7 um), M7 straps, one M8 VDD strap and the M9 straps cross it as obstruction, so the
+monitor's supply comes in from the east on M1 to M5 as its signals do.
+
+``keepout`` holds the routed DEF and the abstract to this: no cell, pin, wire or via
+below M6 inside the keep-out, no obstruction below M6 inside it in the abstract, and
+M6 to M9 obstructed over it. ``keepout-route`` places and routes a monitor as the DSP
+would, in OpenROAD with the kit and the abstract alone (the OVERLAP layer declared in a
+copy of the kit's technology LEF). Its results in the release run are listed below.
+
+==========================  ===================================================  =======
+Item                        Value                                                Run
+==========================  ===================================================  =======
+Monitor                     BUFx2_ASAP7_75t_R, fixed at x = 408.294,             Release
+                            y = 158.76 um
+Net                         From a pin on the east edge of the die, signal       Release
+                            routing on M3 and M4
+Placement check             Legal                                                Release
+Global route                No overflow                                          Release
+Detailed route              0 violations, 23.95 um, of which 23.66 um on M4,     Release
+                            crossing the outline at y = 158.844 um on M4
+==========================  ===================================================  =======
+
 2 Clocks
 ========
 
@@ -126,33 +167,35 @@ Clock     func    shift   Enters
 
 The core clock drives a balanced trunk in the channel between the tile rows, with taps
 to the eight tile clock pins, the west registers, and the east registers and SRAMs.
-``pclk`` drives a small tree for the APB block in the north-west. The latencies from the
-clock pins are listed below for the DSP's clock balancing. The means over the top's
-registers are taken midway between early and late arrival. The flat figures are taken
-without derate over every register and SRAM clock pin of the top and its eight tiles,
-and are those of the clock latency report of the hand-off (section 8). ``clock-tree``
-holds the latest flat arrival and the flat skew of ``clk`` to their limits at SS and FF.
+``pclk`` drives a small tree for the APB block in the north-west.
+
+The DSP's clock tree must take the insertion delay target of each clock pin: the mean
+clock arrival over the macro's own registers. The port budgets of section 3 count from
+that mean, and so do the hand-off constraints, and the Liberty models count each port
+arc from the clock pin through the same registers. Apart from the scan ports, whose
+chains enter the tiles directly, no port meets a tile register or an SRAM, so the flat
+figures over every sink, which count them too, are given as information only. The means over the top's registers are taken midway between the early
+and late arrival with derate. The flat figures are taken without derate over every
+register and SRAM clock pin of the top and its eight tiles. The clock latency report of
+the hand-off (section 8) gives both, in the same words. ``clock-tree`` holds the latest
+flat arrival and the flat skew of ``clk`` to their limits at SS and FF.
 
 =================================================  ==============  ==============  ============  =======
 Latency, ps                                        SS              TT              FF            Run
 =================================================  ==============  ==============  ============  =======
-``clk``, mean over the top's registers             343.6           258.3           210.7         Release
+``clk``, insertion delay target                    343.6           258.3           210.7         Release
 ``clk``, port registers from the mean, largest     9.2             9.2             8.6           Release
 ``clk``, earliest flop or SRAM, flat               342.6           255.2           204.3         Release
 ``clk``, latest flop or SRAM, flat (limit 595)     373.3           279.3           226.6         Release
 ``clk``, skew, flat (limit 100)                    30.7            24.1            22.3          Release
 ``clk``, mean over every flop and SRAM, flat       366.8           274.1           221.8         Release
-``pclk``, mean over the APB registers              171.9           120.8           92.8          Release
+``pclk``, insertion delay target                   171.9           120.8           92.8          Release
 ``pclk``, earliest to latest register, flat        174.3 to 176.0  122.2 to 123.9  93.4 to 95.3  Release
 ``pclk``, mean over every register, flat           175.4           123.1           94.4          Release
 =================================================  ==============  ==============  ============  =======
 
-The DSP's clock tree should take the mean latency over the top's registers as the
-insertion delay of each copy's ``clk`` pin, and of the ``pclk`` pin of copy 0. The port
-budgets of section 3 count from that mean. The column ``latency_ps`` of the clock
-latency report is the flat mean, which counts the tiles' registers as well and lies
-23.2 ps above it for ``clk`` at SS. The Liberty models count their port timing from
-the clock pin and include these latencies.
+The target counts 2,917 registers for ``clk`` and 106 for ``pclk``. It is the same in
+both modes.
 
 2.2 Forwarded APB clock
 -----------------------
@@ -165,8 +208,9 @@ specification, section 13). Each feedthrough must take at most 0.3 ns, and the c
 own response must reach its north pins within 1.0 ns of ``pclk``.
 
 The feedthrough figures of one copy are listed below. The arcs are measured from pin to
-pin without derate, with each input driven by a BUFx2_ASAP7_75t_R and each output
-loaded with 4 fF. The own response is the arrival at the north pins after the ``pclk``
+pin without derate, from a rising and from a falling input each, with each input driven
+by a BUFx2_ASAP7_75t_R and each output loaded with 4 fF. The lead is taken at the worse
+of the two edges of every forward signal, for the least lead and for the greatest. The own response is the arrival at the north pins after the ``pclk``
 edge at its pin, with derate. The last two rows are the derated window that the
 constraints check (section 4.2).
 
@@ -174,18 +218,19 @@ constraints check (section 4.2).
 Figure, ps                                              SS              TT     FF              Run
 ======================================================  ==============  =====  ==============  ===================
 ``pclk`` to ``pclk_s``, rising edge                     76.0 to 77.7    —      45.0 to 45.9    ``apb-feedthrough``
-Forward, north pin to south pin, 53 signals             150.9 to 160.1  —      80.7 to 91.7    ``apb-feedthrough``
-``presetn`` to ``presetn_s``                            150.5 to 153.2  —      80.9 to 85.9    ``apb-feedthrough``
-Response OR, south pin to north pin, 34 signals         93.1 to 109.8   —      54.0 to 69.3    ``apb-feedthrough``
+Forward, north pin to south pin, 53 signals             145.6 to 164.2  —      80.7 to 91.7    ``apb-feedthrough``
+``presetn`` to ``presetn_s``                            146.2 to 156.8  —      80.9 to 85.9    ``apb-feedthrough``
+Response OR, south pin to north pin, 34 signals         93.1 to 115.5   —      54.0 to 69.3    ``apb-feedthrough``
 Own response, ``pclk`` to north pin                     399.7 to 552.5  —      208.7 to 280.3  ``apb-stack``
-``pclk_s`` lead, least (at least 30)                    73.2            —      34.9            ``apb-feedthrough``
-``pclk_s`` lead, greatest (at most 100)                 84.1            —      46.7            ``apb-feedthrough``
+``pclk_s`` lead, least (at least 30)                    67.9            —      34.9            ``apb-feedthrough``
+``pclk_s`` lead, greatest (at most 100)                 88.2            —      46.7            ``apb-feedthrough``
 Window slack, data at most 125 ps behind ``pclk_s``     +21.8           +54.3  +72.0           Release
 Window slack, data never ahead of ``pclk_s``            +50.7           +36.3  +26.6           Release
 ======================================================  ==============  =====  ==============  ===================
 
-The greatest lead is that of the edge which ``apb-feedthrough`` keeps for each forward
-output. Taken at the worse edge of each output, it is 88.2 ps at SS (section 9).
+The least lead at SS comes from the rising edge of ``apb_n_psel[1]`` and the greatest
+from the falling edge of ``apb_n_pwdata[7]``. At FF they come from the rising edge of
+``apb_n_psel[1]`` and the falling edge of ``apb_n_paddr[3]``.
 
 3 Port budgets
 ==============
@@ -258,6 +303,45 @@ port groups and 0.8 ns for each feedthrough. The tighter APB figures are its des
 targets, which close a stack of eight copies (section 4). The crossings between ``clk``
 and ``pclk`` are bounded to 941 ps of data path delay, without clock latency and without
 a hold check.
+
+3.1 Hand-off constraints
+------------------------
+
+The committed constraints find the reference pin of each clock with a helper of the
+sign-off tool. The hand-off has one constraint file for each mode and corner instead
+(``annex_sdd_func_SS.sdc`` and so on), which gives the arrival at the reference pin as
+numbers and reads no other file. It reads in plain OpenSTA with the kit's Liberty and the
+hand-off netlist and parasitics. A delay adds the late arrival to its ``-max`` value and
+the early arrival to its ``-min`` value, or takes them from it at an output, as the timer
+does with the reference pin. The reference pins and their arrivals with derate are
+listed below. They are the same in both modes, and each file names them in a comment
+with the insertion delay target of section 2.1.
+
+=======  ======  =============================================  =======  =======  =======
+Clock    Corner  Reference pin                                  Early    Late     Run
+=======  ======  =============================================  =======  =======  =======
+``clk``  SS      ``u_feeder.bus_b_llr[507]$_DFF_P_/CLK``        316.21   371.10   Release
+``clk``  TT      ``u_input_stage.llr[247]$_DFF_P_/CLK``         239.08   277.50   Release
+``clk``  FF      ``u_deinterleaver.out_data[48]$_DFF_P_/CLK``   195.95   225.43   Release
+``pclk`` SS      ``u_apb_slave.prdata[26]$_DFF_P_/CLK``         159.68   184.19   Release
+``pclk`` TT      ``u_apb_slave.prdata[8]$_DFF_P_/CLK``          112.35   129.26   Release
+``pclk`` FF      ``u_apb_slave.prdata[10]$_DFF_P_/CLK``         86.51    99.17    Release
+=======  ======  =============================================  =======  =======  =======
+
+``handoff-sdc`` times every port path of the sign-off's report in this way, at SS and
+FF in each mode, and holds each slack within 2 ps of the sign-off's. In the release run
+the 3,001 port paths of each mode and corner differ by at most 1.08 ps. The largest
+differences lie on the scan inputs that enter a tile directly, which the sign-off ends
+at the pin of the tile's Liberty view and the hand-off netlist times into the tile. All
+other paths agree within 0.01 ps.
+
+Note that the kit's register libraries put a condition on the clock arcs of the clock
+gates, under which OpenSTA passes no edge through a gate whose SE is held at 1. With the
+kit's files as they are, every register behind a clock gate is left unclocked in shift
+mode. In a run of ``handoff-sdc`` on the release layouts with the kit's files as they are,
+1,045 of the 3,001 port paths of that mode found no path. The sign-off reads
+those libraries without the condition, and ``handoff-sdc`` reads a copy of them made the
+same way (``make kit-libs``). The DSP must do the same to time shift mode.
 
 4 APB stack of eight copies
 ===========================
@@ -521,9 +605,13 @@ capture should pulse one clock at a time.
 ====================  =========================================================================
 View                  Contents
 ====================  =========================================================================
-LEF abstract          Pins, supply pins (section 6.1) and obstructions of the routed macro
-GDS                   Routed top with the tile's GDS, each kit cell drawn once. The kit has no
-                      SRAM layout, so the ten SRAMs are empty cells.
+LEF abstract          Pins, supply pins (section 6.1), obstructions of the routed macro and its
+                      footprint on the OVERLAP layer, with the keep-out open below M6
+                      (section 1.4)
+GDS                   Routed top with the tile's GDS (``annex_sdd.gds``), and the routed tile
+                      alone (``sdd_tile.gds``). Both are streamed with each kit cell drawn once
+                      and without time stamps. The kit has no SRAM layout, so the ten SRAMs
+                      are empty cells.
 Netlist               Routed top and routed tile in one file, the SRAMs as instances
 Liberty, SS, TT, FF   Timing models, written one corner a session without driving cells. All
                       5,988 port arcs lie within 2.0 ps at SS, 2.0 ps at TT and 2.0 ps at FF
@@ -531,10 +619,17 @@ Liberty, SS, TT, FF   Timing models, written one corner a session without drivin
                       (``liberty-vs-layout``).
 SPEF, SS, TT, FF      Extracted parasitics of the top, and of the tile to be read into each of
                       its eight instances. One set of RC rules serves every corner.
-SDC                   Constraints of ``func`` and ``shift`` with the port constraints (section 3)
+SDC                   One file for each of ``func`` and ``shift`` at SS, TT and FF, with the
+                      port constraints (section 3) and the reference arrivals as numbers
+                      (section 3.1)
 Pin order file        Every signal pin with its edge, position and layer (section 1.2)
-Clock latency report  The clock insertion of section 2.1
+Clock latency report  The insertion delay target of each clock pin and corner, and the flat
+                      figures as information (section 2.1)
 ====================  =========================================================================
+
+The text views are committed in release/ of the repository, and release/MANIFEST gives
+the size and SHA-256 of all 21 views. A build of the release commit gives every view
+byte for byte (``handoff-manifest``).
 
 The SRAM has a typical Liberty view only. It is timed at every corner from that view
 with a derate of 10%, and every figure that rests on it is an estimate.
@@ -556,14 +651,8 @@ with its figure.
 +----------------------+------------------------------------------------+--------------------+------------------------+
 | Feedthrough window   | The window at SS is the worst setup path of    | Section 2.2        | Met                    |
 | and ``pclk_s`` lead  | the macro (+21.8 ps). The least lead at FF,    |                    |                        |
-|                      | 34.9 ps, lies 4.9 ps above its 30 ps minimum.  |                    |                        |
-+----------------------+------------------------------------------------+--------------------+------------------------+
-| Lead check of the    | ``apb-feedthrough`` keeps one path per forward | annex_sdd-13       | Open in the check. The |
-| feedthrough          | output, chosen by arrival including the        |                    | lead meets 100 ps at   |
-|                      | assumed driver's delay, so it can report the   |                    | either edge.           |
-|                      | faster edge. Taken at the worse edge, the      |                    |                        |
-|                      | greatest lead at SS is 88.2 ps, against        |                    |                        |
-|                      | 84.1 ps reported.                              |                    |                        |
+|                      | 34.9 ps at the worse edge, lies 4.9 ps above   |                    |                        |
+|                      | its 30 ps minimum.                             |                    |                        |
 +----------------------+------------------------------------------------+--------------------+------------------------+
 | SRAM model           | Placeholder view, typical only. Each SRAM      | Section 6.3        | Estimate until a real  |
 |                      | counts about four times the assumed 2 mW in    |                    | SRAM is placed         |
@@ -573,17 +662,20 @@ with its figure.
 | Tile power in the    | One fixed figure for every tile, from tile 0's | Section 6.3        | Method of the sign-off |
 | top                  | activity                                       |                    |                        |
 +----------------------+------------------------------------------------+--------------------+------------------------+
-| Keep-out in the      | M1 to M9 obstructed over 415.8 x 166.32 um,    | Release            | Open. The monitor      |
-| abstract             | the keep-out included                          |                    | shows as an overlap in |
-|                      |                                                |                    | the DSP's placement.   |
+| Monitor placement    | The abstract gives the footprint on the        | Section 1.4        | The DSP's technology   |
+|                      | OVERLAP layer, which the kit's technology LEF  |                    | LEF must declare       |
+|                      | holds as a comment only. Without it OpenROAD's |                    | OVERLAP.               |
+|                      | placement check blocks the whole outline.      |                    |                        |
+|                      | ``keepout-route`` routes on M3 and M4 only and |                    |                        |
+|                      | connects no supply to the monitor.             |                    |                        |
 +----------------------+------------------------------------------------+--------------------+------------------------+
 | M8 pins in a stack   | Their phase steps by 6.32 um from copy to copy | Section 6.1        | Open. The M9 pins line |
 |                      |                                                |                    | up.                    |
 +----------------------+------------------------------------------------+--------------------+------------------------+
-| Hand-off constraints | The port constraints source a helper of the    | Release            | Open. Without that     |
-|                      | sign-off tool (``at_mean_arrival``) for their  |                    | tool the budgets count |
-|                      | reference pins.                                |                    | from the means of      |
-|                      |                                                |                    | section 2.1.           |
+| Shift mode in        | The kit's clock gates carry a condition on     | Section 3.1        | The DSP reads the      |
+| OpenSTA              | their clock arcs, under which OpenSTA leaves   |                    | register libraries     |
+|                      | every register behind a gate unclocked when    |                    | without it, as the     |
+|                      | ``scan_en`` is 1.                              |                    | sign-off does.         |
 +----------------------+------------------------------------------------+--------------------+------------------------+
 | Static drop          | Supplies ideal at the M9 pins, the DSP's grid  | Section 6.2        | Part of the DSP's      |
 |                      | not included                                   |                    | budget                 |

@@ -130,10 +130,12 @@ flags an outline that no longer follows the tile's logic. Fill and decap cells a
 counted.
 
 **APB feedthrough and stack.** Each feedthrough is measured from pin to pin without
-derate, with every input driven by a BUFx2_ASAP7_75t_R and every output loaded with
-4 fF. The lead of ``pclk_s`` is taken from the earliest forward signal against the
-latest clock and from the latest against the earliest, over the 53 forward signals of
-the bus. ``presetn_s`` is held to the forward limit but not to the lead. The stack check
+derate, from a rising and from a falling input, with every input driven by a
+BUFx2_ASAP7_75t_R and every output loaded with 4 fF. Each edge is measured on its own,
+because the one path that the timer keeps for a pair of pins is chosen by its arrival
+with the driver's delay, and can be that of the faster edge from pin to pin. The lead of
+``pclk_s`` is taken from the earliest forward edge against the latest clock and from the
+latest against the earliest, over both edges of the 53 forward signals of the bus. ``presetn_s`` is held to the forward limit but not to the lead. The stack check
 chains seven copies' arcs as the Annex-SDD specification, section 13, derives: each
 feedthrough with a derate of 1.05 late and 0.95 early, the copy's own response and its
 own input slacks as the functional constraints time them. ``apb_n_psel[0]`` of copy 7
@@ -160,6 +162,29 @@ views. A view that is missing, not listed or of other bytes fails, and so does a
 the manifest that cannot be read. The views are built to repeat byte for byte: the GDS
 has no time stamps and the parasitics no extraction date.
 
+**Keep-out.** ``keepout`` reads the routed DEF with every cell, pin, wire, via and
+supply shape of the top, wire widths and end extensions included, and the abstract. It
+requires that no cell, pin, wire or via below M6 meets the keep-out, that the DEF's
+placement blockage is the keep-out, that the abstract has no obstruction or pin below M6
+inside it while it obstructs the rest of the outline on M1 to M5 and OVERLAP, and that
+M6 to M9 are obstructed over it. ``keepout-route`` builds a small design in OpenROAD
+from the kit's LEFs and the abstract alone: the macro fixed at the origin, a
+BUFx2_ASAP7_75t_R fixed in the keep-out for the monitor, and one net to it from a pin on
+the east edge of the die, routed on M3 and M4. The placement check, global routing and
+detailed routing must pass with no violation, and the net must cross the outline into
+the keep-out on M4. The kit's technology LEF holds its OVERLAP layer as a comment, so
+the test declares it in a copy (Annex-SDD integration notes, section 1.4).
+
+**Hand-off constraints.** ``handoff-sdc`` takes every path of the sign-off's timing
+report that starts or ends at a port, in each mode at SS and FF, and times it in plain
+OpenSTA from the hand-off views alone: the kit's Liberty, the netlist of both levels,
+their parasitics and the mode's and corner's constraint file. Each slack must lie
+within 2 ps of the sign-off's. A path that the sign-off ends at a tile pin is timed
+through that pin into the tile. The kit's register libraries are read as the sign-off
+reads them, without the condition on the clock arcs of the clock gates (``make
+kit-libs``). ``handoff-manifest`` also requires that no hand-off constraint file
+sources, reads, opens or runs another file.
+
 **IR sum.** The drop of each supply net is read from both levels' sign-off reports (the
 items ``drop/NET`` of the check ir) and added, since the tile's drop stacks on the
 top's.
@@ -180,12 +205,24 @@ Target                       Bad input                                          
 ``flat-timing-fault``        The same parasitics                                                ``flat_timing/setup/func/SS``
 ``tile-channels-fault``      Top DEF with tile 7 moved 1 um east                                ``tile_channels/channels``
 ``apb-feedthrough-fault``    Arc table with ``pclk_s`` 0.9 ns behind ``pclk`` at SS             ``apb_feedthrough/clock/limit/SS``
+                             Arc table at FF with the falling edge of one forward signal        ``apb_feedthrough/lead/FF``
+                             110 ps behind the earliest ``pclk_s``, its rising edge and the
+                             arc of both edges in range
 ``apb-stack-fault``          Arc table with every response OR stage at 0.7 ns at SS             ``apb_stack/read_setup/SS``
 ``lef-abutment-fault``       Abstract with ``apb_s_paddr[3]`` moved 0.144 um east               ``lef_abutment/aligned``
+``keepout-fault``            Abstract as release 1.0 wrote it, every occupied layer obstructed  ``keepout/lef_obstructions``
+                             over the whole outline
+``keepout-route-fault``      The same abstract                                                  ``keepout_route/placement`` or a
+                                                                                                routing item
 ``ir-sum-fault``             Reports with 0.95% and 2.15% on VSS                                ``ir_sum/VSS``
 ``liberty-vs-layout-fault``  The slow view offered as the fast one                              ``liberty_vs_layout/.../FF``
 ``tile-gds-fault``           Tile GDS with its first tap cell removed                           ``tile_gds/taps`` or ``placements``
 ``handoff-manifest-fault``   The built views with one byte of the netlist changed               ``handoff_manifest/annex_sdd.v``
+                             The built views with a line that sources the sign-off tool's       ``handoff_manifest/annex_sdd_func_SS.sdc/standalone``
+                             helper added to the functional constraints at SS, in a manifest
+                             that records them
+``handoff-sdc-fault``        Functional constraints at SS with the reference arrival of         ``port_slacks/func/SS/setup`` or
+                             ``clk`` 5 ps late                                                  ``hold``
 ===========================  =================================================================  =====================================
 
 Each fault case was seen to fail as required in the release build (``make
