@@ -15,9 +15,11 @@ copy by abutment. Function, ports and registers are defined in the Annex-SDD
 specification and the Annex-SDD interface.
 
 Every measured figure names the run that made it. The release run (annex_sdd-13,
-sdd_tile-7) is ``make signoff`` on a clean checkout of the release commit 221a5d4. It
-builds the routed top of annex_sdd-13 on the routed tile of sdd_tile-7 and signs off
-both levels whole, and the tables name it Release. A name in code type, such as
+sdd_tile-7) is ``make signoff`` on a clean checkout of the release 1.1 commit 068ff53,
+followed by ``make signoff-release``. It builds the routed top of annex_sdd-13 on the
+routed tile of sdd_tile-7 and signs off both levels whole, and the tables name it
+Release. The layouts and the macro's GDS, netlist, Liberty and parasitics are those of
+release 1.0 (commit 221a5d4), byte for byte. A name in code type, such as
 ``apb-stack``, is one of the project's own checks, run by the same ``make signoff`` on
 these two layouts, and its log is build/checks/NAME.log. Values without a run are
 design values of the Annex-SDD specification. A cell marked — is a figure that no
@@ -317,16 +319,16 @@ does with the reference pin. The reference pins and their arrivals with derate a
 listed below. They are the same in both modes, and each file names them in a comment
 with the insertion delay target of section 2.1.
 
-=======  ======  =============================================  =======  =======  =======
-Clock    Corner  Reference pin                                  Early    Late     Run
-=======  ======  =============================================  =======  =======  =======
-``clk``  SS      ``u_feeder.bus_b_llr[507]$_DFF_P_/CLK``        316.21   371.10   Release
-``clk``  TT      ``u_input_stage.llr[247]$_DFF_P_/CLK``         239.08   277.50   Release
-``clk``  FF      ``u_deinterleaver.out_data[48]$_DFF_P_/CLK``   195.95   225.43   Release
-``pclk`` SS      ``u_apb_slave.prdata[26]$_DFF_P_/CLK``         159.68   184.19   Release
-``pclk`` TT      ``u_apb_slave.prdata[8]$_DFF_P_/CLK``          112.35   129.26   Release
-``pclk`` FF      ``u_apb_slave.prdata[10]$_DFF_P_/CLK``         86.51    99.17    Release
-=======  ======  =============================================  =======  =======  =======
+========  ======  =============================================  =======  =======  =======
+Clock     Corner  Reference pin                                  Early    Late     Run
+========  ======  =============================================  =======  =======  =======
+``clk``   SS      ``u_feeder.bus_b_llr[507]$_DFF_P_/CLK``        316.21   371.10   Release
+``clk``   TT      ``u_input_stage.llr[247]$_DFF_P_/CLK``         239.08   277.50   Release
+``clk``   FF      ``u_deinterleaver.out_data[48]$_DFF_P_/CLK``   195.95   225.43   Release
+``pclk``  SS      ``u_apb_slave.prdata[26]$_DFF_P_/CLK``         159.68   184.19   Release
+``pclk``  TT      ``u_apb_slave.prdata[8]$_DFF_P_/CLK``          112.35   129.26   Release
+``pclk``  FF      ``u_apb_slave.prdata[10]$_DFF_P_/CLK``         86.51    99.17    Release
+========  ======  =============================================  =======  =======  =======
 
 ``handoff-sdc`` times every port path of the sign-off's report in this way, at SS and
 FF in each mode, and holds each slack within 2 ps of the sign-off's. In the release run
@@ -369,12 +371,12 @@ results for copy 7 are listed below.
 =================================================================  ======  ======
 Copy 7 at 100 MHz, ps                                              SS      FF
 =================================================================  ======  ======
-Read, response at the DSP after ``pclk`` (at most 5500)            1893.0  1117.4
+Read, response at the DSP after ``pclk`` (at most 5500)            1942.1  1117.4
 Read, earliest response at the DSP (at least 0)                    1536.1  878.0
-Write, lag of the inputs gathered over seven copies (at most 875)  654.9   364.9
-Write, setup slack of copy 7's input paths                         4000.0  4708.5
-Write, hold margin gathered over seven copies (at least 0)         +437.8  +209.7
-Write, hold slack of copy 7's input paths                          580.9   281.5
+Write, lag of the inputs gathered over seven copies (at most 875)  684.9   364.9
+Write, setup slack of copy 7's input paths                         3970.0  4708.5
+Write, hold margin gathered over seven copies (at least 0)         +405.8  +209.7
+Write, hold slack of copy 7's input paths                          548.9   281.5
 =================================================================  ======  ======
 
 4.2 Same-edge check of the feedthrough
@@ -637,7 +639,8 @@ with a derate of 10%, and every figure that rests on it is an estimate.
 9 Known weaknesses and open items
 =================================
 
-In the release run the tile gives SIGNOFF PASS and the top SIGNOFF PASS. The n-well item
+In the release run the tile gives SIGNOFF PASS and the top SIGNOFF PASS, with and
+without the release bars. The n-well item
 of the top's LVS, which failed on annex_sdd-11, passes since annex_sdd-12 (lvs 7 of 7)
 and in the release run, after the top's rows took the tiles' tap cell and the GDS stream
 drew each kit cell once. The weaknesses that the DSP should know are listed below, each
@@ -680,16 +683,17 @@ with its figure.
 | Static drop          | Supplies ideal at the M9 pins, the DSP's grid  | Section 6.2        | Part of the DSP's      |
 |                      | not included                                   |                    | budget                 |
 +----------------------+------------------------------------------------+--------------------+------------------------+
-| DRC on a sample      | The deck ran on 143 of the top's 714 windows   | Release            | 0 violations in the    |
-|                      | and 36 of the tile's 64 in the release run.    |                    | windows run. 370       |
-|                      | With further seeds on the same GDS, 344        |                    | windows of the top are |
-|                      | windows of the top (48%) and all 64 of the     |                    | unchecked.             |
+| DRC on a sample      | The deck ran on 143 of the top's 714 windows   | Release, seeds     | 0 violations in the    |
+|                      | and 36 of the tile's 64 in the release run.    |                    | windows run. 169       |
+|                      | With further seeds on the same GDS, 545        |                    | windows of the top are |
+|                      | windows of the top (76%) and all 64 of the     |                    | unchecked.             |
 |                      | tile were checked in all (run records          |                    |                        |
 |                      | annex_sdd-signoff and sdd_tile-signoff,        |                    |                        |
-|                      | section DRC windows). The 91,292 markers of    |                    |                        |
-|                      | the top in 16 rules and 10,755 of the tile in  |                    |                        |
-|                      | 9 rules, which stock blocks also break, are    |                    |                        |
-|                      | not judged.                                    |                    |                        |
+|                      | section DRC windows). Of the 347 windows that  |                    |                        |
+|                      | hold top-level cells or wires below M6, 28 are |                    |                        |
+|                      | unchecked. The 91,292 markers of the top in 16 |                    |                        |
+|                      | rules and 10,755 of the tile in 9 rules, which |                    |                        |
+|                      | stock blocks also break, are not judged.       |                    |                        |
 +----------------------+------------------------------------------------+--------------------+------------------------+
 | LVS of the kit       | No device extraction. Metal and vias are       | Release            | Limit of the kit       |
 |                      | traced to the cells' pins, and the tiles only  |                    |                        |

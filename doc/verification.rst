@@ -22,12 +22,12 @@ simulator and the timer that the checks use are set in ``tools/checks.mk``.
 ---------------------
 
 The checks, their inputs and the data they were last run on are listed below. They ran
-in ``make signoff`` on a clean checkout of the release commit 221a5d4, on the routed tile
+in ``make signoff`` on a clean checkout of the release commit 068ff53, on the routed tile
 sdd_tile-7 and the routed top annex_sdd-13, and the flat runs take both levels' netlists
 and parasitics from the sign-off's export of these layouts in that run's whole runs.
 
 =================  ==============================  =======================  ============================================
-Check              Reads                           Target                   Status at release 1.0
+Check              Reads                           Target                   Status at release 1.1
 =================  ==============================  =======================  ============================================
 Scan shift         Netlists written from both      ``scan-shift``           Passed: tile chains of 1337 and 1338 flops,
                    levels' databases                                        top chains of 1519 to 1521 flops and the APB
@@ -45,16 +45,22 @@ Flat timing        Routed netlists and parasitics  ``flat-timing``          Pass
                    modes                                                    +10.0 ps (FF)
 Tile utilization   Final DEF of both levels, tile  ``tile-channels``        Passed: tile 52.62%, widest channel 9.72 um
 and channels       abstract
-APB feedthrough    Top netlist and parasitics,     ``apb-feedthrough``      Passed: slowest forward path 160.1 ps,
-                   flat                                                     response OR 109.8 ps and ``pclk_s`` 77.7 ps
-                                                                            (SS). ``pclk_s`` leads by 73.2 to 84.1 ps
-                                                                            (SS) and 34.9 to 46.7 ps (FF)
-APB stack          Arc tables of the feedthrough   ``apb-stack``            Passed: read of copy 7 at the DSP 1893.0 ps
+APB feedthrough    Top netlist and parasitics,     ``apb-feedthrough``      Passed: slowest forward path 164.2 ps,
+                   flat                                                     response OR 115.5 ps and ``pclk_s`` 77.7 ps
+                                                                            (SS). ``pclk_s`` leads by 67.9 to 88.2 ps
+                                                                            (SS) and 34.9 to 46.7 ps (FF), each at the
+                                                                            worse edge
+APB stack          Arc tables of the feedthrough   ``apb-stack``            Passed: read of copy 7 at the DSP 1942.1 ps
                    check                                                    after ``pclk`` (SS). Write at copy 7 with
-                                                                            setup slack 4000.0 ps (SS) and hold slack
+                                                                            setup slack 3970.0 ps (SS) and hold slack
                                                                             281.5 ps (FF)
 LEF abutment       Abstract written from the       ``lef-abutment``         Passed: 90 south pins meet their north twins
                    top's database
+Keep-out           Final DEF of the top and its    ``keepout``              Passed: no cell, pin, wire or via below M6
+                   abstract                                                 inside, abstract open below M6 there and
+                                                                            closed on M6 to M9
+Keep-out route     Kit LEFs and the abstract, in   ``keepout-route``        Passed: monitor placed legally, routed on M4
+                   OpenROAD                                                 with 0 violations (23.95 um)
 IR sum             Both levels' sign-off reports   ``ir-sum``               Passed: VDD 1.832% (tile 0.133%, top
                                                                             1.699%), VSS 1.571% (0.139% and 1.432%),
                                                                             limit 3%
@@ -63,8 +69,12 @@ Timing views       Macro views written from the    ``liberty-vs-layout``    Pass
 Tile GDS           GDS of both levels              ``tile-gds``             Passed: 8 tiles, each equal to the tile's
                                                                             own GDS (830 taps, 285,717 placements, every
                                                                             drawn layer)
-Hand-off views     build/handoff and the           ``handoff-manifest``     Passed: 16 views, each of the size and
-                   committed manifest                                       SHA-256 in release/MANIFEST
+Hand-off views     build/handoff and the           ``handoff-manifest``     Passed: 21 views, each of the size and
+                   committed manifest                                       SHA-256 in release/MANIFEST, and six
+                                                                            constraint files that read no other file
+Hand-off           Hand-off views and the kit's    ``handoff-sdc``          Passed: 3,001 port paths in each mode at SS
+constraints        Liberty, in OpenSTA, against                             and FF, largest difference 1.08 ps
+                   the sign-off's timing report
 =================  ==============================  =======================  ============================================
 
 The checks take their inputs from the make variables below, whose defaults point at the
@@ -226,10 +236,11 @@ Target                       Bad input                                          
 ===========================  =================================================================  =====================================
 
 Each fault case was seen to fail as required in the release build (``make
-own-checks-faults`` after ``make signoff`` on a clean checkout of commit 221a5d4, 13 of
-13 in 592 s), on whose data every check passes. With the heavy tile parasitics, for
-example, the flat insertion at SS grew from 373.3 to 966.4 ps against its limit of
-595 ps, and the worst setup slack from +21.8 to -3508.4 ps.
+own-checks-faults`` after ``make signoff`` on a clean checkout of commit 068ff53, 16 of
+16 targets and their 18 cases in 940 s), on whose data every check passes. With the
+heavy tile parasitics, for example, the flat insertion at SS grew from 373.3 to
+966.4 ps against its limit of 595 ps, and the worst setup slack from +21.8 to
+-3508.4 ps.
 
 2 Surviving mutants
 ===================

@@ -1,5 +1,5 @@
-sdd_tile-signoff: whole sign-off of sdd_tile-7 at release 1.0
-=============================================================
+sdd_tile-signoff: whole sign-off of sdd_tile-7 at releases 1.0 and 1.1
+======================================================================
 
 1. Run
 ------
@@ -153,3 +153,51 @@ Survivor 13 clocks the found register of the first extraction stage on
 the falling edge of ``clk``. Survivor 105 holds the load of the register
 of taken positions high in every cycle of the early search. Neither
 changed a result of the twelve bench runs.
+
+8. Release 1.1
+--------------
+
+Release 1.1 keeps the layout and changes only how the tile's GDS is
+written. The flow's merge wrote time stamps into it, so that two builds
+of the same layout differed in their bytes. ``make sdd_tile-route`` now
+streams the GDS again from the routed DEF with ``scripts/gds_stream.py``,
+as the macro's is, with each kit cell once and no time stamps, and keeps
+the flow's file as 6_1_merged.gds. The two files were compared layer by
+layer with KLayout, merged and flattened: their XOR was empty on all 32
+layers, and both hold 192 cells. The DRC windows of sections 4 and 5,
+checked on the flow's file, therefore hold for the streamed one.
+
+A clean clone of the release commit 068ff53, with an empty build folder,
+ran ``make signoff`` and then ``make signoff-release``. The tile gave the
+same DEF, and its streamed GDS had the same bytes as in the development
+build (SHA-256 d29cf621...). The record run::
+
+    signoff run signoff/sdd_tile.toml -j 4 --record
+
+took 41 min beside other jobs and gave SIGNOFF PASS with 27 checks,
+lvs 7 of 7 and drc 3 of 3 on the streamed GDS, with the figures of
+release 1.0: the tile's rows in ``runs/signoff.csv`` came out unchanged::
+
+    PASS  lvs          7 of 7 items passed, 187 s
+    PASS  drc          3 of 3 items passed, 2189 s
+    PASS  mutants      2 of 2 items passed, 2454 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS sdd_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+``make signoff-release`` then judged the same build with the release
+bars, in its own folder::
+
+    signoff run signoff/sdd_tile.toml -j 5 --release --out build/signoff/sdd_tile.release
+
+It took 38 min, beside the top's record run, and every check passed
+again, the record check comparing the figures with the rows just
+written::
+
+    PASS  drc          3 of 3 items passed, 1999 s
+    PASS  mutants      2 of 2 items passed, 2252 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS sdd_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The tile's DRC windows were not run with further seeds at this release.
+

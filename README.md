@@ -15,18 +15,20 @@ place it in [doc/integration.rst](doc/integration.rst).
 
 ![annex_sdd layout](doc/pictures/annex_sdd.png)
 
-**Status: release 1.0, signed off.** Both levels give SIGNOFF PASS from
-one `make signoff` on a clean checkout of commit 221a5d4: `sdd_tile` with
-27 checks and `annex_sdd` with 30, each with `--record`, and again with
-`--release` (28 and 31 checks, the record check included). All 13 own checks pass
-on that build. Nothing stands in `signoff/pending`. The RTL is frozen at
-commit f8b4c7b. Every figure below comes from that run (layouts
-sdd_tile-7 and annex_sdd-13) unless its row names another.
+**Status: release 1.1, signed off.** Both levels give SIGNOFF PASS from
+one `make signoff` on a clean checkout of commit 068ff53: `sdd_tile` with
+27 checks and `annex_sdd` with 30, each with `--record`, and again
+from `make signoff-release` with `--release` (28 and 31 checks, the
+record check included). All 16 own checks pass on that build, and each
+fails on its fault case. Nothing stands in `signoff/pending`. The RTL is
+frozen at commit f8b4c7b. Every figure below comes from that run (layouts
+sdd_tile-7 and annex_sdd-13, the same as at release 1.0) unless its row
+names another.
 
 ## Targets and results
 
 The table below sets each target of the specification against the figure
-measured in the release run (section Release 1.0) and the check that
+measured in the release 1.1 run (section Release 1.1) and the check that
 made it. The layouts are sdd_tile-7 and annex_sdd-13, rebuilt from a clean
 checkout of the release commit.
 
@@ -42,19 +44,71 @@ checkout of the release commit.
 | Channels between tiles | 10 um at most | 9.72 um | `tile-channels` |
 | Outline | 415.8 x 166.32 um (2.5 : 1), tile 76.68 x 76.68 um | as targeted | sign-off goals |
 | SLVT share of all cells | 25% at most | 0.71% of 210,702 cells | `slvt-share` |
-| APB feedthrough per copy | 0.8 ns at most (design target 0.3 ns) | 160.1 ps forward, 109.8 ps response, pclk_s 77.7 ps (SS) | `apb-feedthrough` |
-| Lead of pclk_s over the forward APB outputs | 30 to 100 ps | 73.2 to 84.1 ps (SS), 34.9 to 46.7 ps (FF) | `apb-feedthrough` |
-| Eight stacked copies at 100 MHz | read within 5.5 ns, hold met | read at 1.89 ns (SS), write hold +281.5 ps (FF) | `apb-stack` |
+| APB feedthrough per copy | 0.8 ns at most (design target 0.3 ns) | 164.2 ps forward, 115.5 ps response, pclk_s 77.7 ps (SS), at the worse edge | `apb-feedthrough` |
+| Lead of pclk_s over the forward APB outputs, worse edge of each | 30 to 100 ps | 67.9 to 88.2 ps (SS), 34.9 to 46.7 ps (FF) | `apb-feedthrough` |
+| Eight stacked copies at 100 MHz | read within 5.5 ns, hold met | read at 1.94 ns (SS), write hold +281.5 ps (FF) | `apb-stack` |
 | Static IR drop, both levels added | 3% per rail at most | VDD 1.83% (tile 0.13% + top 1.70%), VSS 1.57% (0.14% + 1.43%) | sign-off, `ir-sum` |
 | Liberty models against the routed macro | within 10 ps at SS, TT, FF | 2.0 ps at each corner | `liberty-vs-layout` |
-| DRC | no marker | 0 judged in every window run: tile 64 of 64 windows, top 344 of 714 | sign-off and seeded DRC runs |
+| Hand-off constraints against the sign-off, plain OpenSTA | port slacks within 2 ps at SS and FF, each mode | 1.08 ps largest over 3,001 port paths | `handoff-sdc` |
+| Monitor keep-out, 15 x 15 um north-east | no cell, no routing below M6 | none in the layout or the abstract; monitor placed and routed on M4 | `keepout`, `keepout-route` |
+| DRC | no marker | 0 judged in every window run: tile 64 of 64 windows, top 545 of 714 | sign-off and seeded DRC runs |
 | Coverage, lines and branches | 90% | tile 98.3% and 95.7%, top 98.8% and 97.7% | sign-off |
 | Mutants, all and control | 85% and 70% | tile 29/30 and 19/20, top 30/30 and 19/20 | sign-off |
 | Power, workload at TT | none set | 127.1 mW, of which 102.9 mW in the tiles and SRAMs | sign-off |
 | Tile cells | about 24,000 | 21,848 (32 test patterns) | sign-off, `make cell-census` |
 | Top cells of its own | about 14,000 | 35,918 (bus, feedthrough and hold buffers; doc/specification.rst, section 15.1) | sign-off, `make cell-census` |
 
+## Release 1.1
+
+Release 1.1 is commit 068ff53. It keeps the RTL and the layouts of
+release 1.0 and corrects the hand-off views, so that the DSP can use them
+as delivered:
+
+- The LEF abstract leaves the monitor keep-out open below M6 and gives
+  the macro's footprint on the OVERLAP layer; the own checks `keepout` and
+  `keepout-route` hold the layout and the abstract to it, and place and
+  route a monitor there in OpenROAD.
+- The constraints come as one SDC for each mode and corner, with the
+  reference clock arrivals as numbers. They read in plain OpenSTA with the
+  hand-off views and the kit, and `handoff-sdc` gives the sign-off's port
+  slacks from them within 1.08 ps.
+- The clock latency report, the SDCs and the integration notes give the
+  one insertion delay target for the DSP's clock tree: the mean clock
+  arrival over the macro's own registers (`clk` 343.6 ps at SS).
+- `apb-feedthrough` takes the lead at the worse edge of every forward
+  signal. The least lead at FF stays 34.9 ps, so the layout stays.
+- The tile's GDS is streamed like the macro's, and both GDS files are in
+  the manifest.
+
+A clean clone of 068ff53, with an empty build folder, ran `make signoff`
+in 156 min and `make signoff-release` in 99.5 min, once each, on a
+machine shared with other jobs. `make signoff-release` was started while
+the top's record run was still under way: its first run, the tile's,
+needs only the tile's record, which stood by then, and the top's release
+run began after the top's record run had ended. The verdicts are
+listed below, and their records are in
+[runs/sdd_tile-signoff.rst](runs/sdd_tile-signoff.rst) and
+[runs/annex_sdd-signoff.rst](runs/annex_sdd-signoff.rst), sections 8 and
+7.
+
+| Level | `make signoff` (`--record`) | `make signoff-release` (`--release`) |
+|---|---|---|
+| sdd_tile | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks |
+| annex_sdd | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
+
+All 16 own checks passed in `make signoff`, and `make own-checks-faults`
+in the same build rejected every fault case, 18 cases of 16 targets, in
+940 s. `.ci/run` on another clean clone of 068ff53, with an empty HOME,
+passed its 12 steps in 2168 s, run at low priority beside the release
+run. Every hand-off view of the
+build equalled release/MANIFEST byte for byte (21 of 21), both GDS files
+included, and the sign-off's rebuilt check passed 12 of 12. The macro's
+GDS, netlist, Liberty and SPEF have the same bytes as at release 1.0.
+
 ## Release 1.0
+
+The section below is kept as the record of release 1.0.
+
 
 Release 1.0 is commit 221a5d4. A clean clone of it, with an empty build
 folder, ran `make signoff` in 97 min (exit 0) on a machine shared with
@@ -97,47 +151,56 @@ Closed:
   synchronizers, clock gates and scan ports.
 - Both levels routed and streamed to GDS on the designed floorplans, with
   17 scan chains at the top and 2 a tile, the clock trees to the plan and
-  the APB feedthrough as matched chains. The top's rows use the tiles' tap
-  cell and its GDS draws each kit cell once (runs/annex_sdd-12.rst); the
-  forward delay cells of the feedthrough centre the lead of `pclk_s`
-  (runs/annex_sdd-13.rst).
+  the APB feedthrough as matched chains. Both GDS files draw each kit
+  cell once and carry no time stamps (runs/annex_sdd-12.rst,
+  runs/annex_sdd-13.rst).
 - Sign-off: SIGNOFF PASS at both levels, with and without `--release`.
-- Own checks: 13 of 13 pass on the release build, and each failed on its
-  fault case (`make own-checks-faults`, 13 of 13 in the release build).
-- Hand-off views, committed text views and manifest, as above.
+- Own checks: 16 of 16 pass on the release build, and each failed on its
+  fault case (`make own-checks-faults`, 16 of 16 in the release build).
+- Hand-off views, committed text views and manifest, as above: an
+  abstract with the keep-out open below M6, stand-alone constraints, one
+  clock insertion target.
 
 Open, and weaknesses (doc/integration.rst, section 9, gives each with
 its figure):
 
 - Thin margins: hold at FF is +10.9 ps at the top, +10.0 ps in the tile
-  and +10.0 ps flat; the lead of `pclk_s` at FF is 4.9 ps above its 30 ps
-  minimum. The own check `apb-feedthrough` keeps one edge for each output
-  and can report the faster one: taking the worse edge, the SS maximum of
-  the lead is 88.2 ps, not 84.1 ps.
-- DRC ran on sampled windows at the top: 344 of its 714 windows over the
-  release run and four seeded runs, all with no marker. Every one of the
-  tile's 64 windows was checked over nine runs.
+  and +10.0 ps flat; the lead of `pclk_s` at FF, at the worse edge, is
+  4.9 ps above its 30 ps minimum.
+- DRC ran on sampled windows at the top: 545 of its 714 windows over the
+  release runs and nine seeded runs on the same GDS, all with no marker.
+  Of the 347 windows that hold top-level cells or wires below M6, 28 are
+  unchecked, and 141 of the 366 tile windows with only grid vias
+  (runs/annex_sdd-signoff.rst, section 5). The seeded runs stopped at
+  nine of the twelve planned. Every one of the tile's 64 windows was
+  checked.
+- The monitor can only be placed in the keep-out by a placer that reads
+  the abstract's OVERLAP footprint. The kit's technology LEF holds that
+  layer as a comment, so the DSP's technology LEF must declare it;
+  `keepout-route` declares it in a copy. Its route uses M3 and M4 and
+  connects no supply to the monitor.
+- Shift mode in plain OpenSTA needs the kit's register libraries without
+  the condition on the clock gates' clock arcs, as the sign-off reads
+  them (`make kit-libs`). With the kit's files as they are, 1,045 of the
+  3,001 port paths of shift mode found no path.
+- The routed DEF carries the keep-out's placement blockage but not its
+  routing obstructions, which stand only in the router's database.
 - Three mutants survive the bench (tile 13 and 105, top 96;
   doc/verification.rst, section 2).
 - The drop is judged with the macro's M9 pins as ideal supplies; one set
   of RC rules serves every corner, so the three SPEFs of a level are
   equal; the SRAM has a typical view only, and the sign-off adds its
   2 mW setting to the 5.86 mW of that view.
-- The hand-off SDCs source the sign-off tool's helper for the mean clock
-  arrival (`at_mean_arrival`), and the LEF abstract obstructs every layer
-  over the whole outline, the keep-out included.
-- The clock latency report advises its flat mean over every sink, tiles
-  included (`clk` 366.8 ps at SS), as the insertion for the DSP's tree,
-  while the port budgets count from the mean over the top's own registers
-  (343.6 ps at SS); doc/integration.rst, section 2.1, gives the latter.
+- The M8 pins step by 6.32 um from copy to copy in a stack, since the
+  outline's height is not a multiple of their 20 um pitch.
 - The top holds 35,918 cells of its own against the estimate of 14,000
   (doc/specification.rst, section 15.1).
 
 ## Building and checking
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts
-with its ASAP7 platform (`$FLOW_HOME`), KLayout, OpenROAD (pictures),
-Verilator and the synthesis, layout, simulation and equivalence tools named
+with its ASAP7 platform (`$FLOW_HOME`), KLayout, OpenROAD (pictures and
+the keep-out test), OpenSTA, Verilator and the synthesis, layout, simulation and equivalence tools named
 in [tools/README.rst](tools/README.rst), which also says which tool runs
 each step. `build/` holds every result and may be a link to a larger disk.
 
@@ -150,9 +213,10 @@ each step. `build/` holds every result and may be a link to a larger disk.
 | `make annex_sdd-layout` | The tile to GDS with its views, then the top to GDS |
 | `make signoff` | Both levels from a clean checkout to GDS, the sign-off of each level with `--record`, the hand-off views and the own checks |
 | `make signoff-release` | Each level's sign-off again with `--release`, after `make signoff` |
-| `make handoff` | The hand-off views in build/handoff: GDS, LEF, Liberty at SS, TT and FF, netlist of both levels, SPEF of both levels at each corner, SDC of each mode, pin order and clock latency report |
+| `make handoff` | The hand-off views in build/handoff: GDS of the macro and of the tile, LEF, Liberty at SS, TT and FF, netlist of both levels, SPEF of both levels at each corner, SDC of each mode at each corner, pin order and clock latency report |
 | `make release-views` | Copies the text views into release/ and writes release/MANIFEST |
 | `make own-checks`, `make own-checks-faults` | The project's own checks (doc/verification.rst), and the fault case of each |
+| `make kit-libs` | Run-time copies of the kit's register libraries as the sign-off reads them, for timing shift mode in OpenSTA |
 | `make cell-census`, `make cell-census-check` | The cell counts by class, and the specification's table against them |
 | `make cases-check` | The testbench's case files against their generator |
 | `make check-floorplan` | The placed layouts against the floorplan and scan targets |
