@@ -309,7 +309,7 @@ a hold check.
 3.1 Hand-off constraints
 ------------------------
 
-The committed constraints find the reference pin of each clock with a helper of the
+The committed constraints find the reference pin of each clock with a Tcl procedure of the
 sign-off tool. The hand-off has one constraint file for each mode and corner instead
 (``annex_sdd_func_SS.sdc`` and so on), which gives the arrival at the reference pin as
 numbers and reads no other file. It reads in plain OpenSTA with the kit's Liberty and the

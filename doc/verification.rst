@@ -229,7 +229,7 @@ Target                       Bad input                                          
 ``tile-gds-fault``           Tile GDS with its first tap cell removed                           ``tile_gds/taps`` or ``placements``
 ``handoff-manifest-fault``   The built views with one byte of the netlist changed               ``handoff_manifest/annex_sdd.v``
                              The built views with a line that sources the sign-off tool's       ``handoff_manifest/annex_sdd_func_SS.sdc/standalone``
-                             helper added to the functional constraints at SS, in a manifest
+                             procedures added to the functional constraints at SS, in a manifest
                              that records them
 ``handoff-sdc-fault``        Functional constraints at SS with the reference arrival of         ``port_slacks/func/SS/setup`` or
                              ``clk`` 5 ps late                                                  ``hold``

@@ -522,7 +522,7 @@ handoff-manifest:
 
 # The views as built, against a manifest of themselves, with one byte of
 # the netlist changed; then with a constraint file that sources the
-# sign-off tool's helper, in a manifest that records it
+# sign-off tool's procedures, in a manifest that records it
 handoff-manifest-fault:
 	$(call require,$(HANDOFF_VIEWS)/annex_sdd.v)
 	rm -rf $(CHECKS_FAULT)/handoff

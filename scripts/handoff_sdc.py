@@ -8,7 +8,7 @@
 #     --header TEXT --out OUT.sdc
 #
 # The committed constraints place each port delay at the register nearest
-# the mean clock arrival, by a helper of the sign-off tool. The hand-off
+# the mean clock arrival, by a procedure of the sign-off tool. The hand-off
 # constraints give that arrival as numbers instead, from the table that
 # clock_reference.tcl wrote for the mode and corner, so that they read in
 # any timer without other files.
@@ -18,7 +18,7 @@ import re
 import sys
 
 CLOCKS = {"core": "clk", "apb": "pclk"}
-HELPER = re.compile(r"^source\s+\S*sdc\.tcl\s*$")
+SOURCE_LINE = re.compile(r"^source\s+\S*sdc\.tcl\s*$")
 REFERENCE = re.compile(r"^set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$")
 DELAY = re.compile(r"^(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+-(max|min)\s+(-?[\d.]+)\s+(.*)$")
 INLINE = re.compile(r"^source\s+constraints/annex_sdd_ports\.sdc\s*$")
@@ -75,7 +75,7 @@ def main():
     out = [f"# {args.header}"]
     variables = {}
     for line in lines:
-        if HELPER.match(line):
+        if SOURCE_LINE.match(line):
             continue
         match = REFERENCE.match(line)
         if match:

@@ -2,7 +2,7 @@
 # keepout.mk    Monitor keep-out in the layout and the abstract
 # ----------------------------------------------------------------------
 
-# Included at the end of scripts/checks.mk, whose inputs, helpers and
+# Included at the end of scripts/checks.mk, whose inputs, procedures and
 # macro-lef target it uses.
 
 KEEPOUT_BOX        := 400.788 151.2 415.8 166.32
