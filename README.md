@@ -104,6 +104,8 @@ run. Every hand-off view of the
 build equalled release/MANIFEST byte for byte (21 of 21), both GDS files
 included, and the sign-off's rebuilt check passed 12 of 12. The macro's
 GDS, netlist, Liberty and SPEF have the same bytes as at release 1.0.
+The commits after 068ff53 change only records, documents, comments and
+`scripts/drc_windows.py`, which no build or CI step runs.
 
 ## Release 1.0
 
