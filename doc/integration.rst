@@ -684,13 +684,13 @@ with its figure.
 |                      | not included                                   |                    | budget                 |
 +----------------------+------------------------------------------------+--------------------+------------------------+
 | DRC on a sample      | The deck ran on 143 of the top's 714 windows   | Release, seeds     | 0 violations in the    |
-|                      | and 36 of the tile's 64 in the release run.    |                    | windows run. 169       |
-|                      | With further seeds on the same GDS, 545        |                    | windows of the top are |
-|                      | windows of the top (76%) and all 64 of the     |                    | unchecked.             |
+|                      | and 36 of the tile's 64 in the release run.    |                    | windows run. 129       |
+|                      | With twelve further seeds on the same GDS, 585 |                    | windows of the top are |
+|                      | windows of the top (82%) and all 64 of the     |                    | unchecked.             |
 |                      | tile were checked in all (run records          |                    |                        |
 |                      | annex_sdd-signoff and sdd_tile-signoff,        |                    |                        |
 |                      | section DRC windows). Of the 347 windows that  |                    |                        |
-|                      | hold top-level cells or wires below M6, 28 are |                    |                        |
+|                      | hold top-level cells or wires below M6, 19 are |                    |                        |
 |                      | unchecked. The 91,292 markers of the top in 16 |                    |                        |
 |                      | rules and 10,755 of the tile in 9 rules, which |                    |                        |
 |                      | stock blocks also break, are not judged.       |                    |                        |

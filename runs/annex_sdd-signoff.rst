@@ -126,48 +126,64 @@ the record run wrote::
 --------------
 
 The deck runs on 143 of the die's 714 windows of 9.900 x 9.784 um, drawn
-toward the windows with the most wires; ``--seed`` draws others. The
-draw depends only on the GDS and the seed, and the GDS of annex_sdd-13 has
-had the same bytes at both releases (SHA-256 8d841a97...). So the windows
-of the release 1.0 runs, the whole run and seeds 1 to 4, which the deck
-checked with no marker, were found again by starting each of those runs
-on the same GDS and reading its clips before its deck ran, and stopping
-it. Seed 2, drawn twice, gave the same 143 windows both times, and the
-new windows of each draw repeat the release 1.0 record: 143, 70, 59, 41
-and 31, 344 in all. Nine further seeds were then run whole on this GDS,
-three at a time on 3 jobs each::
+toward the windows with the most signal wires; ``--seed`` draws others.
+The draw depends only on the routed layout and the seed, and the GDS of
+annex_sdd-13 has had the same bytes at both releases (SHA-256
+8d841a97...). So the windows of the release 1.0 runs, the whole run and
+seeds 1 to 4, were found again: each run was started on the same GDS
+with ``-j 1``, its clips were copied once they were written, and it was
+stopped before its deck ran. Seed 2, drawn twice, gave the same 143
+windows, with clips that differ only in the time stamps of their headers,
+and the new windows of the five draws repeat the release 1.0 record: 143,
+70, 59, 41 and 31, 344 in all. These windows were checked at release 1.0
+with no marker judged, and they are counted as checked here on that
+record, since their reports are gone.
+
+Seeds 5 to 48 were then drawn in the same way, and the twelve that
+together drew the most windows with top-level cells or wires not yet
+checked were run whole on the same GDS, three at a time on 3 jobs each::
 
     signoff run signoff/annex_sdd.toml --only drc --seed N -j 3 --out build/signoff/annex_sdd.drc-sN
 
-The seeds were chosen by drawing candidates first, in the same way, and
-running those that drew the most windows with top-level cells or wires
-not yet checked. Each run took 52 to 63 min and passed, with no marker
-judged. ``scripts/drc_windows.py`` mapped every clip to its window and
-classed the windows from the routed DEF. A window belongs to the narrowest
-region that covers at least a quarter of it, in the order keep-out, east
-pin region, west pin region, row channel, column channel, SRAM region and
-tile footprint. A window is required when it holds a top-level cell or a
-top-level wire or via below M6. Over the tiles, most windows hold no
-top-level shape below M6 but the vias of the power grid down to the
-tiles' M5 straps, and they are counted apart.
+The GDS hash was checked before and after each set of three. Every run
+passed, with 0 markers judged and 88,962 to 93,412 markers in the stock
+rules, and the clips of each run equal those of its draw. The reports
+hold other markers only outside their window, where a clip leaves out
+the neighbours of the shapes at its edge, or on the SRAM abstracts' M4
+pins, and the check counts neither. One of them, M6.W.5 at
+(88.49, 60.24) um in window (8, 6), was held against the whole GDS: it
+is a via pad whose M6 wire the clip leaves out. The table lists the runs
+in the order in which they were counted.
 
-=======================  ========  ===========  ================
-Run                      Windows   New windows  Checked in all
-=======================  ========  ===========  ================
-Release 1.0 runs         143 each  344          344
-Seed 5                   143       33           377
-Seed 13                  143       27           404
-Seed 15                  143       26           430
-Seed 34                  143       26           456
-Seed 35                  143       24           480
-Seed 47                  143       20           500
-Seed 21                  143       12           512
-Seed 38                  143       19           531
-Seed 45                  143       14           545
-=======================  ========  ===========  ================
+=======================  ==============================  ========  ===========  ================
+Run                      Folder (build/signoff/)         Time      New windows  Checked in all
+=======================  ==============================  ========  ===========  ================
+Release 1.0, five runs   annex_sdd.drc-draw-s0 to -s4    (drawn)   344          344
+Seed 5                   annex_sdd.drc-s5                62.6 min  33           377
+Seed 13                  annex_sdd.drc-s13               61.9 min  27           404
+Seed 15                  annex_sdd.drc-s15               54.8 min  26           430
+Seed 34                  annex_sdd.drc-s34               52.2 min  26           456
+Seed 35                  annex_sdd.drc-s35               52.8 min  24           480
+Seed 47                  annex_sdd.drc-s47               63.0 min  20           500
+Seed 21                  annex_sdd.drc-s21               58.6 min  12           512
+Seed 38                  annex_sdd.drc-s38               60.7 min  19           531
+Seed 45                  annex_sdd.drc-s45               59.2 min  14           545
+Seed 37                  annex_sdd.drc-s37               50.7 min  13           558
+Seed 24                  annex_sdd.drc-s24               49.7 min  16           574
+Seed 32                  annex_sdd.drc-s32               51.5 min  11           585
+=======================  ==============================  ========  ===========  ================
 
-The 143 windows of the release 1.1 record run, counted with them, add
-none to the 344. The windows checked by class are listed below.
+The 143 windows of the release 1.1 record run are those of the whole run
+at release 1.0 and add none. ``scripts/drc_windows.py --def`` maps every
+clip to its window and classes the windows from the routed DEF. A window
+takes the first class, in the order keep-out, east pins, west pins, row
+channel, column channel, SRAM region and tile footprint, that covers at
+least a quarter of it, or else the class that covers most of it. A window
+is required when it holds a top-level cell, or a top-level wire or via
+with its width on M1 to M5 or V0 to V5. Over the tiles, 366 windows hold
+nothing of the top below M6 but the grid's vias from M6 down to the
+tiles' M5 straps, and they are counted apart. The windows checked by
+class are listed below.
 
 ==============  =======  =======  ==============  =======  ===============  =======
 Class           Windows  Checked  Cells or wires  Checked  Grid vias only   Checked
@@ -177,24 +193,22 @@ East pins       15       15       15              15       0                0
 West pins       17       17       17              17       0                0
 Row channel     34       34       34              34       0                0
 Column channel  80       80       80              80       0                0
-SRAM region     100      91       100             91       0                0
-Tile footprint  464      305      98              80       366              225
-All             714      545      347             319      366              225
+SRAM region     100      93       100             93       0                0
+Tile footprint  464      343      98              87       366              256
+All             714      585      347             328      366              256
 ==============  =======  =======  ==============  =======  ===============  =======
 
-So 545 of the 714 windows (76%) were checked in all, none with a marker
-judged. Of the 347 windows that hold top-level cells or wires below M6,
-319 were checked. The 28 left are (41, 15) at the keep-out's edge, nine
-in the SRAM region, (36, 1), (37, 0), (37, 1), (37, 3), (37, 14), (37, 15),
-(37, 16), (38, 11) and (38, 14), and 18 over the tiles, (2, 0), (2, 9),
-(3, 16), (4, 0), (5, 0), (6, 0), (6, 9), (8, 0), (8, 3), (8, 6), (8, 11),
-(8, 13), (13, 16), (20, 9), (24, 9), (28, 0), (29, 16) and (32, 9). Of the
-366 tile windows with grid vias only, 141 were not checked, and one
-window, at the keep-out, holds no top-level shape below M6. The runs
-stopped after nine of the twelve further seeds that were planned, since
-each took about an hour on this shared machine and the release had to
-land. The deck draws few windows away from the wires, so the windows
-left are mostly those with few shapes.
+So 585 of the 714 windows (82%) were checked in all, none with a marker
+judged, and 328 of the 347 windows that hold top-level cells or wires
+below M6. The 19 left are (41, 15) at the keep-out's edge, seven in the
+SRAM region, (36, 1), (37, 0), (37, 1), (37, 3), (37, 14), (37, 15) and
+(37, 16), and eleven at the edges of the tiles, (2, 9), (3, 16), (4, 0),
+(5, 0), (6, 0), (6, 9), (8, 0), (8, 6), (8, 11), (28, 0) and (32, 9). Of
+the 366 tile windows with grid vias only, 110 were not checked. Window
+(41, 16), inside the keep-out, holds no top-level shape below M6. The
+draw seldom takes a window with few signal wires. Fifteen of the 19 were
+drawn by some seed from 0 to 48, but no twelve seeds drew them all, and
+(3, 16), (4, 0), (37, 16) and (41, 15) were drawn by none.
 
 6. Not checked
 --------------

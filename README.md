@@ -51,7 +51,7 @@ checkout of the release commit.
 | Liberty models against the routed macro | within 10 ps at SS, TT, FF | 2.0 ps at each corner | `liberty-vs-layout` |
 | Hand-off constraints against the sign-off, plain OpenSTA | port slacks within 2 ps at SS and FF, each mode | 1.08 ps largest over 3,001 port paths | `handoff-sdc` |
 | Monitor keep-out, 15 x 15 um north-east | no cell, no routing below M6 | none in the layout or the abstract; monitor placed and routed on M4 | `keepout`, `keepout-route` |
-| DRC | no marker | 0 judged in every window run: tile 64 of 64 windows, top 545 of 714 | sign-off and seeded DRC runs |
+| DRC | no marker | 0 judged in every window run: tile 64 of 64 windows, top 585 of 714 | sign-off and seeded DRC runs |
 | Coverage, lines and branches | 90% | tile 98.3% and 95.7%, top 98.8% and 97.7% | sign-off |
 | Mutants, all and control | 85% and 70% | tile 29/30 and 19/20, top 30/30 and 19/20 | sign-off |
 | Power, workload at TT | none set | 127.1 mW, of which 102.9 mW in the tiles and SRAMs | sign-off |
@@ -169,13 +169,12 @@ its figure):
 - Thin margins: hold at FF is +10.9 ps at the top, +10.0 ps in the tile
   and +10.0 ps flat; the lead of `pclk_s` at FF, at the worse edge, is
   4.9 ps above its 30 ps minimum.
-- DRC ran on sampled windows at the top: 545 of its 714 windows over the
-  release runs and nine seeded runs on the same GDS, all with no marker.
-  Of the 347 windows that hold top-level cells or wires below M6, 28 are
-  unchecked, and 141 of the 366 tile windows with only grid vias
-  (runs/annex_sdd-signoff.rst, section 5). The seeded runs stopped at
-  nine of the twelve planned. Every one of the tile's 64 windows was
-  checked.
+- DRC ran on sampled windows at the top: 585 of its 714 windows over the
+  release runs and twelve seeded runs on the same GDS, all with no marker.
+  Of the 347 windows that hold top-level cells or wires below M6, 19 are
+  unchecked, and 110 of the 366 tile windows with only grid vias
+  (runs/annex_sdd-signoff.rst, section 5). Every one of the tile's 64
+  windows was checked.
 - The monitor can only be placed in the keep-out by a placer that reads
   the abstract's OVERLAP footprint. The kit's technology LEF holds that
   layer as a comment, so the DSP's technology LEF must declare it;
