@@ -664,9 +664,14 @@ about 770 um2 as SDFHx1 scan flops (1.35 x 0.27 um), which is 39% of its
 
 The even tiles form the north row, placed R0, and the odd tiles the south row, placed
 MX. Pair p stands in column p counted from the west, with tile 2p north and tile 2p + 1
-south. The columns start at x = 11.988, 98.388, 184.788 and 271.188 um, and the rows at
-y = 88.02 um (north) and 1.62 um (south), with the row channel between 78.3 and
-88.02 um. Channels between tiles are 9.72 um wide, against a limit of 10 um.
+south. The columns are planned on the site grid at x = 11.988, 98.388, 184.788 and
+271.188 um, and the rows at y = 88.02 um (north) and 1.62 um (south), with the row
+channel between 78.3 and 88.02 um. Each tile's pins lie on its own M4 and M5 tracks,
+whose 48 nm grids start at the same offset as the top's, so every tile origin is moved
+up to the next multiple of 48 nm. The tiles therefore stand at x = 12.000, 98.400,
+184.800 and 271.200 um and y = 88.032 and 1.632 um, 12 nm east and north of the plan,
+and every pin of a tile meets a track of the top. Channels between tiles stay 9.72 um
+wide, against a limit of 10 um.
 
 Each tile has ``clk``, ``rst_n``, ``scan_en`` and its scan pins on the south edge on M5,
 between the supply straps, with ``clk`` at the middle. The mirrored south row turns

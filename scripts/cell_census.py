@@ -24,13 +24,13 @@ SCAN_PORTS = re.compile(r"^scan_")
 SCAN_PINS = {"SI", "SE", "scan_in", "scan_en", "scan_out"}
 
 # Names that the layout flow gives the cells it adds
-FEEDTHROUGH = re.compile(r"^feed_\w+_(in|out|tap|delay_\d+)$")
+FEEDTHROUGH = re.compile(r"^feed_\w+_(in|out|tap|invert|delay_\d+)$")
 PORT_BUFFER = re.compile(r"^((input|output)\d+|port_buffer_\w+)$")
 HOLD_BUFFER = re.compile(r"^hold\d+$")
 REPEATER = re.compile(r"^(rebuffer|load_slew|max_length|wire)\d+$")
 RESTRUCTURED = re.compile(r"^remap\d+$")
 
-BUFFER_MASTER = re.compile(r"^(BUF|HB|INV)")
+BUFFER_MASTER = re.compile(r"^(BUF|HB|INV|CKINV)")
 GATE_MASTER = re.compile(r"^ICG")
 PHYSICAL = (("fill", re.compile(r"^FILLER")), ("decap", re.compile(r"^DECAP")), ("tap", re.compile(r"^TAPCELL")))
 

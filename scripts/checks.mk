@@ -78,10 +78,10 @@ expect_failure = scripts/expect_failure.sh
 
 OWN_CHECKS = scan-shift reset-x slvt-share clock-tree flat-timing tile-channels \
   apb-feedthrough apb-stack lef-abutment keepout keepout-route ir-sum liberty-vs-layout tile-gds \
-  handoff-manifest handoff-sdc
+  handoff-manifest handoff-sdc power-classes
 
 .PHONY: own-checks own-checks-faults $(OWN_CHECKS) $(addsuffix -fault,$(OWN_CHECKS)) \
-  check-netlists macro-lef macro-views apb-arcs clock-latency clock-reference kit-libs
+  check-netlists macro-lef macro-views apb-arcs clock-latency clock-reference kit-libs power-classes-check
 
 # Every check runs, and the target fails if any of them failed.
 own-checks:
@@ -546,3 +546,39 @@ handoff-manifest-fault:
 # ----------------------------------------------------------------------
 
 include scripts/keepout.mk
+
+# ----------------------------------------------------------------------
+# Power of the top's own cells by class
+# ----------------------------------------------------------------------
+
+POWER_RUN ?= annex_sdd-17
+
+power_classes = python3 scripts/power_classes.py --run $(POWER_RUN) \
+  --netlist build/annex_sdd/synth/annex_sdd.v --def $(CHECK_TOP_DEF) \
+  $(addprefix --lef ,$(CHECK_CELL_LEFS) $(CHECK_ASAP7)/lef/fakeregfile_128x64.lef $(CHECK_TILE_VIEWS)/sdd_tile.lef) \
+  --report $(CHECK_TOP_SIGNOFF)/report.json --output $(CHECKS_WORK)/power_classes.rst
+
+power-classes:
+	$(call require,$(CHECK_TOP_DEF) $(CHECK_TOP_SIGNOFF)/power/instances.tsv $(CHECK_TOP_SIGNOFF)/report.json)
+	@$(run_check) $(CHECKS_WORK)/power-classes.log $(power_classes) \
+	  --table $(CHECK_TOP_SIGNOFF)/power/instances.tsv
+
+# The integration notes must hold the table as generated
+power-classes-check:
+	$(call require,$(CHECK_TOP_DEF) $(CHECK_TOP_SIGNOFF)/power/instances.tsv $(CHECK_TOP_SIGNOFF)/report.json)
+	@$(run_check) $(CHECKS_WORK)/power-classes.log $(power_classes) \
+	  --table $(CHECK_TOP_SIGNOFF)/power/instances.tsv --compare doc/integration.rst
+
+# The instance table with one cell's row left out, and with one row cut
+# short
+power-classes-fault:
+	$(call require,$(CHECK_TOP_DEF) $(CHECK_TOP_SIGNOFF)/power/instances.tsv $(CHECK_TOP_SIGNOFF)/report.json)
+	mkdir -p $(CHECKS_FAULT)/power
+	awk -F'\t' 'NR > 1 && $$2 ~ /^BUF/ && !done { done = 1; next } { print }' \
+	  $(CHECK_TOP_SIGNOFF)/power/instances.tsv > $(CHECKS_FAULT)/power/missing.tsv
+	@$(expect_failure) $@ 'power_classes/missing' $(CHECKS_FAULT)/power-classes-missing.log \
+	  $(power_classes) --table $(CHECKS_FAULT)/power/missing.tsv
+	awk -F'\t' 'BEGIN { OFS = "\t" } NR > 1 && $$2 ~ /^BUF/ && !done { done = 1; NF = 5 } { print }' \
+	  $(CHECK_TOP_SIGNOFF)/power/instances.tsv > $(CHECKS_FAULT)/power/unparsed.tsv
+	@$(expect_failure) $@ 'power_classes/table' $(CHECKS_FAULT)/power-classes-unparsed.log \
+	  $(power_classes) --table $(CHECKS_FAULT)/power/unparsed.tsv

@@ -78,6 +78,17 @@ input_ns  = [0.0, 0.1]
 output_ns = [0.0, 0.1]
 
 # ----------------------------------------------------------------------
+# Goals beyond the specification's limits
+# ----------------------------------------------------------------------
+
+# Power of the top's own cells at TT on the bench's workload, every beat
+# valid: the macro's power less that of its tiles and SRAMs
+[[goal]]
+figure = "top_own_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 17.0
+
+# ----------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------
 

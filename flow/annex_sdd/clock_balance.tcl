@@ -230,7 +230,14 @@ foreach inst [concat $::clock_trunk_cells $sram_buffers] {
 # Timing repair
 # ----------------------------------------------------------------------
 
-repair_timing_helper
+# Setup first, under the platform's cell bars. Hold then may take the
+# kit's delay cells, which the platform bars as repeaters: two of them
+# hold an input bit where four or five of the smallest buffers did.
+set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+repair_timing_helper -setup
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $::env(TREE_HOLD_MARGIN) -verbose
+set_dont_use $delay_cells
 detailed_placement
 estimate_parasitics -placement
 

@@ -117,7 +117,17 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DESIGN_DIR)/clock_balance.tcl
 export ANNEX_SDD_SDC          = $(SDC_FILE)
 export SETUP_SLACK_MARGIN     = 10
-export HOLD_SLACK_MARGIN      = 6
+
+# Hold is repaired behind the tree with 17 ps in hand. After global
+# routing the flow's own repair keeps a margin just under 0, which leaves
+# out its padding of every end that meets hold narrowly (1,427 buffers
+# where no end missed), and a second repair then takes only the ends
+# under 18 ps, mostly SRAM inputs, up to it with delay cells. Routed and
+# extracted, the SRAM inputs lose up to 7 ps of this.
+export TREE_HOLD_MARGIN      = 17
+export HOLD_SLACK_MARGIN     = -0.1
+export ROUTE_HOLD_MARGIN     = 18
+export POST_GLOBAL_ROUTE_TCL = $(TOOL_HOOKS)/route_hold.tcl
 
 # ----------------------------------------------------------------------
 # Routing and GDS

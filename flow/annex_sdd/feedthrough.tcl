@@ -18,7 +18,9 @@ set ::feed_delays {HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_L}
 set ::feed_cells {
   input   BUFx4f_ASAP7_75t_L
   output  BUFx6f_ASAP7_75t_L
+  clock   BUFx6f_ASAP7_75t_R
   tap     BUFx4f_ASAP7_75t_L
+  invert  INVx2_ASAP7_75t_L
   gate    OR2x2_ASAP7_75t_L
 }
 
@@ -41,28 +43,39 @@ proc pin_x {port_name} {
 }
 
 proc is_repeater {inst} {
-  regexp {^(BUF|HB)} [[$inst getMaster] getName]
+  regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
 }
 
-# Buffers that the flow put on a net, and the pins and ports behind them
+proc is_inverter {inst} {
+  regexp {^INV} [[$inst getMaster] getName]
+}
+
+# Buffers and inverter pairs that the flow put on a net, and the pins and
+# ports behind them. Each sink comes with its polarity, 1 behind an odd
+# number of inverters; a port must not be inverted.
 proc buffer_tree {net} {
   set buffers {}
   set sinks {}
   set ports {}
-  set queue [list $net]
+  set queue [list $net 0]
   while {[llength $queue] > 0} {
-    set queue [lassign $queue current]
+    set queue [lassign $queue current polarity]
     foreach bterm [$current getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} { lappend ports $bterm }
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        if {$polarity} {
+          error "feedthrough: [$bterm getName] sits behind an odd number of inverters"
+        }
+        lappend ports $bterm
+      }
     }
     foreach iterm [$current getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       if {[is_repeater $inst]} {
         lappend buffers $inst
-        lappend queue [[$inst findITerm Y] getNet]
+        lappend queue [[$inst findITerm Y] getNet] [expr {$polarity ^ [is_inverter $inst]}]
       } else {
-        lappend sinks $iterm
+        lappend sinks [list $iterm $polarity]
       }
     }
   }
@@ -70,7 +83,7 @@ proc buffer_tree {net} {
 }
 
 proc strip_buffers {buffers sinks ports} {
-  foreach iterm $sinks { $iterm disconnect }
+  foreach sink $sinks { [lindex $sink 0] disconnect }
   foreach bterm $ports { $bterm disconnect }
   foreach inst $buffers {
     set net [[$inst findITerm Y] getNet]
@@ -151,8 +164,14 @@ foreach {north_name south_name} $forward {
   set first_net [new_net feed_${label}_first]
   [$first findITerm Y] connect $first_net
 
-  # pclk_s leaves straight from the first stage, data through the delay
-  set last [new_cell output feed_${label}_out $x $south]
+  # pclk_s leaves straight from the first stage, data through the delay.
+  # Its RVT output cell adds more at SS than at FF, which keeps the setup
+  # margin of the forward window at SS without taking the lead at FF.
+  if {$north_name eq "pclk"} {
+    set last [new_cell clock feed_${label}_out $x $south]
+  } else {
+    set last [new_cell output feed_${label}_out $x $south]
+  }
   if {$north_name eq "pclk"} {
     [$last findITerm A] connect $first_net
   } else {
@@ -180,7 +199,21 @@ foreach {north_name south_name} $forward {
     [$tap findITerm A] connect $first_net
     set tap_net [odb::dbNet_create $block feed_${label}_local]
     [$tap findITerm Y] connect $tap_net
-    foreach iterm $sinks { $iterm connect $tap_net }
+    set inverted_net ""
+    foreach sink $sinks {
+      lassign $sink iterm polarity
+      if {!$polarity} {
+        $iterm connect $tap_net
+        continue
+      }
+      if {$inverted_net eq ""} {
+        set inverter [new_cell invert feed_${label}_invert [expr {$x + 8 * $::layout(site)}] $north]
+        [$inverter findITerm A] connect $tap_net
+        set inverted_net [odb::dbNet_create $block feed_${label}_local_inverted]
+        [$inverter findITerm Y] connect $inverted_net
+      }
+      $iterm connect $inverted_net
+    }
   }
 }
 
@@ -201,10 +234,10 @@ foreach {south_name north_name} $returns {
   set in_net [$in getNet]
 
   lassign [buffer_tree $in_net] buffers sinks ports
-  if {[llength $sinks] != 1 || [llength $ports] != 0} {
+  if {[llength $sinks] != 1 || [llength $ports] != 0 || [lindex $sinks 0 1]} {
     error "feedthrough: $south_name reaches [llength $sinks] gates and [llength $ports] ports, one OR gate expected"
   }
-  set gate_pin [lindex $sinks 0]
+  set gate_pin [lindex $sinks 0 0]
   set gate [$gate_pin getInst]
   set gate_out [[$gate findITerm Y] getNet]
   strip_buffers $buffers $sinks $ports

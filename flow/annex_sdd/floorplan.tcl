@@ -4,6 +4,7 @@
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/outline.tcl
+source $::env(TOOL_HOOKS)/annex_sdd.tcl
 
 # The flow's timing repair at the end of this step does not apply the
 # platform's cell bars by itself.

@@ -12,9 +12,13 @@ proc instances_of {master_name} {
   return $found
 }
 
-proc place_fixed {inst x y orient} {
-  place_macro -macro_name [$inst getName] -location [list [microns $x] [microns $y]] -orientation $orient
+proc place_fixed {inst x y orient args} {
+  place_macro -macro_name [$inst getName] -location [list [microns $x] [microns $y]] -orientation $orient {*}$args
   $inst setPlacementStatus FIRM
+}
+
+proc round_up {value step} {
+  return [expr {(($value + $step - 1) / $step) * $step}]
 }
 
 # ----------------------------------------------------------------------
@@ -28,17 +32,26 @@ set tiles [instances_of sdd_tile]
 if {[llength $tiles] != 8} {
   error "macro placement: [llength $tiles] sdd_tile instances, 8 expected"
 }
+# A tile's pins stand on its own M4 and M5 tracks, whose offsets are the
+# top's, so each tile origin goes up to the next whole track pitch from
+# its site-grid position: 12 nm east and north of it on this grid.
+set tech [[ord::get_db] getTech]
+set step_x [[$tech findLayer M5] getPitch]
+set step_y [[$tech findLayer M4] getPitch]
+set north_y [round_up $::layout(north_row_y) $step_y]
+set south_y [round_up $::layout(south_row_y) $step_y]
+
 set seen {}
 foreach inst $tiles {
   if {![regexp {(\d+)\D*$} [$inst getName] -> number]} {
     error "macro placement: no tile number in [$inst getName]"
   }
   lappend seen $number
-  set column [expr {$number / 2}]
+  set x [round_up $::layout(column_x,[expr {$number / 2}]) $step_x]
   if {$number % 2 == 0} {
-    place_fixed $inst $::layout(column_x,$column) $::layout(north_row_y) R0
+    place_fixed $inst $x $north_y R0 -exact
   } else {
-    place_fixed $inst $::layout(column_x,$column) $::layout(south_row_y) MX
+    place_fixed $inst $x $south_y MX -exact
   }
 }
 if {[lsort -integer $seen] ne {0 1 2 3 4 5 6 7}} {

@@ -80,3 +80,17 @@ for {set chain 0} {$chain < 16} {incr chain} {
   scan_connect_out "scan_out\[$chain\]" $net
   utl::info FLW 704 "scan chain $chain: tile [$tile getName], then [llength $share] flops"
 }
+
+# ----------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------
+
+# The flow's port buffering passed over the scan ports, which were open,
+# tied or under case analysis when it ran.
+set scan_ports {scan_en}
+for {set chain 0} {$chain < 17} {incr chain} {
+  lappend scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+foreach port $scan_ports {
+  scan_port_buffer $port
+}
