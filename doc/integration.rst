@@ -182,22 +182,24 @@ register and SRAM clock pin of the top and its eight tiles. The clock latency re
 the hand-off (section 8) gives both, in the same words. ``clock-tree`` holds the latest
 flat arrival and the flat skew of ``clk`` to their limits at SS and FF.
 
-=================================================  ==============  ==============  ============  =======
-Latency, ps                                        SS              TT              FF            Run
-=================================================  ==============  ==============  ============  =======
-``clk``, insertion delay target                    343.6           258.3           210.7         Release
-``clk``, port registers from the mean, largest     9.2             9.2             8.6           Release
-``clk``, earliest flop or SRAM, flat               342.6           255.2           204.3         Release
-``clk``, latest flop or SRAM, flat (limit 595)     373.3           279.3           226.6         Release
-``clk``, skew, flat (limit 100)                    30.7            24.1            22.3          Release
-``clk``, mean over every flop and SRAM, flat       366.8           274.1           221.8         Release
-``pclk``, insertion delay target                   171.9           120.8           92.8          Release
-``pclk``, earliest to latest register, flat        174.3 to 176.0  122.2 to 123.9  93.4 to 95.3  Release
-``pclk``, mean over every register, flat           175.4           123.1           94.4          Release
-=================================================  ==============  ==============  ============  =======
+=================================================  ==============  ==============  ==============  =======
+Latency, ps                                        SS              TT              FF              Run
+=================================================  ==============  ==============  ==============  =======
+``clk``, insertion delay target                    352.8           267.3           219.0           Release
+``clk``, port registers from the mean, largest     7.4             6.9             6.8             Release
+``clk``, earliest flop or SRAM, flat               354.1           266.3           216.6           Release
+``clk``, latest flop or SRAM, flat (limit 595)     379.2           284.9           231.7           Release
+``clk``, skew, flat (limit 100)                    25.2            18.6            15.1            Release
+``clk``, mean over every flop and SRAM, flat       370.4           277.6           225.1           Release
+``pclk``, insertion delay target                   224.0           160.0           124.9           Release
+``pclk``, earliest to latest register, flat        227.0 to 228.7  161.0 to 165.3  124.7 to 130.9  Release
+``pclk``, mean over every register, flat           228.0           162.5           126.7           Release
+=================================================  ==============  ==============  ==============  =======
 
 The target counts 2,917 registers for ``clk`` and 106 for ``pclk``. It is the same in
-both modes.
+both modes. It moved at release 1.2, when the top's layout was built again (runs
+annex_sdd-14 to annex_sdd-17): from 343.6 to 352.8 ps for ``clk`` and from 171.9 to
+224.0 ps for ``pclk`` at SS, the ``pclk`` tree of the APB block coming out 52 ps longer.
 
 2.2 Forwarded APB clock
 -----------------------
@@ -219,20 +221,23 @@ constraints check (section 4.2).
 ======================================================  ==============  =====  ==============  ===================
 Figure, ps                                              SS              TT     FF              Run
 ======================================================  ==============  =====  ==============  ===================
-``pclk`` to ``pclk_s``, rising edge                     76.0 to 77.7    —      45.0 to 45.9    ``apb-feedthrough``
-Forward, north pin to south pin, 53 signals             145.6 to 164.2  —      80.7 to 91.7    ``apb-feedthrough``
-``presetn`` to ``presetn_s``                            146.2 to 156.8  —      80.9 to 85.9    ``apb-feedthrough``
-Response OR, south pin to north pin, 34 signals         93.1 to 115.5   —      54.0 to 69.3    ``apb-feedthrough``
-Own response, ``pclk`` to north pin                     399.7 to 552.5  —      208.7 to 280.3  ``apb-stack``
-``pclk_s`` lead, least (at least 30)                    67.9            —      34.9            ``apb-feedthrough``
-``pclk_s`` lead, greatest (at most 100)                 88.2            —      46.7            ``apb-feedthrough``
-Window slack, data at most 125 ps behind ``pclk_s``     +21.8           +54.3  +72.0           Release
-Window slack, data never ahead of ``pclk_s``            +50.7           +36.3  +26.6           Release
+``pclk`` to ``pclk_s``, rising edge                     80.1 to 82.0    —      44.3 to 45.3    ``apb-feedthrough``
+Forward, north pin to south pin, 53 signals             142.4 to 166.3  —      78.7 to 93.5    ``apb-feedthrough``
+``presetn`` to ``presetn_s``                            146.5 to 157.0  —      81.0 to 86.2    ``apb-feedthrough``
+Response OR, south pin to north pin, 34 signals         93.4 to 128.8   —      54.6 to 80.8    ``apb-feedthrough``
+Own response, ``pclk`` to north pin                     429.7 to 589.5  —      229.0 to 304.6  ``apb-stack``
+``pclk_s`` lead, least (at least 30)                    60.4            —      33.5            ``apb-feedthrough``
+``pclk_s`` lead, greatest (at most 100)                 86.2            —      49.3            ``apb-feedthrough``
+Window slack, data at most 125 ps behind ``pclk_s``     +22.0           +52.6  +68.4           Release
+Window slack, data never ahead of ``pclk_s``            +41.2           +31.1  +24.3           Release
 ======================================================  ==============  =====  ==============  ===================
 
 The least lead at SS comes from the rising edge of ``apb_n_psel[1]`` and the greatest
-from the falling edge of ``apb_n_pwdata[7]``. At FF they come from the rising edge of
-``apb_n_psel[1]`` and the falling edge of ``apb_n_paddr[3]``.
+from the falling edge of ``apb_n_pwdata[4]``. At FF they come from the rising edge of
+``apb_n_psel[1]`` and the falling edge of ``apb_n_pwdata[30]``. Since release 1.2 the
+``pclk_s`` chain ends in an RVT output cell, which is slower by more at SS than at FF, so
+that the window keeps its setup slack at SS while the least lead at FF stays above 30 ps
+(run annex_sdd-16).
 
 3 Port budgets
 ==============
@@ -319,29 +324,29 @@ does with the reference pin. The reference pins and their arrivals with derate a
 listed below. They are the same in both modes, and each file names them in a comment
 with the insertion delay target of section 2.1.
 
-========  ======  =============================================  =======  =======  =======
-Clock     Corner  Reference pin                                  Early    Late     Run
-========  ======  =============================================  =======  =======  =======
-``clk``   SS      ``u_feeder.bus_b_llr[507]$_DFF_P_/CLK``        316.21   371.10   Release
-``clk``   TT      ``u_input_stage.llr[247]$_DFF_P_/CLK``         239.08   277.50   Release
-``clk``   FF      ``u_deinterleaver.out_data[48]$_DFF_P_/CLK``   195.95   225.43   Release
-``pclk``  SS      ``u_apb_slave.prdata[26]$_DFF_P_/CLK``         159.68   184.19   Release
-``pclk``  TT      ``u_apb_slave.prdata[8]$_DFF_P_/CLK``          112.35   129.26   Release
-``pclk``  FF      ``u_apb_slave.prdata[10]$_DFF_P_/CLK``         86.51    99.17    Release
-========  ======  =============================================  =======  =======  =======
+========  ======  =================================================  ======  ======  =======
+Clock     Corner  Reference pin                                      Early   Late    Run
+========  ======  =================================================  ======  ======  =======
+``clk``   SS      ``u_deinterleaver.out_data[33]$_DFF_P_/CLK``       326.99  378.56  Release
+``clk``   TT      ``u_deinterleaver.out_data[5]$_DFF_P_/CLK``        248.32  286.20  Release
+``clk``   FF      ``u_feeder.bus_a_llr[199]$_DFF_P_/CLK``            203.00  234.94  Release
+``pclk``  SS      ``u_config_sender.config_hold[5]$_DFFE_PP_/CLK``   208.58  239.51  Release
+``pclk``  TT      ``u_config_sender.config_hold[12]$_DFFE_PP_/CLK``  149.13  170.79  Release
+``pclk``  FF      ``u_apb_slave.prdata[9]$_DFF_P_/CLK``              116.65  133.14  Release
+========  ======  =================================================  ======  ======  =======
 
 ``handoff-sdc`` times every port path of the sign-off's report in this way, at SS and
 FF in each mode, and holds each slack within 2 ps of the sign-off's. In the release run
-the 3,001 port paths of each mode and corner differ by at most 1.08 ps. The largest
-differences lie on the scan inputs that enter a tile directly, which the sign-off ends
-at the pin of the tile's Liberty view and the hand-off netlist times into the tile. All
-other paths agree within 0.01 ps.
+the 3,029 to 3,036 port paths of each mode and corner differ by at most 1.07 ps. The
+largest differences lie on the scan inputs that enter a tile directly, which the
+sign-off ends at the pin of the tile's Liberty view and the hand-off netlist times into
+the tile.
 
 Note that the kit's register libraries put a condition on the clock arcs of the clock
 gates, under which OpenSTA passes no edge through a gate whose SE is held at 1. With the
 kit's files as they are, every register behind a clock gate is left unclocked in shift
-mode. In a run of ``handoff-sdc`` on the release layouts with the kit's files as they are,
-1,045 of the 3,001 port paths of that mode found no path. The sign-off reads
+mode. In a run of ``handoff-sdc`` on the release 1.1 layouts with the kit's files as they
+are, 1,045 of the 3,001 port paths of that mode found no path. The sign-off reads
 those libraries without the condition, and ``handoff-sdc`` reads a copy of them made the
 same way (``make kit-libs``). The DSP must do the same to time shift mode.
 
@@ -371,12 +376,12 @@ results for copy 7 are listed below.
 =================================================================  ======  ======
 Copy 7 at 100 MHz, ps                                              SS      FF
 =================================================================  ======  ======
-Read, response at the DSP after ``pclk`` (at most 5500)            1942.1  1117.4
-Read, earliest response at the DSP (at least 0)                    1536.1  878.0
-Write, lag of the inputs gathered over seven copies (at most 875)  684.9   364.9
-Write, setup slack of copy 7's input paths                         3970.0  4708.5
-Write, hold margin gathered over seven copies (at least 0)         +405.8  +209.7
-Write, hold slack of copy 7's input paths                          548.9   281.5
+Read, response at the DSP after ``pclk`` (at most 5500)            2091.7  1213.3
+Read, earliest response at the DSP (at least 0)                    1588.8  890.8
+Write, lag of the inputs gathered over seven copies (at most 875)  635.4   355.8
+Write, setup slack of copy 7's input paths                         3848.2  4650.0
+Write, hold margin gathered over seven copies (at least 0)         +380.1  +214.6
+Write, hold slack of copy 7's input paths                          466.1   255.7
 =================================================================  ======  ======
 
 4.2 Same-edge check of the feedthrough
@@ -529,8 +534,8 @@ of the DSP's own grid up to the M9 pins comes on top of the 3%.
 Level    Share                VDD               VSS               Run
 =======  ===================  ================  ================  ============
 Tile     1.0% (7 mV)          0.133% (0.93 mV)  0.139% (0.97 mV)  Release
-Top      2.0% (14 mV)         1.699% (11.9 mV)  1.432% (10.0 mV)  Release
-Sum      3.0% (21 mV)         1.832%            1.571%            ``ir-sum``
+Top      2.0% (14 mV)         1.184% (8.29 mV)  1.288% (9.01 mV)  Release
+Sum      3.0% (21 mV)         1.318%            1.426%            ``ir-sum``
 =======  ===================  ================  ================  ============
 
 6.3 Power at TT
@@ -547,17 +552,67 @@ Part                                                   Count  Each, mW  Total, m
 =====================================================  =====  ========  =========
 Tiles, the fixed power of the tile's own run           8      3.046     24.37
 SRAMs, the assumed power added by the sign-off         10     2.000     20.00
-SRAMs, the kit's typical SRAM view at the workload     10     5.856     58.56
-Top, registers                                                          4.22
-Top, clock buffers and clock gates                                      1.99
-Top, signal buffers                                                     17.45
-Top, logic                                                              0.48
-Total                                                                   127.07
+SRAMs, the kit's typical SRAM view at the workload     10     5.862     58.62
+Top, its own cells                                                      15.17
+Total                                                                   118.16
 =====================================================  =====  ========  =========
 
-The top's own power is almost all in its signal buffers, which are the repair and hold
-buffers, the repeaters of the long wires, the port buffers and the APB feedthrough
-chains.
+The top's own cells draw 15.17 mW, against the goal of 17.0 mW
+(``top_own_power_mw``). The table below splits them by the classes of the cell census
+(Annex-SDD specification, section 15.1), and ``make power-classes-check`` holds this
+section to it.
+
+The table below is generated by scripts/power_classes.py from the sign-off's instance
+power table of run annex_sdd-17 (TT, the bench's workload) and the routed layout. Classes
+follow the cell census of specification section 15.1, with registers taken out of logic.
+
+=============================  ======  ===========  ============  ==========  ========  ======
+Class                          Cells   Internal mW  Switching mW  Leakage mW  Total mW  Share
+=============================  ======  ===========  ============  ==========  ========  ======
+Broadcast bus repeaters        2,989   0.610        4.007         0.001       4.618     30.4%
+Collector bus repeaters        1,245   0.100        0.787         0.001       0.888     5.9%
+SRAM input repeaters           525     0.074        0.595         0.000       0.669     4.4%
+Scan repeaters                 236     0.006        0.039         0.000       0.045     0.3%
+Other repeaters                388     0.049        0.221         0.000       0.270     1.8%
+Port buffers                   1,364   0.273        0.412         0.000       0.685     4.5%
+Hold buffers, input registers  1,668   0.221        0.126         0.000       0.347     2.3%
+Hold buffers, other            1,360   0.096        0.102         0.000       0.198     1.3%
+APB feedthrough chains         371     0.001        0.002         0.001       0.004     0.0%
+Registers                      3,023   3.838        0.421         0.001       4.261     28.1%
+Clock tree buffers             208     0.743        1.281         0.001       2.024     13.3%
+Clock gates                    4       0.004        0.001         0.000       0.005     0.0%
+Logic                          4,483   0.192        0.963         0.001       1.156     7.6%
+Tie cells                      717     0.000        0.000         0.000       0.000     0.0%
+Fill, decap and tap cells      60,341  0.000        0.000         0.000       0.000     0.0%
+Top's own cells                78,922  6.206        8.957         0.006       15.169    100.0%
+Tiles (eight)                  8       0.000        0.000         0.000       0.000
+SRAMs (ten)                    10      57.154       0.178         1.289       58.621
+=============================  ======  ===========  ============  ==========  ========  ======
+
+Sign-off figures: power_mw 118.158, macro_power_mw 102.989, difference 15.169 mW. The macro rows above are the
+instance table's; the sign-off's macro_power_mw counts its own figures for them.
+
+What makes each class exist and toggle is listed below.
+
+- The broadcast repeaters exist for the length of the bus lines, about one a tile
+  pitch, and toggle with the LLR data on every valid beat along the whole line, since
+  every tile column sees every beat. Of their 4.62 mW, 4.01 mW is the switching of the
+  wire and the pins that they drive.
+- The collector and SRAM input repeaters exist for the same reason on the result and
+  row wires, and toggle with the decoded data.
+- The registers toggle with the clock: 2,097 of them stand behind the four clock gates,
+  which open on every valid beat, and most of the rest load on every beat too. Their
+  internal power is almost all at the clock pins.
+- The clock tree buffers drive the 3,023 register clock pins, the eight tile clock pins
+  and the SRAMs' 20 clock pins on every cycle.
+- The port buffers exist because every switching port must have one, and the input
+  ones toggle with the LLR data.
+- The hold cells at the input registers exist for the hold need of the port budgets
+  (specification, section 15.1), one or two delay cells a bit, and toggle with the LLR
+  data. The other hold cells sit mostly on scan paths, where they toggle with the data
+  that the scan path also carries, and at the SRAM inputs.
+- Logic includes the drivers of the first segment of each long line, which carry that
+  wire's switching.
 
 The tiles' share does not come from their activity in the top's run. The sign-off
 counts each tile instance with the fixed power of the tile's own run, which is the
@@ -570,6 +625,13 @@ Each SRAM therefore counts the sum of both rows. The drop of section 6.2 uses th
 power for each instance, so it carries each SRAM at that sum, not at the assumed 2 mW.
 The SRAM view is a placeholder, so these figures and the total are estimates. The
 activity comes from a simulation without cell delays, so glitch power is left out.
+
+At release 1.1 the top's own cells drew 24.14 mW (run annex_sdd-13), with 10.03 mW in
+the broadcast repeaters and 2.00 mW in the hold buffers of the input registers. The
+router had buffered every net into or over a tile against crosstalk, and padded hold
+with small buffers (runs annex_sdd-14 to annex_sdd-17). The crosstalk cures are off at
+the top since release 1.2. No limit asks for them and the sign-off does not time
+crosstalk, so the noise margin of the long lines is not analysed (section 9).
 
 7 Scan
 ======
@@ -649,13 +711,20 @@ with its figure.
 +----------------------+------------------------------------------------+--------------------+------------------------+
 | Item                 | Figure                                         | Run                | Status                 |
 +======================+================================================+====================+========================+
-| Hold margin at FF    | +10.9 ps in the top, +10.0 ps flat and         | Release,           | Met                    |
-|                      | +10.0 ps in the tile                           | ``flat-timing``    |                        |
+| Hold margin at FF    | +10.9 ps in the top (SRAM write data), +10.0   | Release, ``flat-   | Met                    |
+|                      | ps flat and +10.0 ps in the tile               | timing``           |                        |
 +----------------------+------------------------------------------------+--------------------+------------------------+
 | Feedthrough window   | The window at SS is the worst setup path of    | Section 2.2        | Met                    |
-| and ``pclk_s`` lead  | the macro (+21.8 ps). The least lead at FF,    |                    |                        |
-|                      | 34.9 ps at the worse edge, lies 4.9 ps above   |                    |                        |
+| and ``pclk_s`` lead  | the macro (+22.0 ps). The least lead at FF,    |                    |                        |
+|                      | 33.5 ps at the worse edge, lies 3.5 ps above   |                    |                        |
 |                      | its 30 ps minimum.                             |                    |                        |
++----------------------+------------------------------------------------+--------------------+------------------------+
+| Crosstalk            | The router's noise cures are off at the top    | Runs annex_sdd-14  | Open, not analysed     |
+|                      | since release 1.2, so the long bus, collector  | to annex_sdd-17    |                        |
+|                      | and SRAM lines are buffered for slew and       |                    |                        |
+|                      | timing only. No crosstalk or noise analysis    |                    |                        |
+|                      | has been run on them, and the sign-off does    |                    |                        |
+|                      | not time crosstalk.                            |                    |                        |
 +----------------------+------------------------------------------------+--------------------+------------------------+
 | SRAM model           | Placeholder view, typical only. Each SRAM      | Section 6.3        | Estimate until a real  |
 |                      | counts about four times the assumed 2 mW in    |                    | SRAM is placed         |
@@ -684,14 +753,12 @@ with its figure.
 |                      | not included                                   |                    | budget                 |
 +----------------------+------------------------------------------------+--------------------+------------------------+
 | DRC on a sample      | The deck ran on 143 of the top's 714 windows   | Release, seeds     | 0 violations in the    |
-|                      | and 36 of the tile's 64 in the release run.    |                    | windows run. 129       |
-|                      | With twelve further seeds on the same GDS, 585 |                    | windows of the top are |
-|                      | windows of the top (82%) and all 64 of the     |                    | unchecked.             |
-|                      | tile were checked in all (run records          |                    |                        |
-|                      | annex_sdd-signoff and sdd_tile-signoff,        |                    |                        |
-|                      | section DRC windows). Of the 347 windows that  |                    |                        |
-|                      | hold top-level cells or wires below M6, 19 are |                    |                        |
-|                      | unchecked. The 91,292 markers of the top in 16 |                    |                        |
+|                      | and 36 of the tile's 64 in the release run.    |                    | windows run. Windows   |
+|                      | Release 1.2 has a new GDS of the top, so the   |                    | of the top are         |
+|                      | seeded runs of release 1.1 no longer count for |                    | unchecked.             |
+|                      | it. The seeds run on the new GDS are listed in |                    |                        |
+|                      | the run record annex_sdd-signoff, section DRC  |                    |                        |
+|                      | windows. The 87,646 markers of the top in 16   |                    |                        |
 |                      | rules and 10,755 of the tile in 9 rules, which |                    |                        |
 |                      | stock blocks also break, are not judged.       |                    |                        |
 +----------------------+------------------------------------------------+--------------------+------------------------+
@@ -702,7 +769,7 @@ with its figure.
 | Corners              | One set of RC rules at SS, TT and FF, with     | Release            | Limit of the kit       |
 |                      | 113.6 pF of wire at each                       |                    |                        |
 +----------------------+------------------------------------------------+--------------------+------------------------+
-| Flat analyses        | 646 of 210,712 cells drive a net without       | ``clock-tree``,    | Within the 1% that the |
+| Flat analyses        | 646 of 193,375 cells drive a net without       | ``clock-tree``,    | Within the 1% that the |
 |                      | parasitics                                     | ``flat-timing``    | checks allow           |
 +----------------------+------------------------------------------------+--------------------+------------------------+
 | Equivalence          | Proved with ``scan_en`` at 0 only, the         | Release            | Shift covered by       |
@@ -712,12 +779,12 @@ with its figure.
 |                      | observable, equivalent, and beyond the bench's |                    | verification, section  |
 |                      | run length, in that order.                     |                    | 2)                     |
 +----------------------+------------------------------------------------+--------------------+------------------------+
-| Size                 | The routed top places 35,918 cells of its own  | Release            | Closed. The locked     |
+| Size                 | The routed top places 18,581 cells of its own  | Release            | Closed. The locked     |
 |                      | against an estimate of 14,000, for repeaters,  |                    | counts are a ceiling   |
-|                      | feedthrough chains and hold buffers. The       |                    | on synthesis, not on   |
-|                      | locked counts bound synthesis, buffers and     |                    | the routed cells.      |
-|                      | ties aside. Synthesis gives 7,563 such cells   |                    |                        |
-|                      | in the top (28,000 planned, at most 42,000)    |                    |                        |
-|                      | and 19,729 in the tile (48,000 planned, at     |                    |                        |
-|                      | most 72,000).                                  |                    |                        |
+|                      | feedthrough chains and hold cells. The locked  |                    | on synthesis, not on   |
+|                      | counts bound synthesis, buffers and ties       |                    | the routed cells.      |
+|                      | aside. Synthesis gives 7,563 such cells in the |                    |                        |
+|                      | top (28,000 planned, at most 42,000) and       |                    |                        |
+|                      | 19,729 in the tile (48,000 planned, at most    |                    |                        |
+|                      | 72,000).                                       |                    |                        |
 +----------------------+------------------------------------------------+--------------------+------------------------+

@@ -69,8 +69,9 @@ Hold buffers, other            1,595         1,463
 All own cells                  35,918        19,088
 =============================  ============  ============
 
-Each bus bit now has a repeater in each column channel that it crosses,
-one to three a bit (section 15.1 of the specification gives the plan).
+Each bus bit now has one to three repeaters in the channels along its
+path, about one a tile pitch, as the wire's RC asks (specification,
+section 15.1).
 The hold repair after global routing padded 1,300 ends that met hold
 "narrowly" (RSZ-9495) with buffers, although only 18 fell under the
 flow's 6 ps margin. annex_sdd-15 takes that on.

@@ -285,3 +285,66 @@ own-checks-faults`` in the same build rejected all 16 fault cases in
   paths of shift mode found no path, because OpenSTA passes no edge
   through a clock gate whose SE is held at 1. The check reads them
   without that condition, as the sign-off does.
+
+8. Release 1.2
+--------------
+
+Release 1.2 lays out the top again for lower power (runs annex_sdd-14 to
+annex_sdd-17) and keeps the RTL and the tile. A clean clone of the
+release commit 1f85cab, with an empty build folder, ran ``make
+signoff`` in 88 min and then ``make signoff-release`` in 53 min, once
+each, with 7 jobs. The top's DEF and GDS came out with the same bytes as
+annex_sdd-17 in the development build (GDS SHA-256 800ad617...), and
+every hand-off view equalled release/MANIFEST (21 of 21). The record
+run::
+
+    signoff run signoff/annex_sdd.toml -j 7 --record
+
+took 37 min and gave SIGNOFF PASS with 30 checks, the goal
+``top_own_power_mw`` among them::
+
+    PASS  rebuilt      12 of 12 items passed, 9 s
+    PASS  slack        42 of 42 items passed, 234 s
+    PASS  lvs          7 of 7 items passed, 392 s
+    PASS  power        4 of 4 items passed, 772 s
+    PASS  ir           2 of 2 items passed, 1228 s
+    PASS  mutants      2 of 2 items passed, 2142 s
+    PASS  drc          3 of 3 items passed, 2174 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS annex_sdd: 30 passed; not applicable: frozen, antenna, faults, record
+    figures: ... power_mw=118.16 period_ns=0.941 setup_slack_ns=0.021958 hold_slack_ns=0.01093 ... top_own_power_mw=15.169
+
+The top's rows of ``runs/signoff.csv`` changed as below; the tile's did
+not.
+
+=====================  ============  ============
+Figure                 Release 1.1   Release 1.2
+=====================  ============  ============
+power_mw               127.071       118.158
+top_own_power_mw       (none)        15.1688
+cell_area_um2          4530.01       2243.12
+setup_slack_ns         0.021775      0.021958
+hold_slack_ns          0.01091       0.01093
+wire_length_um         665,326       617,802
+=====================  ============  ============
+
+``make signoff-release`` then ran each level with ``--release`` in its
+own folder, after the top's record run had ended. The top's run took
+35 min and passed every check again, the record check comparing its
+figures with the rows just written::
+
+    PASS  rebuilt      12 of 12 items passed, 19 s
+    PASS  drc          3 of 3 items passed, 1990 s
+    PASS  mutants      2 of 2 items passed, 2053 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS annex_sdd: 31 passed; not applicable: frozen, antenna, faults
+
+The 17 own checks of ``make signoff`` passed, the new ``power-classes``
+among them (15.169 mW over 78,922 instances, equal to the sign-off's
+figures). ``make power-classes-check`` and ``make cell-census-check``
+found the tables of the integration notes (section 6.3) and of the
+specification (section 15.1) equal to those generated from this build.
+
+The DRC deck of the record run drew 143 windows of the new GDS, and the
+seeded runs of section 5 were started again on it (section 9).

@@ -26,3 +26,9 @@ annex_sdd-12,annex_sdd,signoff-partial,20.4,0,9.1,,,69155.9,35980,top's rows on 
 annex_sdd-13,annex_sdd,signoff-partial,21.8,0,10.9,,,69155.9,35918,forward delay cells of the APB feedthrough HB1xp67 L R L; pclk_s lead 73.2 to 84.1 ps SS and 34.9 to 46.7 ps FF; parasitics and slack of the sign-off on a byte-identical layout
 sdd_tile-7,sdd_tile,signoff,44.6,0,10.0,0,0,2898.0,21848,release 1.0: make signoff on a clean clone of 221a5d4 with --record; SIGNOFF PASS 27 checks; --release SIGNOFF PASS 28 checks
 annex_sdd-13,annex_sdd,signoff,21.8,0,10.9,,0,69155.9,35918,release 1.0: make signoff on a clean clone of 221a5d4 with --record; SIGNOFF PASS 30 checks; 13 own checks pass; DRC on 344 of 714 windows over the whole run and four seeds
+annex_sdd-14,annex_sdd,route,,,,,3,,19088,noise cures off and delay cells for hold behind the tree; short at an SRAM pin left by the router; final report not reached
+annex_sdd-15,annex_sdd,signoff-partial,12.8,0,6.0,,0,69155.9,18182,hold margins by step and tile origins on the track grid; own power 15.07 mW; electrical failed on scan_out[10]
+annex_sdd-16,annex_sdd,signoff-partial,22.3,0,9.6,,0,69155.9,18290,scan port buffers; hold repair on global routes; pclk_s RVT output cell; own power 15.49 mW
+annex_sdd-17,annex_sdd,signoff-partial,22.0,0,10.9,,0,69155.9,18581,hold margins 17 and 18 ps; own power 15.17 mW; power slack clocks electrical
+sdd_tile-7,sdd_tile,signoff,44.6,0,10.0,0,0,2898.0,21848,release 1.2: make signoff on a clean clone of 1f85cab with --record; SIGNOFF PASS 27 checks; --release SIGNOFF PASS 28 checks
+annex_sdd-17,annex_sdd,signoff,22.0,0,10.9,,0,69155.9,18581,release 1.2: make signoff on a clean clone of 1f85cab with --record; SIGNOFF PASS 30 checks; --release SIGNOFF PASS 31 checks; own power 15.17 mW; 17 own checks pass

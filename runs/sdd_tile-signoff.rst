@@ -201,3 +201,30 @@ written::
 
 The tile's DRC windows were not run with further seeds at this release.
 
+
+9. Release 1.2
+--------------
+
+Release 1.2 changes the top alone. A clean clone of the release commit
+1f85cab, with an empty build folder, ran ``make signoff`` and then ``make
+signoff-release`` with 7 jobs. The tile gave the same DEF and GDS bytes
+as before (SHA-256 d29cf621...) and the same Liberty views. The record
+run took about 24 min and gave SIGNOFF PASS with 27 checks and the
+figures of release 1.0, so the tile's rows in ``runs/signoff.csv`` came
+out unchanged::
+
+    PASS  lvs          7 of 7 items passed, 134 s
+    PASS  drc          3 of 3 items passed, 1241 s
+    PASS  mutants      2 of 2 items passed, 1447 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS sdd_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The release run, in its own folder, took about 19 min::
+
+    PASS  drc          3 of 3 items passed, 946 s
+    PASS  mutants      2 of 2 items passed, 1121 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS sdd_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The tile's DRC windows were not run with further seeds at this release.
+All 64 were checked on the same layout (sections 4, 5 and 8).

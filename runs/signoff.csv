@@ -2,21 +2,22 @@ name,figure,value
 annex_sdd,bench_coded_gbps,272.05
 annex_sdd,bench_cycles,1035
 annex_sdd,bench_decode_latency,22
-annex_sdd,cell_area_um2,4530.01
+annex_sdd,cell_area_um2,2243.12
 annex_sdd,core_area_um2,68528.3
 annex_sdd,decode_latency_spread,0
 annex_sdd,die_area_um2,69155.9
 annex_sdd,excepted_endpoints,1090
 annex_sdd,exceptions,14
-annex_sdd,hold_slack_ns,0.01091
+annex_sdd,hold_slack_ns,0.01093
 annex_sdd,max_delays_ns,1.741
 annex_sdd,multicycles,-1
 annex_sdd,period_ns,0.941
-annex_sdd,power_mw,127.071
-annex_sdd,setup_slack_ns,0.021775
+annex_sdd,power_mw,118.158
+annex_sdd,setup_slack_ns,0.021958
 annex_sdd,synth_cells,7638
 annex_sdd,timed_endpoints,22966
-annex_sdd,wire_length_um,665326
+annex_sdd,top_own_power_mw,15.1688
+annex_sdd,wire_length_um,617802
 sdd_tile,bench_coded_gbps,272.05
 sdd_tile,bench_cycles,1035
 sdd_tile,bench_decode_latency,22
