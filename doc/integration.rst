@@ -753,14 +753,18 @@ with its figure.
 |                      | not included                                   |                    | budget                 |
 +----------------------+------------------------------------------------+--------------------+------------------------+
 | DRC on a sample      | The deck ran on 143 of the top's 714 windows   | Release, seeds     | 0 violations in the    |
-|                      | and 36 of the tile's 64 in the release run.    |                    | windows run. Windows   |
-|                      | Release 1.2 has a new GDS of the top, so the   |                    | of the top are         |
+|                      | and 36 of the tile's 64 in the release run.    |                    | windows run. 244       |
+|                      | Release 1.2 has a new GDS of the top, so the   |                    | windows of the top are |
 |                      | seeded runs of release 1.1 no longer count for |                    | unchecked.             |
-|                      | it. The seeds run on the new GDS are listed in |                    |                        |
-|                      | the run record annex_sdd-signoff, section DRC  |                    |                        |
-|                      | windows. The 87,646 markers of the top in 16   |                    |                        |
-|                      | rules and 10,755 of the tile in 9 rules, which |                    |                        |
-|                      | stock blocks also break, are not judged.       |                    |                        |
+|                      | it. With eight seeds on the new GDS, 470       |                    |                        |
+|                      | windows of the top and all 64 of the tile were |                    |                        |
+|                      | checked in all (run records annex_sdd-signoff, |                    |                        |
+|                      | section 9, and sdd_tile-signoff). Of the 349   |                    |                        |
+|                      | windows that hold top-level cells or wires     |                    |                        |
+|                      | below M6, 56 are unchecked, against 19 of 347  |                    |                        |
+|                      | at release 1.1. The 87,646 markers of the top  |                    |                        |
+|                      | in 16 rules and 10,755 of the tile in 9 rules, |                    |                        |
+|                      | which stock blocks also break, are not judged. |                    |                        |
 +----------------------+------------------------------------------------+--------------------+------------------------+
 | LVS of the kit       | No device extraction. Metal and vias are       | Release            | Limit of the kit       |
 |                      | traced to the cells' pins, and the tiles only  |                    |                        |

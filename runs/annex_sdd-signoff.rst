@@ -342,9 +342,62 @@ figures with the rows just written::
 
 The 17 own checks of ``make signoff`` passed, the new ``power-classes``
 among them (15.169 mW over 78,922 instances, equal to the sign-off's
-figures). ``make power-classes-check`` and ``make cell-census-check``
+figures), and ``make own-checks-faults`` in the same build rejected all
+20 fault cases of the 17 targets in 615 s. ``make power-classes-check`` and ``make cell-census-check``
 found the tables of the integration notes (section 6.3) and of the
 specification (section 15.1) equal to those generated from this build.
 
 The DRC deck of the record run drew 143 windows of the new GDS, and the
 seeded runs of section 5 were started again on it (section 9).
+
+9. DRC windows of release 1.2
+-----------------------------
+
+The top's GDS is new at release 1.2 (SHA-256 800ad617...), so the windows
+of section 5 no longer count for it. The record run drew 143 windows of
+the new GDS, and seeds 1 to 8 were then run whole on the same GDS in the
+development build, whose layout has the same bytes, two or three at a
+time on 3 jobs each::
+
+    signoff run signoff/annex_sdd.toml --only drc --seed N -j 3 --out build/signoff/annex_sdd.drc-sN
+
+The seeds were taken in order, not chosen by a draw first as in
+section 5. Every run passed with 0 markers judged, and 86,272 to 90,110
+markers in the rules that stock blocks break too. ``scripts/drc_windows.py
+--def`` counts the windows as in section 5:
+
+=======================  ==============================  ========  ===========  ================
+Run                      Folder (build/signoff/)         Time      New windows  Checked in all
+=======================  ==============================  ========  ===========  ================
+Release 1.2 record run   annex_sdd                       36.2 min  143          143
+Seed 1                   annex_sdd.drc-s1                52.1 min  76           219
+Seed 2                   annex_sdd.drc-s2                49.1 min  61           280
+Seed 3                   annex_sdd.drc-s3                45.3 min  46           326
+Seed 4                   annex_sdd.drc-s4                47.7 min  36           362
+Seed 5                   annex_sdd.drc-s5                50.2 min  36           398
+Seed 6                   annex_sdd.drc-s6                48.8 min  32           430
+Seed 7                   annex_sdd.drc-s7                46.7 min  24           454
+Seed 8                   annex_sdd.drc-s8                47.3 min  16           470
+=======================  ==============================  ========  ===========  ================
+
+==============  =======  =======  ==============  =======  ===============  =======
+Class           Windows  Checked  Cells or wires  Checked  Grid vias only   Checked
+==============  =======  =======  ==============  =======  ===============  =======
+Keep-out        4        0        3               0        0                0
+East pins       15       11       15              11       0                0
+West pins       17       17       17              17       0                0
+Row channel     34       33       34              33       0                0
+Column channel  80       77       80              77       0                0
+SRAM region     100      85       100             85       0                0
+Tile footprint  464      247      100             70       364              177
+All             714      470      349             293      364              177
+==============  =======  =======  ==============  =======  ===============  =======
+
+So 470 of the 714 windows were checked, none with a marker judged, and
+293 of the 349 windows that hold top-level cells or wires below M6,
+against 328 of 347 on the GDS of release 1.1. The 56 left are three at
+the keep-out's edge, four of the east pins, one of the row channel,
+three of the column channels, fifteen in the SRAM region and thirty over
+the tiles' edges. More seeds, or a draw that picks them first, are
+needed to reach the coverage of release 1.1; this was not done at this
+release.
