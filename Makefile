@@ -8,6 +8,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include tools/annex_sdd.mk
 include scripts/checks.mk
+include formal/formal.mk
 
 ROOT       := $(abspath .)
 TILE_WORK  := $(ROOT)/build/sdd_tile

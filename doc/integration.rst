@@ -779,9 +779,12 @@ with its figure.
 | Equivalence          | Proved with ``scan_en`` at 0 only, the         | Release            | Shift covered by       |
 |                      | ``scan_out`` ports not compared                |                    | ``scan-shift``         |
 +----------------------+------------------------------------------------+--------------------+------------------------+
-| Surviving mutants    | Tile 13 and 105, top 96. They are not          | Release            | Studied (Annex-SDD     |
-|                      | observable, equivalent, and beyond the bench's |                    | verification, section  |
-|                      | run length, in that order.                     |                    | 2)                     |
+| Surviving mutants    | Tile 13 and 105, top 96. Tile 13 and 105 are   | Release, ``formal- | Proved (tile), studied |
+|                      | proved unobservable by ``make formal-          | mutants``          | (top), Annex-SDD       |
+|                      | mutants``, in functional mode from the state   |                    | verification, section  |
+|                      | after reset, under the load spacing that the   |                    | 2                      |
+|                      | bench asserts. Top 96 is beyond the bench's    |                    |                        |
+|                      | run length.                                    |                    |                        |
 +----------------------+------------------------------------------------+--------------------+------------------------+
 | Size                 | The routed top places 18,581 cells of its own  | Release            | Closed. The locked     |
 |                      | against an estimate of 14,000, for repeaters,  |                    | counts are a ceiling   |

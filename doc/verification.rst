@@ -240,45 +240,51 @@ Target                       Bad input                                          
 ``tile-gds-fault``           Tile GDS with its first tap cell removed                           ``tile_gds/taps`` or ``placements``
 ``handoff-manifest-fault``   The built views with one byte of the netlist changed               ``handoff_manifest/annex_sdd.v``
                              The built views with a line that sources the sign-off tool's       ``handoff_manifest/annex_sdd_func_SS.sdc/standalone``
-                             procedures added to the functional constraints at SS, in a manifest
-                             that records them
+                             procedures added to the functional constraints at SS, in a
+                             manifest that records them
 ``handoff-sdc-fault``        Functional constraints at SS with the reference arrival of         ``port_slacks/func/SS/setup`` or
                              ``clk`` 5 ps late                                                  ``hold``
-``power-classes-fault``      The instance power table with the row of one buffer left out      ``power_classes/missing``
+``power-classes-fault``      The instance power table with the row of one buffer left out       ``power_classes/missing``
                              The same table with one buffer's row cut to five fields            ``power_classes/table``
 ===========================  =================================================================  =====================================
 
 Each fault case was seen to fail as required in the release build (``make
-own-checks-faults`` after ``make signoff`` on a clean checkout of commit 068ff53, 16 of
-16 targets and their 18 cases in 940 s), on whose data every check passes. With the
-heavy tile parasitics, for example, the flat insertion at SS grew from 373.3 to
-966.4 ps against its limit of 595 ps, and the worst setup slack from +21.8 to
--3508.4 ps.
+own-checks-faults`` after ``make signoff`` and ``make signoff-release`` on a clean
+checkout of commit 1f85cab, 17 of 17 targets and their 20 cases in 615 s), on whose
+data every check passes. With the heavy tile parasitics, for example, the flat
+insertion at SS grew from 379.2 to 972.3 ps against its limit of 595 ps, and the worst
+setup slack from +21.9 to -3508.4 ps.
 
 2 Surviving mutants
 ===================
 
 The sign-off's mutant check passes at both levels. The bench of commit 4f4c888 left the
 mutants listed below alive. Each was studied against the RTL, and the bench was extended
-where a legal input sequence could show the change.
+where a legal input sequence could show the change. Tile mutants 13 and 105 are proved
+unobservable by the formal checks of section 2.1.
 
 =========  ===========================================  ==================================================
 Mutant     Change                                       Finding
 =========  ===========================================  ==================================================
-Tile 13    The clock of the clock gate of the last      Not observable. The register loads the same value
-           extraction stage's found register            half a cycle early, because both of its sources
-           inverted (``sdd_clock_gate.sv``, line 12)    are loaded four edges earlier and held for at least
-                                                        four cycles under the tile's load spacing. No
-                                                        register that loads on the rising edge inside that
-                                                        half cycle reads it. Argued by hand, not proved by
-                                                        a tool, and only for loads at least four cycles
-                                                        apart.
-Tile 105   ``|cycle[EARLY_LRPS-2:0]`` stuck at 1 in     Equivalent. The taken positions are read only in
-           the load of the taken positions              the early search cycles, each of which follows a
-           (``sdd_lrp_search.sv``, line 41)             codeword load that clears them, and the original
-                                                        loads with the same input in every cycle between.
-                                                        A property check outside the repository agreed,
-                                                        with the clock gate modelled as an enable.
+Tile 13    The clock of the clock gate of the last      Not observable, proved without a depth bound by
+           extraction stage's found register            ``make formal-mutants`` in a half-cycle model, in
+           inverted (``sdd_clock_gate.sv``, line 12)    the environment of section 2.1: ``res_data`` and
+                                                        ``scan_out`` equal the original's in every half
+                                                        cycle. The register loads the same value half a
+                                                        cycle early, and no register that reads it loads
+                                                        in that half cycle. With loads three cycles apart,
+                                                        which the top does not give, ``res_data`` differs
+                                                        in cycle 18 (``make formal-mutants-fault``).
+Tile 105   ``|cycle[EARLY_LRPS-2:0]`` stuck at 1 in     Equivalent, proved without a depth bound by ``make
+           the load of the taken positions              formal-mutants`` in the same model, with the clock
+           (``sdd_lrp_search.sv``, line 41)             gates as latches: ``res_data`` and ``scan_out``
+                                                        equal the original's in every half cycle. The
+                                                        taken positions differ only while stage bits 0 to
+                                                        3 are clear, and their readers load only while
+                                                        one of those bits is set. With the same term
+                                                        stuck at 0 the taken positions differ in a
+                                                        search cycle, cycle 1 (``make
+                                                        formal-mutants-fault``).
 Top 96     ``increment != 2'd0`` inverted in the        Not reachable. The change acts only when the
            saturation of the CORRECTED counter          count's upper 31 bits are all ones, which takes at
            (``sdd_saturating_counter.sv``, line 28)     least 2,147,483,647 edges (2.02 s of traffic). The
@@ -292,3 +298,99 @@ Top 106    Next value of the configuration sender's     Caught after the bench w
                                                         the request, so it rests on the seed. With the
                                                         sweep the top's control draw gives 19 of 20.
 =========  ===========================================  ==================================================
+
+2.1 Formal checks of tile mutants 13 and 105
+--------------------------------------------
+
+Each check compares the original tile with a mutated copy in one flattened model. The
+mutated copy of ``sdd_lrp_search.sv`` is written at run time by ``formal/mutate.py``, and
+the other RTL files are read as they are. The clock gate cell is modelled by its latch,
+open while CLK is low, and an AND gate (``formal/icg_model.v``). The model takes one step
+every half period of ``clk``, so the inverted gate of mutant 13 loads its register on the
+falling edge. Every register and latch of the mutated tile starts from the value of its
+twin in the original, and ``stage_valid`` starts cleared, which is the state that a reset
+edge leaves. Bits that the RTL leaves undefined (part selects out of range) are free in
+every step. ``res_data`` and ``scan_out`` of the two tiles are compared in every step.
+
+The mutations are applied as listed below.
+
+==========  ======================================================  =====================
+Check       Change made in the copy                                 Target
+==========  ======================================================  =====================
+Mutant 13   ``.clk (~clk)`` on the found register of the late       ``formal-tile13``
+            extraction loop (line 113). The stage register passes
+            its clock only to its clock gate, and the clock gate
+            only to CLK of the cell, so this inverts exactly the
+            pin that the sign-off inverts.
+Mutant 105  ``(|cycle[EARLY_LRPS-2:0])`` replaced by ``1'b1`` in    ``formal-tile105``
+            the load of the taken positions (line 41)
+Fault 13    As mutant 13, with loads three cycles apart             ``formal-tile13-fault``
+Fault 105   The same term replaced by ``1'b0``                      ``formal-tile105-fault``
+==========  ======================================================  =====================
+
+The inputs are free within the environment that the top gives the tile, as listed
+below. The model holds no assumption. The load spacing is built into the harness as a
+filter on a free load request, which passes exactly the sequences that keep the rule.
+
+==========================================  ==================================================
+Environment                                 Source
+==========================================  ==================================================
+One clock. Every tile input changes on the  The top drives ``cw_llr``, ``cw_cfg`` and
+rising edge of ``clk`` only                 ``cw_load`` from its feeder's registers and
+                                            ``rst_n`` from the tile reset register of
+                                            ``sdd_core_reset``
+Outside the core reset, no load follows     Assertion ``load_spacing`` of ``sdd_feeder``,
+another within three cycles. Any load is    checked by the bench in every run and not proved
+allowed in a cycle of core reset
+The tile reset is the core reset one cycle  ``sdd_core_reset``. The core reset is free
+later
+``scan_en`` at 0, ``scan_in`` unused        Functional mode, in which the tile's constraints
+                                            hold ``scan_en`` at 0
+==========================================  ==================================================
+
+Lemmas are asserted beside the outputs, so they are proved as well, and their logic gives
+the proof the facts that it needs. For both mutants, stage bits 0 to 2 each imply the
+matching bit of the load history, and two stage bits closer than the load spacing are
+set together only when one of them is bit 0 and the tile reset is asserted. For mutant
+13, the two late found registers differ only in the low half of a cycle in which stage
+bit 4 is set. For mutant 105, the two taken registers differ only while stage bits 0 to
+3 are clear.
+
+``formal/prove.py`` runs ABC on the bit-level model twice for each check, once with the
+lemmas alone and once with the outputs and the lemmas. ABC folds the two steps of a cycle
+into one (phase abstraction) and merges the registers and nodes that induction shows
+equal (signal correspondence). Where no state is left, a combinational check decides the
+property output. Where state is left, induction of at most eight cycles with its base
+case must prove it. Failing that, a second correspondence with a conflict limit of 30,000
+runs beside a search of 40 cycles for a counterexample, and the first definite answer
+ends the other. An undecided run, a time-out (30 min for one ABC session) or a crash
+fails. When the lemmas fail, the output run is stopped and counts as undecided.
+
+The last runs of both targets gave the results below, on the RTL of commit a488f99. A
+time runs from the start of the target to the run's verdict, model builds included.
+``make formal-mutants`` took 23.3 min and ``make formal-mutants-fault`` 26.2 min.
+
+========================  ========  ==========================================  ========
+Target                    Run       Result                                      Time
+========================  ========  ==========================================  ========
+``formal-tile13``         Lemmas    Proved, no state left after signal          3.5 min
+                                    correspondence
+\                         Outputs   Proved, no state left after signal          6.2 min
+                                    correspondence
+``formal-tile105``        Lemmas    Proved by induction of at most 8 cycles on  4.5 min
+                                    the 1035 latches left
+\                         Outputs   Proved, no state left after the second      17.2 min
+                                    correspondence
+``formal-tile13-fault``   Lemmas    Proved, no state left                       3.1 min
+\                         Outputs   Counterexample, ``res_data`` differs in     23.4 min
+                                    cycle 18
+``formal-tile105-fault``  Lemmas    Counterexample, taken positions differ in   2.9 min
+                                    search cycle 1
+\                         Outputs   Stopped when the lemmas failed              2.9 min
+========================  ========  ==========================================  ========
+
+Because the lemmas of fault 13 hold, its counterexample is a difference at the outputs.
+
+The checks do not cover shift mode (``scan_en`` at 1), the cycles before the first reset,
+or the netlist. The load spacing rests on the bench's assertion, and the clock gate on the
+latch model above, not on the kit's cell model.

@@ -131,7 +131,8 @@ hand-off view equalled release/MANIFEST byte for byte (21 of 21), and
 the sign-off's rebuilt check passed 12 of 12. `.ci/run` on a clean clone
 of a488f99, with an empty HOME, passed its 12 steps in 1026 s. The
 commits after 1f85cab change only documents, records and the layout
-picture.
+picture, and add the formal checks of two tile mutants (`formal/`,
+outside the build, the sign-off and CI).
 
 ## Release 1.1
 
@@ -272,7 +273,11 @@ its figure):
 - The routed DEF carries the keep-out's placement blockage but not its
   routing obstructions, which stand only in the router's database.
 - Three mutants survive the bench (tile 13 and 105, top 96;
-  doc/verification.rst, section 2).
+  doc/verification.rst, section 2). Tile 13 and 105 are proved
+  unobservable, without a depth bound, by `make formal-mutants` (each
+  with a fault case, runs/formal-mutants.rst), in functional mode from
+  the state after reset and under the top's load spacing, which rests on
+  the bench's assertion. Top 96 needs 2^31 events and is not reached.
 - The drop is judged with the macro's M9 pins as ideal supplies; one set
   of RC rules serves every corner, so the three SPEFs of a level are
   equal; the SRAM has a typical view only, and the sign-off adds its
@@ -305,6 +310,7 @@ each step. `build/` holds every result and may be a link to a larger disk.
 | `make handoff` | The hand-off views in build/handoff: GDS of the macro and of the tile, LEF, Liberty at SS, TT and FF, netlist of both levels, SPEF of both levels at each corner, SDC of each mode at each corner, pin order and clock latency report |
 | `make release-views` | Copies the text views into release/ and writes release/MANIFEST |
 | `make own-checks`, `make own-checks-faults` | The project's own checks (doc/verification.rst), and the fault case of each |
+| `make formal-mutants`, `make formal-mutants-fault` | The proofs that tile mutants 13 and 105 cannot be seen at the tile's outputs, and a fault case of each |
 | `make kit-libs` | Run-time copies of the kit's register libraries as the sign-off reads them, for timing shift mode in OpenSTA |
 | `make cell-census`, `make cell-census-check` | The cell counts by class, and the specification's table against them |
 | `make power-classes-check` | The top's own power by class from the sign-off's instance table, against the table of the integration notes |
