@@ -21,8 +21,8 @@ one `make signoff` on a clean checkout of commit 1f85cab: `sdd_tile` with
 `make signoff-release` with `--release` (28 and 31 checks, the record check
 included). The top's own cells draw 15.17 mW at TT, against the goal of
 17.0 mW and 24.14 mW at release 1.1. All 17 own checks pass on that build,
-each fails on its fault case (20 cases of 17 targets). Nothing stands in `signoff/pending`. The RTL is frozen
-at commit f8b4c7b and the tile is as at release 1.0. Every figure below
+and each fails on its fault case (20 cases of 17 targets). Nothing stands
+in `signoff/pending`. The RTL is frozen at commit f8b4c7b and the tile is as at release 1.0. Every figure below
 comes from that run (layouts sdd_tile-7 and annex_sdd-17) unless its row
 names another.
 
@@ -129,10 +129,10 @@ in the same build rejected every fault case, 20 cases of 17 targets, in
 615 s. Every
 hand-off view equalled release/MANIFEST byte for byte (21 of 21), and
 the sign-off's rebuilt check passed 12 of 12. `.ci/run` on a clean clone
-of a488f99, with an empty HOME, passed its 12 steps in 1026 s. The
-commits after 1f85cab change only documents, records and the layout
-picture, and add the formal checks of two tile mutants (`formal/`,
-outside the build, the sign-off and CI).
+of a488f99, with an empty HOME, passed its 12 steps in 1026 s, and on a
+clean clone of e15fd8e in 979 s. The commits after 1f85cab change only
+documents, records and the layout picture, and add the formal checks of
+two tile mutants (`formal/`, outside the build, the sign-off and CI).
 
 ## Release 1.1
 
@@ -250,6 +250,10 @@ its figure):
   the worse edge, is 3.5 ps above its 30 ps minimum; setup at SS is
   +22.0 ps on the APB forward window, which moves with the routes of the
   `pclk` input wire (runs/annex_sdd-15.rst).
+- The bus, collector and SRAM input repeaters are placed by the router's
+  repair under the slew limit, not by a script of the project's own. Their
+  count and spacing match the plan that specification section 15.1 derives
+  from the wire's RC, but their layer and size are the router's choice.
 - Crosstalk is not analysed. The router's noise cures are off at the top
   since release 1.2, the long lines are buffered for slew and timing
   alone, and the sign-off does not time crosstalk.
