@@ -963,6 +963,95 @@ Neither was asked for by a limit (runs annex_sdd-14 to annex_sdd-17).
 The whole macro, at 193,365 cells, is 6.1% below the estimate of about 206,000. The
 eight tiles are 17,216 cells smaller than estimated and the top 4,581 cells larger.
 
+15.2 Spare cells
+----------------
+
+Both levels carry clusters of spare cells, so that a later fix can be made in the metal
+and via layers alone. The fixes that a cluster must be able to make are listed below with
+the cells that each needs.
+
+=====================================  ======================================================
+Fix                                    Cells
+=====================================  ======================================================
+Changed term in a register's next      One NAND2, NOR2, AOI22 or OAI22, and an inverter for
+state                                  the polarity
+Changed reset value                    A NOR2 or NAND2 with an inverter on the reset term
+                                       (the registers have synchronous resets), or a tie cell
+                                       for a constant
+One more status bit with its flop      A flop, an AO22 with an inverter as the 2:1 hold or
+                                       load mux, and a NOR2 with an inverter as the set term
+Inverted or gated enable               An inverter, a NAND2 or NOR2 with an inverter, or an
+                                       XOR2 for a selectable polarity
+Repeater on a patch net                A BUFx2
+=====================================  ======================================================
+
+A cluster therefore holds the 16 cells below, enough for two of these fixes side by side,
+and one more tie cell that holds every spare input low. The kit has no 2:1 mux cell, so
+the mux is the AO22 with one of the inverters on its select. Every cell is RVT. The
+flops are the scan flops that the design uses, with ``SE``, ``SI`` and ``D`` tied low.
+
+========  =====  =============================================  ===========
+Cell      Count  Use                                            Area, um2
+========  =====  =============================================  ===========
+INVx2     3      Polarity, mux select, patch net driver         0.175
+BUFx2     1      Repeater or patch net driver                   0.073
+NAND2x1   2      Next-state terms, enable gating                0.175
+NOR2x1    2      Next-state terms, reset value, set term        0.175
+AOI22x1   1      AND-OR terms                                   0.146
+OAI22x1   1      OR-AND terms                                   0.146
+AO22x1    1      2:1 mux                                        0.131
+XOR2x1    1      Selectable polarity                            0.175
+TIEHIx1   1      Constant one                                   0.044
+TIELOx1   1      Constant zero                                  0.044
+SDFHx1    2      Status bit or pipeline stage                   0.729
+TIELOx1   1      Holds the spare inputs low (not a spare)       0.044
+Cluster   17                                                    2.056
+========  =====  =============================================  ===========
+
+The clusters are inserted by flow/common/spares.tcl right after global placement, before
+repair. The core is cut into a regular lattice, and each lattice cell that holds a
+register, or an SRAM input pin at the top, gets a cluster at its centre. Where a macro or
+a placement blockage covers the centre, the cluster moves to the free point nearest the
+cell's registers and pins. The gates and tie cells are marked so that no repair resizes,
+buffers or removes them. The flops stay free, because the tree builder stops on a clock
+sink that it may not touch. Each takes the clock of its nearest register, ``clk`` or
+``pclk``, straight from the port before the tree is built, so that a new status bit needs
+no change to the clock tree.
+
+The lattice pitch follows from the wire that a patch adds. A spare x1 gate at SS drives
+about 6.4 ps per fF and an x2 inverter or buffer 3.2 ps per fF. On M2, the worst of the
+lower layers at 0.185 fF and 46 ohm per um, a patch net of length L adds
+6.4 x 0.185 x L + 0.5 x 0.046 x 0.185 x L^2 ps behind an x1 gate. That stays within 20 ps,
+the setup floor of the levels, up to L = 16 um. A register is therefore never more than
+16 um from a cluster along the routing grid, and a path with 20 ps of slack at SS can
+take one patch net without a repeater. The SRAM input pins sit on M4 in routing gaps
+where no cell may be placed, so their clusters stand at the ends of the gaps. On M4
+(0.189 fF and 20 ohm per um) an x2 spare reaches 31 um in the same 20 ps.
+
+The table gives the clusters of each level as the routed layouts of runs sdd_tile-8 and
+annex_sdd-18 hold them, measured by scripts/spare_reach.py (own check ``spare-reach``)
+from the centre of each cluster's cells, and their power from the sign-off's instance
+power table at TT on the bench's workload.
+
+==========================  ===================  ====================
+Figure                      Tile                 Top
+==========================  ===================  ====================
+Lattice                     5 x 5, 14.9 um       26 x 11, 16.0 x 15.0 um
+Clusters                    25                   70
+Cells (17 a cluster)        425                  1,190
+Farthest register           14.8 um              14.0 um
+Farthest SRAM input pin     none                 25.0 um
+Area                        51.4 um2, 1.7% of    143.9 um2
+                            the cell area
+Leakage at TT               0.045 uW, 0.9% of    0.126 uW
+                            the tile's
+Power at TT                 0.065 mW             0.151 mW
+==========================  ===================  ====================
+
+Nearly all of the clusters' power is the clock pins of their flops, which toggle with the
+tree. The tile's utilization is 53.8% with the spares, against 52.6% at release 1.2 (run
+sdd_tile-8), and the eight tiles and the top add 4,590 cells to the macro.
+
 16 Reference
 ============
 

@@ -29,6 +29,7 @@ PORT_BUFFER = re.compile(r"^((input|output)\d+|port_buffer_\w+)$")
 HOLD_BUFFER = re.compile(r"^hold\d+$")
 REPEATER = re.compile(r"^(rebuffer|load_slew|max_length|wire)\d+$")
 RESTRUCTURED = re.compile(r"^remap\d+$")
+SPARE = re.compile(r"^spare_\d+_\d+_[a-z]+\d*$")
 
 BUFFER_MASTER = re.compile(r"^(BUF|HB|INV|CKINV)")
 GATE_MASTER = re.compile(r"^ICG")
@@ -48,6 +49,7 @@ CLASSES = (
     ("clock", "Clock tree buffers"),
     ("gate", "Clock gates"),
     ("tie", "Tie cells"),
+    ("spare", "Spare cells"),
 )
 LEFT_OUT = (
     ("fill", "Fill cells"),
@@ -338,6 +340,8 @@ def routed_class(layout, name, synthesized):
             return label
     if kind.startswith("BLOCK"):
         return "macro"
+    if SPARE.match(name):
+        return "spare"
     if GATE_MASTER.match(master):
         return "gate"
     if FEEDTHROUGH.match(name) and BUFFER_MASTER.match(master):

@@ -440,6 +440,8 @@ set loose {}
 set plain {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  # Spare flops stay off the chains until a change uses them
+  if {[string match spare_* [$inst getName]]} continue
   if {[string match SDF* $master] && ![dict exists $chained [$inst getName]]} { lappend loose [$inst getName] }
   # First stages of synchronizers stay out of the chains
   if {[string match DFF* $master] && ![string match DFFASRHQN* $master] && ![string match *_sync.stage1* [$inst getName]]} {

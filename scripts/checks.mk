@@ -78,7 +78,7 @@ expect_failure = scripts/expect_failure.sh
 
 OWN_CHECKS = scan-shift reset-x slvt-share clock-tree flat-timing tile-channels \
   apb-feedthrough apb-stack lef-abutment keepout keepout-route ir-sum liberty-vs-layout tile-gds \
-  handoff-manifest handoff-sdc power-classes
+  handoff-manifest handoff-sdc power-classes spare-reach
 
 .PHONY: own-checks own-checks-faults $(OWN_CHECKS) $(addsuffix -fault,$(OWN_CHECKS)) \
   check-netlists macro-lef macro-views apb-arcs clock-latency clock-reference kit-libs power-classes-check
@@ -582,3 +582,30 @@ power-classes-fault:
 	  $(CHECK_TOP_SIGNOFF)/power/instances.tsv > $(CHECKS_FAULT)/power/unparsed.tsv
 	@$(expect_failure) $@ 'power_classes/table' $(CHECKS_FAULT)/power-classes-unparsed.log \
 	  $(power_classes) --table $(CHECKS_FAULT)/power/unparsed.tsv
+
+# ----------------------------------------------------------------------
+# Spare clusters
+# ----------------------------------------------------------------------
+
+# Registers within 16 um of a cluster along the routing grid, and the
+# SRAM input pins within 31 um (specification, section 15.2)
+spare_reach = python3 scripts/spare_reach.py $(addprefix --lef ,$(CHECK_ASAP7)/lef/asap7_tech_1x_201209.lef $(CHECK_CELL_LEFS))
+spare_reach_top = $(spare_reach) --lef $(CHECK_ASAP7)/lef/fakeregfile_128x64.lef --lef $(CHECK_TILE_VIEWS)/sdd_tile.lef \
+  --macro fakeregfile_128x64
+
+spare-reach:
+	$(call require,$(CHECK_TILE_DEF) $(CHECK_TOP_DEF) $(CHECK_TILE_VIEWS)/sdd_tile.lef)
+	@status=0; \
+	$(run_check) $(CHECKS_WORK)/spare-reach-tile.log $(spare_reach) --def $(CHECK_TILE_DEF) || status=1; \
+	$(run_check) $(CHECKS_WORK)/spare-reach-top.log $(spare_reach_top) --def $(CHECK_TOP_DEF) || status=1; \
+	exit $$status
+
+# A tile with one spare flop taken out of its cluster
+spare-reach-fault:
+	$(call require,$(CHECK_TILE_DEF))
+	mkdir -p $(CHECKS_FAULT)
+	awk '/^COMPONENTS [0-9]+ ;/ { print "COMPONENTS " $$2 - 1 " ;"; next } \
+	  /^ *- spare_[0-9]+_[0-9]+_flop1 / && !done { done = 1; next } { print }' \
+	  $(CHECK_TILE_DEF) > $(CHECKS_FAULT)/spare_reach.def
+	@$(expect_failure) $@ 'spare_reach/clusters' $(CHECKS_FAULT)/spare-reach.log \
+	  $(spare_reach) --def $(CHECKS_FAULT)/spare_reach.def

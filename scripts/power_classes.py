@@ -42,6 +42,7 @@ CLASSES = (
     ("gate", "Clock gates"),
     ("logic", "Logic"),
     ("tie", "Tie cells"),
+    ("spare", "Spare cells"),
     ("physical", "Fill, decap and tap cells"),
 )
 MACROS = (("tile", "Tiles (eight)"), ("sram_macro", "SRAMs (ten)"))

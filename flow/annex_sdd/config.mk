@@ -90,7 +90,12 @@ export MAX_ROUTING_LAYER     = M7
 
 export PLACE_DENSITY = 0.55
 
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DESIGN_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DESIGN_DIR)/global_place.tcl
+
+# Spare clusters on a 26 x 11 lattice (16 x 15 um) wherever the cells hold
+# a register or an SRAM input pin (specification, section 15.2)
+export SPARE_PITCH   = 16
+export SPARE_TARGETS = fakeregfile_128x64
 export POST_DETAIL_PLACE_TCL = $(FLOW_DESIGN_DIR)/detail_place.tcl
 
 # The repair after placement does not apply the platform's cell bars by

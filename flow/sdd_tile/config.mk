@@ -69,7 +69,12 @@ export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-export POST_GLOBAL_PLACE_TCL  = $(TILE_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(TILE_FLOW)/global_place.tcl
+
+# Spare clusters on a 5 x 5 lattice (14.9 um), so that every register is
+# within 16 um of one along the routing grid (specification, section 15.2)
+export SPARE_PITCH   = 15
+export SPARE_TARGETS =
 
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TILE_FLOW)/repair.tcl
 export TNS_END_PERCENT                  = 100
@@ -95,3 +100,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TILE_FLOW)/cts.tcl
 export SETUP_SLACK_MARGIN     = 10
 export HOLD_SLACK_MARGIN      = 6
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+# Hold ends under 18 ps on global routes get delay cells, as at the top.
+# With the spare clusters the tile's least hold slack at FF came out at
+# 8.6 ps in sign-off, under the 10 ps that the top and the flat timing
+# need from it (run sdd_tile-8).
+export POST_GLOBAL_ROUTE_TCL = $(TOOL_HOOKS)/route_hold.tcl
+export ROUTE_HOLD_MARGIN     = 18
+

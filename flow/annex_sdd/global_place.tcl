@@ -1,0 +1,6 @@
+# ----------------------------------------------------------------------
+# global_place.tcl    Top-level scan chains and spare cells
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] .. common spares.tcl]
