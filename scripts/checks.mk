@@ -609,3 +609,83 @@ spare-reach-fault:
 	  $(CHECK_TILE_DEF) > $(CHECKS_FAULT)/spare_reach.def
 	@$(expect_failure) $@ 'spare_reach/clusters' $(CHECKS_FAULT)/spare-reach.log \
 	  $(spare_reach) --def $(CHECKS_FAULT)/spare_reach.def
+
+# ----------------------------------------------------------------------
+# Crosstalk bound and glitch screen
+# ----------------------------------------------------------------------
+
+# Every level, mode and corner is timed three times from the sign-off's
+# parasitics: coupling capacitance once (nominal), twice (setup bound)
+# and not at all (hold bound). The top alone reads the tiles by their
+# Liberty, as the sign-off does, and the flat runs read both netlists.
+CROSSTALK         := $(CHECKS_WORK)/crosstalk
+CROSSTALK_JOBS    ?= 4
+CROSSTALK_LEVELS  := top flat
+CROSSTALK_MODES   := func shift
+CROSSTALK_CORNERS := SS FF
+CROSSTALK_ITEMS   := $(foreach level,$(CROSSTALK_LEVELS),$(foreach mode,$(CROSSTALK_MODES),$(foreach corner,$(CROSSTALK_CORNERS),$(level)_$(mode)_$(corner))))
+CROSSTALK_TABLES  := $(foreach item,$(CROSSTALK_ITEMS),$(foreach factor,1 2 0,$(CROSSTALK)/$(item)_$(factor).tsv))
+
+.PHONY: crosstalk crosstalk-fault
+
+# A quiet victim that is not driven takes a step of VDD times its share of
+# coupling capacitance when every neighbour switches. 0.30 keeps that step
+# under the low noise margin of the kit's inverters at the slow corner
+# (Annex-SDD integration notes, crosstalk section).
+CROSSTALK_GLITCH_LIMIT ?= 0.30
+
+crosstalk_libs = $(if $(filter top,$(1)),$(call reference_libs,$(2)),$(call gated_libs,$(2)))
+
+# Arguments: level, mode, corner, factor, table, and the top's parasitics
+# where they are not the sign-off's
+crosstalk_session = env CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_FACTOR=$(4) \
+  CHECK_LIBS="$(strip $(call crosstalk_libs,$(1),$(3)))" CHECK_SDC=constraints/annex_sdd_$(2).sdc \
+  CHECK_TOP_NETLIST=$(CHECK_TOP_FINAL_V) CHECK_TOP_SPEF=$(or $(6),$(subst CORNER,$(3),$(CHECK_TOP_SPEFS))) \
+  CHECK_TILE_NETLIST=$(CHECK_TILE_FINAL_V) CHECK_TILE_SPEF=$(subst CORNER,$(3),$(CHECK_TILE_SPEFS)) \
+  CHECK_TABLE=$(5) $(run_check) $(basename $(5)).log $(CHECK_TIMER) scripts/crosstalk.tcl
+
+crosstalk_word = $(word $(1),$(subst _, ,$(notdir $(2))))
+
+$(CROSSTALK)/%.tsv:
+	@$(call crosstalk_session,$(call crosstalk_word,1,$*),$(call crosstalk_word,2,$*),$(call crosstalk_word,3,$*),$(call crosstalk_word,4,$*),$@)
+
+crosstalk_compare = $(run_check) $(CROSSTALK)/$(1)-compare.log python3 scripts/crosstalk.py compare \
+  --item $(subst _,/,$(1)) --nominal $(CROSSTALK)/$(1)_1.tsv --setup $(CROSSTALK)/$(1)_2.tsv \
+  --hold $(CROSSTALK)/$(1)_0.tsv --report $(CROSSTALK)/$(1).txt
+
+crosstalk_glitch = python3 scripts/crosstalk.py glitch --threshold $(CROSSTALK_GLITCH_LIMIT) \
+  --spef top=$(subst CORNER,SS,$(CHECK_TOP_SPEFS)) --spef tile=$(subst CORNER,SS,$(CHECK_TILE_SPEFS))
+
+# The sessions run CROSSTALK_JOBS at a time, one thread each. The
+# comparisons stand on a line of their own, so that make -n runs none.
+crosstalk: kit-libs
+	$(call require,$(call flat_files,SS FF) $(foreach corner,SS FF,$(CHECK_TILE_VIEWS)/sdd_tile_$(call view_name,$(corner)).lib))
+	rm -rf $(CROSSTALK)
+	mkdir -p $(CROSSTALK)
+	+$(MAKE) --no-print-directory -k -j $(CROSSTALK_JOBS) -f $(firstword $(MAKEFILE_LIST)) $(CROSSTALK_TABLES) \
+	  || touch $(CROSSTALK)/sessions.failed
+	@status=0; \
+	[ ! -e $(CROSSTALK)/sessions.failed ] || { echo "FAIL crosstalk/sessions: a timing session failed, see $(CROSSTALK)"; status=1; }; \
+	$(foreach item,$(CROSSTALK_ITEMS),$(call crosstalk_compare,$(item)) || status=1; ) \
+	$(run_check) $(CROSSTALK)/glitch.log $(crosstalk_glitch) --nets $(CROSSTALK)/flat_func_SS_1.tsv \
+	  --report $(CROSSTALK)/glitch.txt || status=1; \
+	exit $$status
+
+# The top's parasitics with every coupling capacitor taken out: the
+# factor then changes nothing, and the glitch screen has no coupling
+CROSSTALK_FAULT := $(CHECKS_FAULT)/crosstalk
+uncoupled_top_spef = $(CROSSTALK_FAULT)/annex_sdd_uncoupled_SS.spef
+
+crosstalk-fault: kit-libs
+	$(call require,$(call flat_files,SS) $(CHECK_TILE_VIEWS)/sdd_tile_slow.lib)
+	rm -rf $(CROSSTALK_FAULT)
+	mkdir -p $(CROSSTALK_FAULT)
+	awk '/^\*CAP/ { section = 1 } /^\*(RES|CONN|END|D_NET)/ { section = 0 } !(section && NF == 4) { print }' \
+	  $(subst CORNER,SS,$(CHECK_TOP_SPEFS)) > $(uncoupled_top_spef)
+	-@$(foreach factor,1 2 0,$(call crosstalk_session,top,func,SS,$(factor),$(CROSSTALK_FAULT)/top_func_SS_$(factor).tsv,$(uncoupled_top_spef)); )
+	@$(expect_failure) $@ 'crosstalk/top/func/SS/factor' $(CROSSTALK_FAULT)/compare.log python3 scripts/crosstalk.py compare \
+	  --item top/func/SS --nominal $(CROSSTALK_FAULT)/top_func_SS_1.tsv --setup $(CROSSTALK_FAULT)/top_func_SS_2.tsv \
+	  --hold $(CROSSTALK_FAULT)/top_func_SS_0.tsv
+	@$(expect_failure) $@ 'crosstalk/spef' $(CROSSTALK_FAULT)/glitch.log python3 scripts/crosstalk.py glitch \
+	  --threshold $(CROSSTALK_GLITCH_LIMIT) --spef top=$(uncoupled_top_spef) \
+	  --spef tile=$(subst CORNER,SS,$(CHECK_TILE_SPEFS)) --nets $(CROSSTALK_FAULT)/top_func_SS_1.tsv
