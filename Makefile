@@ -127,6 +127,44 @@ sdd_tile-early: $(TILE_WORK)/placed.def
 	signoff run signoff/sdd_tile.toml --early $(TILE_WORK)/placed.def -j $(SIGNOFF_CORES) --out build/signoff/sdd_tile.early
 
 # ----------------------------------------------------------------------
+# Tile: trial metal-only ECO on the spare cells
+# ----------------------------------------------------------------------
+
+.PHONY: sdd_tile-eco-trial sdd_tile-eco-trial-signoff
+
+# The ECO starts from the routed release database and writes a flow
+# variant of its own, so the release build stays as it is. The flow's
+# final report step then writes the variant's database, DEF and netlist,
+# and its GDS is streamed as the release's is.
+ECO_CORES        ?= 4
+TILE_ECO_START   ?= $(TILE_BASE)
+TILE_ECO_PATCH   ?= $(ROOT)/eco/sdd_tile_trial.eco
+TILE_ECO_LAYERS  ?= M2-M4
+TILE_ECO_VARIANT := eco_trial
+TILE_ECO_RESULTS := $(TILE_WORK)/results/asap7/sdd_tile/$(TILE_ECO_VARIANT)
+TILE_ECO_LOG     := $(TILE_WORK)/$(TILE_ECO_VARIANT).log
+TILE_ECO_FLOW     = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/sdd_tile/config.mk \
+  WORK_HOME=$(TILE_WORK) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=$(TILE_ECO_VARIANT)
+
+sdd_tile-eco-trial:
+	$(call require,$(TILE_ECO_START)/6_final.odb $(TILE_ECO_START)/6_final.sdc)
+	rm -rf $(foreach folder,results logs reports objects,$(TILE_WORK)/$(folder)/asap7/sdd_tile/$(TILE_ECO_VARIANT))
+	$(TILE_ECO_FLOW) run RUN_SCRIPT=$(ROOT)/eco/metal_eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_START=$(TILE_ECO_START)/6_final.odb ECO_SDC=$(TILE_ECO_START)/6_final.sdc \
+	  ECO_PATCH=$(TILE_ECO_PATCH) ECO_LAYERS=$(TILE_ECO_LAYERS) > $(TILE_ECO_LOG) 2>&1 || { tail -20 $(TILE_ECO_LOG); exit 1; }
+	$(TILE_ECO_FLOW) do-6_report >> $(TILE_ECO_LOG) 2>&1 || { tail -20 $(TILE_ECO_LOG); exit 1; }
+	$(TILE_ECO_FLOW) 6_final.odb.def do-klayout_tech do-klayout >> $(TILE_ECO_LOG) 2>&1
+	cp $(TILE_ECO_RESULTS)/6_final.odb.def $(TILE_ECO_RESULTS)/6_final.def
+	klayout -zz -r scripts/gds_stream.py -rd tech=$(TILE_WORK)/objects/asap7/sdd_tile/$(TILE_ECO_VARIANT)/klayout.lyt \
+	  -rd def_file=$(TILE_ECO_RESULTS)/6_final.def -rd top=sdd_tile -rd cells="$(TILE_CELL_GDS)" \
+	  -rd out=$(TILE_ECO_RESULTS)/6_final.gds >> $(TILE_ECO_LOG) 2>&1 || { tail -5 $(TILE_ECO_LOG); exit 1; }
+	cat $(TILE_WORK)/reports/asap7/sdd_tile/$(TILE_ECO_VARIANT)/eco.rpt
+
+# As at the release levels, the run writes its figures to the record
+sdd_tile-eco-trial-signoff:
+	signoff run signoff/sdd_tile_eco_trial.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/sdd_tile.eco_trial
+
+# ----------------------------------------------------------------------
 # Top: placement is in the tool layer's annex_sdd.mk
 # ----------------------------------------------------------------------
 
