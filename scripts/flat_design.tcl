@@ -95,10 +95,26 @@ foreach tile $tiles {
 }
 
 # Parasitics that miss their nets leave the wires ideal. Tie cells and
-# constant nets have none, which stays far below 1% of the cells.
+# constant nets have none, which stays far below 1% of the cells. The
+# open outputs of the spare cells drive nothing and are not counted.
 if {$::env(CHECK_TOP_SPEF) ne "none"} {
-  sta::with_output_to_variable annotation { report_parasitic_annotation }
-  regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
+  sta::with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  if {[regexp {Found (\d+) unannotated drivers} $annotation]} {
+    set unannotated 0
+    foreach line [split $annotation \n] {
+      set name [string trim $line]
+      if {$name eq "" || [string match "Found *" $name]} continue
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] == 1} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+          [get_ports -quiet -of_objects $net -filter "direction == output"]]
+        if {[llength $loads] == 0} continue
+      }
+      incr unannotated
+    }
+  }
   set cells [sta::network_leaf_instance_count]
   result [expr {[info exists unannotated] && $unannotated <= 0.01 * $cells}] $check_name/parasitics \
     "[expr {[info exists unannotated] ? $unannotated : "unknown"}] of $cells cells drive a net without parasitics"
