@@ -102,7 +102,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DESIGN_DIR)/detail_place.tcl
 # itself.
 export TNS_END_PERCENT                   = 100
 export PRE_REPAIR_TIMING_POST_PLACE_TCL  = $(FLOW_DESIGN_DIR)/cell_bars.tcl
-export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DESIGN_DIR)/repair_report.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DESIGN_DIR)/place_repair.tcl
 
 # ----------------------------------------------------------------------
 # Clock tree
@@ -127,12 +127,16 @@ export SETUP_SLACK_MARGIN     = 10
 # routing the flow's own repair keeps a margin just under 0, which leaves
 # out its padding of every end that meets hold narrowly (1,427 buffers
 # where no end missed), and a second repair then takes only the ends
-# under 18 ps, mostly SRAM inputs, up to it with delay cells. Routed and
-# extracted, the SRAM inputs lose up to 7 ps of this.
+# under 18 ps up to it with delay cells, the SRAM inputs to 45 ps. With
+# the coupling taken away, the SRAM write data lose 19 to 32 ps of hold
+# at FF, because they come in on long coupled wires and the SRAM clock
+# branch on short ones. On those wires the estimate on global routes
+# reads up to 18 ps more hold than the extracted layout.
 export TREE_HOLD_MARGIN      = 17
 export HOLD_SLACK_MARGIN     = -0.1
 export ROUTE_HOLD_MARGIN     = 18
-export POST_GLOBAL_ROUTE_TCL = $(TOOL_HOOKS)/route_hold.tcl
+export SRAM_HOLD_MARGIN      = 45
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DESIGN_DIR)/global_route.tcl
 
 # ----------------------------------------------------------------------
 # Routing and GDS
@@ -142,5 +146,10 @@ export POST_GLOBAL_ROUTE_TCL = $(TOOL_HOOKS)/route_hold.tcl
 export SDD_TILE_GDS    ?= $(PROJECT_ROOT)/build/sdd_tile/results/asap7/sdd_tile/base/6_final.gds
 export ADDITIONAL_GDS   = $(SDD_TILE_GDS)
 export GDS_ALLOW_EMPTY  = fakeregfile.*
+
+# With the router's default seed one wire to the read data pin
+# rdata_out[48] of bank 0, column 1 reached over the macro's VSS rail on
+# M4 (three violations, a short among them). Seed 2 routed clean.
+export OR_SEED = 2
 
 export PRE_FINAL_REPORT_TCL = $(FLOW_DESIGN_DIR)/final_report.tcl

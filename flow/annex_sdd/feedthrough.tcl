@@ -1,22 +1,23 @@
 # ----------------------------------------------------------------------
-# feedthrough.tcl    Matched APB feedthrough paths in the row channel
+# feedthrough.tcl    Matched APB feedthrough paths
 # ----------------------------------------------------------------------
 
 source [file dirname [info script]]/outline.tcl
 
 # Every feedthrough crosses the die from its north pin to its south twin
-# and is rebuilt here as the same short chain of cells, placed in the row
-# channel under its pins. Forward data take three more stages than pclk_s,
-# which gives the clock its lead at every corner: three of the smallest
-# delay cell, whose rise and fall match where the larger ones differ by up
-# to 25%. The outer two are LVT because the RVT cell is twice as slow at
-# SS as at FF and spreads its rise and fall there; the RVT one in the
-# middle lifts the lead at FF to about 34 ps and keeps it under 90 ps at
-# SS. The chains are fixed and kept from repairs, so the router and the
-# tree builder leave them as built.
+# and is rebuilt here as the same short chain of cells under its pins, the
+# first cell near the pin and the rest in the row channel. Forward data take
+# three more stages than pclk_s, which gives the clock its lead at every
+# corner: three of the smallest delay cell, whose rise and fall match
+# where the larger ones differ by up to 25%. The outer two are LVT because
+# the RVT cell is twice as slow at SS as at FF and spreads its rise and
+# fall there; the RVT one in the middle keeps the lead above 30 ps at FF
+# and under 95 ps at SS. The chains are fixed and kept from repairs, so
+# the router and the tree builder leave them as built.
 set ::feed_delays {HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_L}
 set ::feed_cells {
   input   BUFx4f_ASAP7_75t_L
+  bus     BUFx6f_ASAP7_75t_L
   output  BUFx6f_ASAP7_75t_L
   clock   BUFx6f_ASAP7_75t_R
   tap     BUFx4f_ASAP7_75t_L
@@ -128,6 +129,15 @@ set row   $::layout(row)
 set north [expr {$::layout(channel_high) - 4 * $row}]
 set south [expr {$::layout(channel_low) + 3 * $row}]
 set middle [expr {($north + $south) / 2}]
+
+# The first cell of a chain stands in the edge rows, as near its pin as
+# they allow, so the port wire that the driver outside sees is short and
+# the chain itself drives the long wire to the channel. Behind the port's
+# driver that wire lost 21 ps of the paddr window with its coupling
+# counted twice.
+set core [$block getCoreArea]
+set north_edge [expr {[$core yMax] - $row}]
+set south_edge [$core yMin]
 set ::feed_instances {}
 set ::feed_nets {}
 
@@ -158,8 +168,18 @@ foreach {north_name south_name} $forward {
   strip_buffers $buffers $sinks $ports
   lappend ::feed_nets $in_net
 
+  # The address and write data bits run side by side to the channel, and
+  # the write data pins stand over tile 0, where no row lies, so their
+  # first cells stand in the west region. These 44 chains drive their
+  # long wire from a larger cell. The select and control bits keep the
+  # smaller one, because they set the least lead of pclk_s at FF.
+  if {[regexp {^apb_n_(paddr|pwdata)} $north_name]} {
+    set role bus
+  } else {
+    set role input
+  }
   set x [pin_x $north_name]
-  set first [new_cell input feed_${label}_in $x $north]
+  set first [new_cell $role feed_${label}_in $x $north_edge]
   [$first findITerm A] connect $in_net
   set first_net [new_net feed_${label}_first]
   [$first findITerm Y] connect $first_net
@@ -250,7 +270,7 @@ foreach {south_name north_name} $returns {
   strip_buffers $buffers $sinks $ports
 
   set x [pin_x $north_name]
-  set first [new_cell input feed_${label}_in $x $south]
+  set first [new_cell input feed_${label}_in $x $south_edge]
   [$first findITerm A] connect $in_net
   set first_net [new_net feed_${label}_first]
   [$first findITerm Y] connect $first_net
@@ -281,4 +301,4 @@ foreach inst $::feed_instances {
 foreach net $::feed_nets {
   $net setDoNotTouch 1
 }
-utl::info FLW 720 "feedthrough: [llength $::feed_instances] cells in the row channel"
+utl::info FLW 720 "feedthrough: [llength $::feed_instances] cells"
