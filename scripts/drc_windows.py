@@ -6,6 +6,8 @@
 import argparse
 import bisect
 import glob
+import hashlib
+import json
 import math
 import os
 import re
@@ -36,7 +38,8 @@ ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 # A clip keeps whole each shape that meets its window and a small halo,
 # so a long wire or strap reaches far out of the window. Vias are small,
 # so the centre of the extent of the clip's vias gives the window.
-def window_of(path, die_width, die_height, columns, rows):
+def via_box(path):
+    """Extent of a clip's vias, (x0, y0, x1, y1) in um."""
     layout = db.Layout()
     try:
         layout.read(path)
@@ -56,11 +59,20 @@ def window_of(path, die_width, die_height, columns, rows):
             box = extent if box is None else box + extent
     if box is None or box.empty():
         raise ValueError(f"{path}: no via in the clip")
-    column = math.floor(box.center().x / (die_width / columns))
-    row = math.floor(box.center().y / (die_height / rows))
+    return box.left, box.bottom, box.right, box.top
+
+
+def window_at(box, name, die_width, die_height, columns, rows):
+    x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+    column = math.floor(x / (die_width / columns))
+    row = math.floor(y / (die_height / rows))
     if not (0 <= column < columns and 0 <= row < rows):
-        raise ValueError(f"{path}: centre {box.center()} lies outside the die")
+        raise ValueError(f"{name}: centre ({x:.3f}, {y:.3f}) lies outside the die")
     return column, row
+
+
+def window_of(path, die_width, die_height, columns, rows):
+    return window_at(via_box(path), path, die_width, die_height, columns, rows)
 
 
 def clips_of(folder):
@@ -87,6 +99,68 @@ def folder_windows(folder, drawn, die_width, die_height, columns, rows):
         result(False, folder, f"{len(clips)} clips map to {len(windows)} windows")
         return None
     return windows
+
+
+# ----------------------------------------------------------------------
+# GDS of runs and draws
+# ----------------------------------------------------------------------
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def folder_layout(folder, drawn, gds):
+    """SHA-256 of the GDS that a folder's run read, and the sign-off's
+    version, from its report; a folder of copied clips keeps the hash in
+    gds.sha256."""
+    if drawn:
+        stamp = Path(folder, "gds.sha256")
+        return (stamp.read_text().split()[0] if stamp.exists() else None), None
+    report = json.loads(Path(folder, "report.json").read_text())
+    return report.get("inputs", {}).get(os.path.normpath(gds)), report.get("version")
+
+
+def read_draws(folders):
+    """Records of scripts/drc_draw.py by seed. A folder is one draw, or
+    holds one sN folder per seed."""
+    records = {}
+    for folder in folders:
+        path = Path(folder)
+        draws = [path] if path.joinpath("draw.json").exists() or path.joinpath("draw.error").exists() else \
+            sorted(entry for entry in path.glob("s*") if entry.is_dir())
+        if not draws:
+            result(False, folder, "holds no draw")
+        for draw in draws:
+            try:
+                record = json.loads(draw.joinpath("draw.json").read_text())
+                missing = [key for key in ("seed", "gds_sha256", "die_um", "clips") if key not in record]
+                if missing:
+                    raise ValueError(f"draw.json has no {', '.join(missing)}")
+            except (OSError, ValueError) as error:
+                reason = draw.joinpath("draw.error").read_text().strip() if draw.joinpath("draw.error").exists() else str(error)
+                result(False, str(draw), f"no draw record ({reason})")
+                continue
+            if record["seed"] in records:
+                result(False, str(draw), f"seed {record['seed']} is drawn twice")
+                continue
+            record["folder"] = str(draw)
+            records[record["seed"]] = record
+    return records
+
+
+def seed_ranges(seeds):
+    parts, ordered = [], sorted(seeds)
+    first = 0
+    for index in range(1, len(ordered) + 1):
+        if index == len(ordered) or ordered[index] != ordered[index - 1] + 1:
+            low, high = ordered[first], ordered[index - 1]
+            parts.append(str(low) if low == high else f"{low}-{high}")
+            first = index
+    return ", ".join(parts)
 
 
 # ----------------------------------------------------------------------
@@ -409,6 +483,22 @@ def required_windows(components, shapes, edges_x, edges_y):
 # Coverage
 # ----------------------------------------------------------------------
 
+def print_by_class(windows, classes):
+    for name in CLASSES:
+        listed = [f"({c},{r})" for c, r in windows if classes[c, r] == name]
+        for start in range(0, len(listed), 12):
+            print(f"  {name if start == 0 else '':<16}" + " ".join(listed[start:start + 12]))
+
+
+def print_windows(windows, classes):
+    if classes:
+        print_by_class(windows, classes)
+        return
+    listed = [f"({c},{r})" for c, r in windows]
+    for start in range(0, len(listed), 12):
+        print("  " + " ".join(listed[start:start + 12]))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--width", type=float, help="die width in um, or the DEF's")
@@ -418,8 +508,29 @@ def main():
     parser.add_argument("--lef", nargs="+", default=[], help="technology, cell and macro LEFs, with --def")
     parser.add_argument("--drawn", action="append", default=[], metavar="FOLDER",
                         help="clips of a draw whose run passed on the same GDS, stopped before the deck; once per folder")
+    parser.add_argument("--gds", help="the level's GDS as its configuration names it: every run and draw must have read these bytes")
+    parser.add_argument("--draws", action="append", default=[], metavar="FOLDER",
+                        help="draws of scripts/drc_draw.py, as candidates that are not checked; once per folder")
+    parser.add_argument("--pick", type=int, help="choose at most this many drawn seeds")
+    parser.add_argument("--target", type=int, help="choose drawn seeds until this many required windows are checked")
     parser.add_argument("folders", nargs="*")
     args = parser.parse_args()
+    if args.draws and not args.gds:
+        parser.error("--draws needs --gds")
+    if (args.pick is not None or args.target is not None) and not args.draws:
+        parser.error("--pick and --target need --draws")
+
+    # Draws and the GDS they must share with the runs
+    draws, reference = {}, None
+    if args.gds:
+        try:
+            reference = sha256(args.gds)
+        except OSError as error:
+            result(False, "drc_windows/gds", str(error))
+            finish()
+        print(f"{args.gds}: SHA-256 {reference}")
+    if args.draws:
+        draws = read_draws(args.draws)
 
     # Die and layout data
     classes, holds = None, {}
@@ -438,8 +549,10 @@ def main():
             if given is not None and abs(given - found) > 1e-3:
                 result(False, "drc_windows/die", f"{given} um given, {found} um in the DEF")
         width, height = die_width, die_height
-    if width is None or height is None or not (args.folders or args.drawn):
-        parser.error("give --width and --height, or --def, and at least one folder")
+    elif width is None and height is None and draws:
+        width, height = next(iter(draws.values()))["die_um"]
+    if width is None or height is None or not (args.folders or args.drawn or args.draws):
+        parser.error("give --width and --height, --def or --draws, and at least one folder")
 
     columns = math.ceil(width / args.size)
     rows = math.ceil(height / args.size)
@@ -451,47 +564,125 @@ def main():
         holds = required_windows(components, shapes, edges_x, edges_y)
         print(f"{args.def_file}: {len(components)} components, {len(shapes)} wire and via shapes on M1 to M5 and V0 to V5")
 
-    # Windows of each folder
-    checked = set()
+    # Windows of each folder, on the same GDS only
+    checked, versions, runs = set(), set(), {}
     for folder, drawn in [(folder, True) for folder in args.drawn] + [(folder, False) for folder in args.folders]:
+        if reference:
+            try:
+                found, version = folder_layout(folder, drawn, args.gds)
+            except (OSError, ValueError) as error:
+                result(False, folder, f"no GDS hash to compare ({error})")
+                continue
+            if found is None:
+                result(False, folder, f"no hash of {args.gds} in its {'gds.sha256' if drawn else 'report'}; not counted")
+                continue
+            if found != reference:
+                result(False, folder, f"made on GDS {found[:8]}..., not {reference[:8]}...; not counted")
+                continue
+            if version:
+                versions.add(version)
         windows = folder_windows(folder, drawn, width, height, columns, rows)
         if windows is None:
             continue
+        runs[folder] = windows
         new = windows - checked
         checked |= windows
         kind = "drawn, no reports" if drawn else "reports"
         result(True, folder, f"{len(windows)} windows ({kind}), {len(new)} not checked before, {len(checked)} of {total} in all")
 
+    # Windows that each drawn seed would check
+    reach = {}
+    for seed, record in sorted(draws.items()):
+        name = record["folder"]
+        if record.get("gds_sha256") != reference:
+            result(False, name, f"drawn on GDS {str(record.get('gds_sha256'))[:8]}..., not {reference[:8]}...; refused")
+            continue
+        if versions and record.get("signoff") not in versions:
+            result(False, name, f"drawn by signoff {record.get('signoff')}, the runs by {', '.join(sorted(versions))}; refused")
+            continue
+        if any(abs(given - found) > 1e-3 for given, found in zip((width, height), record["die_um"])):
+            result(False, name, f"die {record['die_um']} um, not {width} x {height}")
+            continue
+        try:
+            windows = {window_at(clip["vias_um"], clip["clip"], width, height, columns, rows) for clip in record["clips"]}
+        except (KeyError, ValueError) as error:
+            result(False, name, f"unreadable clip record ({error})")
+            continue
+        if len(windows) != len(record["clips"]):
+            result(False, name, f"{len(record['clips'])} clips map to {len(windows)} windows")
+            continue
+        reach[seed] = windows
+        same = [folder for folder, run in runs.items() if run == windows]
+        print(f"draw s{seed}: {len(windows)} windows, {len(windows - checked)} not checked"
+              + (f", the same as {', '.join(same)}" if same else ""))
+
     every = {(column, row) for column in range(columns) for row in range(rows)}
     print(f"windows checked: {len(checked)} of {total} ({columns} x {rows} of "
           f"{width / columns:.3f} x {height / rows:.3f} um)")
-    if classes is None:
-        missing = sorted(every - checked)
-        if missing and len(missing) <= 40:
-            print("not checked: " + " ".join(f"({c},{r})" for c, r in missing))
-        finish()
 
     # Coverage by class. The grid's vias from M6 down to the straps of the
     # tiles stand over every tile, so the windows that hold nothing else of
-    # the top are counted apart as well.
-    required = set(holds)
-    routed = {window for window, kinds in holds.items() if kinds - {"grid-via"}}
-    print(f"\n{'class':<16}{'windows':>9}{'checked':>9}{'required':>10}{'checked':>9}"
-          f"{'grid vias only':>16}{'checked':>9}")
-    for name in CLASSES + ["all"]:
-        members = {window for window in every if name == "all" or classes[window] == name}
-        only = (members & required) - routed
-        print(f"{name:<16}{len(members):>9}{len(members & checked):>9}{len(members & required):>10}"
-              f"{len(members & required & checked):>9}{len(only):>16}{len(only & checked):>9}")
+    # the top are counted apart.
+    if classes:
+        required = set(holds)
+        routed = {window for window, kinds in holds.items() if kinds - {"grid-via"}}
+        print(f"\n{'class':<16}{'windows':>9}{'checked':>9}{'cells or wires':>16}{'checked':>9}"
+              f"{'grid vias only':>16}{'checked':>9}")
+        for name in CLASSES + ["all"]:
+            members = {window for window in every if name == "all" or classes[window] == name}
+            only = (members & required) - routed
+            print(f"{name:<16}{len(members):>9}{len(members & checked):>9}{len(members & routed):>16}"
+                  f"{len(members & routed & checked):>9}{len(only):>16}{len(only & checked):>9}")
+        for title, group in (("required windows not checked, with top cells or wires below M6", routed),
+                             ("required windows not checked, with grid vias only", required - routed)):
+            missing = sorted(group - checked)
+            print(f"\n{title}: {len(missing)}")
+            print_by_class(missing, classes)
+    else:
+        routed = every
+        missing = sorted(every - checked)
+        if missing and len(missing) <= 40:
+            print("not checked: " + " ".join(f"({c},{r})" for c, r in missing))
+    if not draws:
+        finish()
 
-    for title, group in (("required windows not checked, with top cells or wires below M6", routed),
-                         ("required windows not checked, with grid vias only", required - routed)):
-        missing = sorted(group - checked)
+    # Greedy choice of drawn seeds. Each pick adds the most required
+    # windows not yet checked; ties go to the most new windows of any kind,
+    # then to the lowest seed.
+    goal = "required windows" if classes else "windows"
+    print(f"\nseeds drawn: {seed_ranges(draws)} ({len(draws)} draws, {len(reach)} on this GDS)")
+    chosen, covered = [], set(checked)
+    if args.pick is not None or args.target is not None:
+        required_columns = f"{'new required':>14}{'required':>10}" if classes else ""
+        print(f"{'pick':<6}{'seed':>6}{required_columns}{'new windows':>13}{'windows':>9}")
+        while (args.pick is None or len(chosen) < args.pick) and (args.target is None or len(routed & covered) < args.target):
+            candidates = [seed for seed in reach if seed not in chosen]
+            if not candidates:
+                break
+            best = max(candidates, key=lambda seed: (len((reach[seed] & routed) - covered), len(reach[seed] - covered), -seed))
+            if not reach[best] - covered:
+                break
+            gain, gain_all = len((reach[best] & routed) - covered), len(reach[best] - covered)
+            chosen.append(best)
+            covered |= reach[best]
+            required_columns = f"{gain:>14}{len(routed & covered):>10}" if classes else ""
+            print(f"{len(chosen):<6}{best:>6}{required_columns}{gain_all:>13}{len(covered):>9}")
+        required_total = f"{len(routed & covered)} of {len(routed)} required windows and " if classes else ""
+        print(f"chosen: {' '.join(str(seed) for seed in chosen) or 'none'}; with the runs, "
+              f"{required_total}{len(covered)} of {total} windows")
+        if args.target is not None:
+            result(len(routed & covered) >= args.target, "drc_windows/target",
+                   f"{len(routed & covered)} of {args.target} {goal} with {len(chosen)} drawn seeds")
+
+    # Windows that no drawn seed reaches
+    reachable = set(checked).union(*reach.values())
+    groups = [(f"{goal} that no run or drawn seed reaches", routed)]
+    if classes:
+        groups.append(("other windows that no run or drawn seed reaches", every - routed))
+    for title, group in groups:
+        missing = sorted(group - reachable)
         print(f"\n{title}: {len(missing)}")
-        for name in CLASSES:
-            listed = [f"({c},{r})" for c, r in missing if classes[c, r] == name]
-            for start in range(0, len(listed), 12):
-                print(f"  {name if start == 0 else '':<16}" + " ".join(listed[start:start + 12]))
+        print_windows(missing, classes)
     finish()
 
 
