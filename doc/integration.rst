@@ -150,6 +150,20 @@ Detailed route              0 violations, 23.95 um, of which 23.66 um on M4,    
                             crossing the outline at y = 158.844 um on M4
 ==========================  ===================================================  =======
 
+1.5 Spare cells
+---------------
+
+Both levels hold clusters of spare cells for later fixes in the metal and via layers:
+25 clusters in each tile and 70 in the top, 17 cells each (specification, section 15.2).
+Their instances are named ``spare_<row>_<column>_<cell>``, for example
+``spare_2_3_inv0`` or ``spare_5_11_flop1``. Every input of a cluster is tied low by its
+tie cell ``spare_<row>_<column>_tie`` on net ``spare_<row>_<column>_zero``, and every
+output is open. The gates and ties are marked don't-touch in the layout database, so no
+repair of the DSP's flow may resize, buffer or remove them. The flops are clocked by the
+nearest register's port clock and are on no scan chain. A change is made by
+eco/metal_eco.tcl from a patch of pin and net rows, as the trial of run sdd_tile-eco-trial
+shows, and the changed level's views are written again.
+
 2 Clocks
 ========
 
@@ -185,21 +199,24 @@ flat arrival and the flat skew of ``clk`` to their limits at SS and FF.
 =================================================  ==============  ==============  ==============  =======
 Latency, ps                                        SS              TT              FF              Run
 =================================================  ==============  ==============  ==============  =======
-``clk``, insertion delay target                    352.8           267.3           219.0           Release
-``clk``, port registers from the mean, largest     7.4             6.9             6.8             Release
-``clk``, earliest flop or SRAM, flat               354.1           266.3           216.6           Release
-``clk``, latest flop or SRAM, flat (limit 595)     379.2           284.9           231.7           Release
-``clk``, skew, flat (limit 100)                    25.2            18.6            15.1            Release
-``clk``, mean over every flop and SRAM, flat       370.4           277.6           225.1           Release
-``pclk``, insertion delay target                   224.0           160.0           124.9           Release
-``pclk``, earliest to latest register, flat        227.0 to 228.7  161.0 to 165.3  124.7 to 130.9  Release
-``pclk``, mean over every register, flat           228.0           162.5           126.7           Release
+``clk``, insertion delay target                    350.6           265.4           217.4           Release
+``clk``, port registers from the mean, largest     7.3             5.3             6.0             Release
+``clk``, earliest flop or SRAM, flat               353.4           266.9           216.8           Release
+``clk``, latest flop or SRAM, flat (limit 595)     389.1           291.5           237.2           Release
+``clk``, skew, flat (limit 100)                    35.7            24.6            20.4            Release
+``clk``, mean over every flop and SRAM, flat       376.0           281.9           229.1           Release
+``pclk``, insertion delay target                   161.4           118.4           94.3            Release
+``pclk``, earliest to latest register, flat        162.7 to 168.9  119.2 to 122.3  94.8 to 97.5    Release
+``pclk``, mean over every register, flat           165.3           121.1           96.2            Release
 =================================================  ==============  ==============  ==============  =======
 
-The target counts 2,917 registers for ``clk`` and 106 for ``pclk``. It is the same in
-both modes. It moved at release 1.2, when the top's layout was built again (runs
-annex_sdd-14 to annex_sdd-17): from 343.6 to 352.8 ps for ``clk`` and from 171.9 to
-224.0 ps for ``pclk`` at SS, the ``pclk`` tree of the APB block coming out 52 ps longer.
+The target counts 3,031 registers for ``clk`` and 132 for ``pclk``, the spare flops of
+the top among them (114 and 26). It is the same in both modes. It moved at release 1.2,
+when the top's layout was built again (runs annex_sdd-14 to annex_sdd-17): from 343.6 to
+352.8 ps for ``clk`` and from 171.9 to 224.0 ps for ``pclk`` at SS. At release 1.3 (runs
+annex_sdd-18 and annex_sdd-19) it moved to 350.6 ps for ``clk`` and 161.4 ps for ``pclk``,
+whose tree came out 63 ps shorter with the spare flops among its sinks. The flat skew of
+``clk`` rose from 25.2 to 35.7 ps at SS, against its limit of 100 ps.
 
 2.2 Forwarded APB clock
 -----------------------
@@ -550,61 +567,66 @@ the tile's sign-off in the same run.
 =====================================================  =====  ========  =========
 Part                                                   Count  Each, mW  Total, mW
 =====================================================  =====  ========  =========
-Tiles, the fixed power of the tile's own run           8      3.046     24.37
+Tiles, the fixed power of the tile's own run           8      3.148     25.19
 SRAMs, the assumed power added by the sign-off         10     2.000     20.00
 SRAMs, the kit's typical SRAM view at the workload     10     5.862     58.62
-Top, its own cells                                                      15.17
-Total                                                                   118.16
+Top, its own cells                                                      16.24
+Total                                                                   120.05
 =====================================================  =====  ========  =========
 
-The top's own cells draw 15.17 mW, against the goal of 17.0 mW
-(``top_own_power_mw``). The table below splits them by the classes of the cell census
+The top's own cells draw 16.24 mW, against the goal of 17.0 mW
+(``top_own_power_mw``), 1.07 mW more than at release 1.2: 0.15 mW for the clock pins of
+the spare flops, and most of the rest for the larger bus repeaters that the crosstalk
+bound asks for (section 10, run annex_sdd-19). The table below splits them by the classes of the cell census
 (Annex-SDD specification, section 15.1), and ``make power-classes-check`` holds this
 section to it.
 
 The table below is generated by scripts/power_classes.py from the sign-off's instance
-power table of run annex_sdd-17 (TT, the bench's workload) and the routed layout. Classes
+power table of run annex_sdd-19 (TT, the bench's workload) and the routed layout. Classes
 follow the cell census of specification section 15.1, with registers taken out of logic.
 
 =============================  ======  ===========  ============  ==========  ========  ======
 Class                          Cells   Internal mW  Switching mW  Leakage mW  Total mW  Share
 =============================  ======  ===========  ============  ==========  ========  ======
-Broadcast bus repeaters        2,989   0.610        4.007         0.001       4.618     30.4%
-Collector bus repeaters        1,245   0.100        0.787         0.001       0.888     5.9%
-SRAM input repeaters           525     0.074        0.595         0.000       0.669     4.4%
-Scan repeaters                 236     0.006        0.039         0.000       0.045     0.3%
-Other repeaters                388     0.049        0.221         0.000       0.270     1.8%
-Port buffers                   1,364   0.273        0.412         0.000       0.685     4.5%
-Hold buffers, input registers  1,668   0.221        0.126         0.000       0.347     2.3%
-Hold buffers, other            1,360   0.096        0.102         0.000       0.198     1.3%
-APB feedthrough chains         371     0.001        0.002         0.001       0.004     0.0%
-Registers                      3,023   3.838        0.421         0.001       4.261     28.1%
-Clock tree buffers             208     0.743        1.281         0.001       2.024     13.3%
+Broadcast bus repeaters        3,335   0.902        4.307         0.001       5.210     32.1%
+Collector bus repeaters        1,057   0.249        0.738         0.000       0.988     6.1%
+SRAM input repeaters           589     0.103        0.584         0.000       0.687     4.2%
+Scan repeaters                 294     0.010        0.041         0.000       0.051     0.3%
+Other repeaters                338     0.107        0.234         0.000       0.341     2.1%
+Port buffers                   1,362   0.298        0.415         0.000       0.713     4.4%
+Hold buffers, input registers  1,907   0.264        0.147         0.000       0.411     2.5%
+Hold buffers, other            1,465   0.105        0.176         0.000       0.281     1.7%
+APB feedthrough chains         370     0.001        0.002         0.001       0.004     0.0%
+Registers                      3,023   3.840        0.445         0.001       4.286     26.4%
+Clock tree buffers             202     0.747        1.316         0.001       2.064     12.7%
 Clock gates                    4       0.004        0.001         0.000       0.005     0.0%
-Logic                          4,483   0.192        0.963         0.001       1.156     7.6%
+Logic                          3,963   0.185        0.861         0.001       1.047     6.4%
 Tie cells                      717     0.000        0.000         0.000       0.000     0.0%
-Fill, decap and tap cells      60,341  0.000        0.000         0.000       0.000     0.0%
-Top's own cells                78,922  6.206        8.957         0.006       15.169    100.0%
+Spare cells                    1,190   0.150        0.000         0.000       0.150     0.9%
+Fill, decap and tap cells      58,223  0.000        0.000         0.000       0.000     0.0%
+Top's own cells                78,039  6.966        9.267         0.005       16.238    100.0%
 Tiles (eight)                  8       0.000        0.000         0.000       0.000
-SRAMs (ten)                    10      57.154       0.178         1.289       58.621
+SRAMs (ten)                    10      57.154       0.180         1.289       58.623
 =============================  ======  ===========  ============  ==========  ========  ======
 
-Sign-off figures: power_mw 118.158, macro_power_mw 102.989, difference 15.169 mW. The macro rows above are the
+Sign-off figures: power_mw 120.048, macro_power_mw 103.810, difference 16.238 mW. The macro rows above are the
 instance table's; the sign-off's macro_power_mw counts its own figures for them.
 
 What makes each class exist and toggle is listed below.
 
 - The broadcast repeaters exist for the length of the bus lines, about one a tile
   pitch, and toggle with the LLR data on every valid beat along the whole line, since
-  every tile column sees every beat. Of their 4.62 mW, 4.01 mW is the switching of the
+  every tile column sees every beat. Of their 5.21 mW, 4.31 mW is the switching of the
   wire and the pins that they drive.
 - The collector and SRAM input repeaters exist for the same reason on the result and
   row wires, and toggle with the decoded data.
 - The registers toggle with the clock: 2,097 of them stand behind the four clock gates,
   which open on every valid beat, and most of the rest load on every beat too. Their
   internal power is almost all at the clock pins.
-- The clock tree buffers drive the 3,023 register clock pins, the eight tile clock pins
-  and the SRAMs' 20 clock pins on every cycle.
+- The clock tree buffers drive the 3,023 register clock pins, the 140 clock pins of the
+  spare flops, the eight tile clock pins and the SRAMs' 20 clock pins on every cycle.
+- The spare cells draw nothing but the internal power of their flops' clock pins, since
+  every input is tied.
 - The port buffers exist because every switching port must have one, and the input
   ones toggle with the LLR data.
 - The hold cells at the input registers exist for the hold need of the port budgets
@@ -629,9 +651,9 @@ activity comes from a simulation without cell delays, so glitch power is left ou
 At release 1.1 the top's own cells drew 24.14 mW (run annex_sdd-13), with 10.03 mW in
 the broadcast repeaters and 2.00 mW in the hold buffers of the input registers. The
 router had buffered every net into or over a tile against crosstalk, and padded hold
-with small buffers (runs annex_sdd-14 to annex_sdd-17). The crosstalk cures are off at
-the top since release 1.2. No limit asks for them and the sign-off does not time
-crosstalk, so the noise margin of the long lines is not analysed (section 9).
+with small buffers (runs annex_sdd-14 to annex_sdd-17). The router's crosstalk cures
+are off at the top since release 1.2. Since release 1.3 the bus repeaters are sized for
+the crosstalk bound of section 10 instead.
 
 7 Scan
 ======

@@ -32,3 +32,7 @@ annex_sdd-16,annex_sdd,signoff-partial,22.3,0,9.6,,0,69155.9,18290,scan port buf
 annex_sdd-17,annex_sdd,signoff-partial,22.0,0,10.9,,0,69155.9,18581,hold margins 17 and 18 ps; own power 15.17 mW; power slack clocks electrical
 sdd_tile-7,sdd_tile,signoff,44.6,0,10.0,0,0,2898.0,21848,release 1.2: make signoff on a clean clone of 1f85cab with --record; SIGNOFF PASS 27 checks; --release SIGNOFF PASS 28 checks
 annex_sdd-17,annex_sdd,signoff,22.0,0,10.9,,0,69155.9,18581,release 1.2: make signoff on a clean clone of 1f85cab with --record; SIGNOFF PASS 30 checks; --release SIGNOFF PASS 31 checks; own power 15.17 mW; 17 own checks pass
+sdd_tile-8,sdd_tile,signoff,35.7,0,13.7,0,0,2964.4,22558,spare clusters and hold repair on global routes at 18 ps; whole sign-off of the development build; record failed on area and power against release 1.2
+annex_sdd-18,annex_sdd,signoff-partial,20.1,0,10.9,,0,69155.9,19700,spare clusters; own power 15.43 mW; four classes lose margin under the crosstalk bound
+annex_sdd-19,annex_sdd,signoff-partial,28.0,0,12.0,,0,69155.9,19816,bus repeaters sized for crosstalk, feedthrough first cells at the pins, SRAM inputs to 45 ps of hold, router seed 2; own power 16.24 mW
+sdd_tile-eco-trial,sdd_tile,signoff,35.7,0,13.7,0,0,2964.4,22558,two spare inverters in series into one net by metal only; 4 nets rerouted; SIGNOFF PASS with frozen and equiv

@@ -33,3 +33,18 @@ sdd_tile,setup_slack_ns,0.044623
 sdd_tile,synth_cells,19732
 sdd_tile,timed_endpoints,11018
 sdd_tile,wire_length_um,113846
+sdd_tile_eco_trial,bench_coded_gbps,272.05
+sdd_tile_eco_trial,bench_cycles,1035
+sdd_tile_eco_trial,bench_decode_latency,22
+sdd_tile_eco_trial,cell_area_um2,2964.38
+sdd_tile_eco_trial,core_area_um2,5553.23
+sdd_tile_eco_trial,die_area_um2,5879.82
+sdd_tile_eco_trial,excepted_endpoints,0
+sdd_tile_eco_trial,exceptions,2
+sdd_tile_eco_trial,hold_slack_ns,0.013723
+sdd_tile_eco_trial,period_ns,0.941
+sdd_tile_eco_trial,power_mw,3.14834
+sdd_tile_eco_trial,setup_slack_ns,0.035705
+sdd_tile_eco_trial,synth_cells,19732
+sdd_tile_eco_trial,timed_endpoints,11018
+sdd_tile_eco_trial,wire_length_um,115940
