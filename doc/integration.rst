@@ -817,3 +817,249 @@ with its figure.
 |                      | 19,729 in the tile (48,000 planned, at most    |                    |                        |
 |                      | 72,000).                                       |                    |                        |
 +----------------------+------------------------------------------------+--------------------+------------------------+
+
+10 Crosstalk
+============
+
+The sign-off times both levels with every extracted coupling capacitance grounded at its
+own value and does not time crosstalk. Since release 1.2 the router's noise cures are off
+at the top, and since release 1.3 the broadcast and collector repeaters are sized for this
+bound instead (run annex_sdd-19). ``make crosstalk`` bounds the effect of coupling on timing and
+screens the nets that must hold still for glitches. Every figure of this section comes
+from ``make crosstalk`` on the layouts of release 1.3 (annex_sdd-19, sdd_tile-8) and
+the sign-off's parasitics of the development build, whose layouts have the same bytes as
+the release run's. Its logs and tables are in build/checks/crosstalk/.
+
+10.1 Timing bound
+-----------------
+
+The sign-off's parasitics are read again with each coupling capacitance grounded and
+multiplied by a factor (``read_spef -coupling_reduction_factor``). A factor of 2 stands
+for every neighbour switching against the victim and bounds setup. A factor of 0 stands
+for every neighbour switching with it and bounds hold. A factor of 1 is the sign-off's
+own reading and gives the nominal figures. The launching and the capturing clock take
+the same factor, so the coupling of the clock trees acts through skew only. The
+parasitics come from OpenRCX with the kit's RC rules, which ground every coupling below
+0.1 fF. Coupling makes up 68% of the top's wire capacitance and 51% of the tile's.
+
+The sessions of one run are listed below. Each reads one level, mode, corner and factor,
+one thread a session and four at a time.
+
+==========  ================================================================  ========
+Item        Sessions                                                          Count
+==========  ================================================================  ========
+Levels      Top alone with the tiles by their Liberty, as the sign-off reads  2
+            it, and flat with both routed netlists and the tile's parasitics
+            read into each of its eight instances
+Modes       ``func`` and ``shift``                                            2
+Corners     SS and FF, with setup and hold at each                            2
+Factors     1 (nominal), 2 (setup bound), 0 (hold bound)                      3
+Run time    24 sessions, about 7 min wall on four cores of a shared machine   —
+==========  ================================================================  ========
+
+Some timers accept the factor and apply any value but 0 as 1. OpenSTA 3.1.0 and
+OpenROAD 26Q2 as installed on the build machine did so (one broadcast net gave 17.26 fF
+of wire capacitance at factors 0.5, 1, 2 and 4 and 3.37 fF at 0). The timer of the
+project's checks (tools/) scales it. The check therefore sums the wire delays of the
+classes at each factor and fails unless the second count of the coupling adds between
+half and twice what the first count adds.
+
+Nets are classed by the rules below, the first matching rule naming the class. A class
+holds the whole repeater tree of each net that the rule finds, from the cell that drives
+it through every buffer and inverter to the cells that are not repeaters. In the flat
+runs the trees continue inside the tiles.
+
+==========================  ==============================================================
+Class                       Rule
+==========================  ==============================================================
+APB feedthrough             Nets on a pin of a feedthrough cell (``feed_*_in``, ``_out``,
+                            ``_tap``, ``_invert``, ``_delay_N``), the ``pclk_s`` and
+                            ``presetn_s`` chains included
+Clock                       Trees from the ``clk`` and ``pclk`` ports, through the clock
+                            gates from CLK to GCLK
+Resets and scan enable      Trees from ``rst_n``, ``presetn`` and ``scan_en`` and from the
+                            registers of the core and APB reset synchronizers
+Broadcast buses             Trees that reach a tile's ``cw_`` pin
+Collector                   Trees that leave a tile's ``res_`` pin toward the row OR
+SRAM inputs                 Trees that reach an SRAM input, its clocks aside
+==========================  ==============================================================
+
+Each class is given four figures. The slack is the worst slack of any path through a net
+of the class. For the clock it is the worst slack of the paths that it clocks, which the
+data classes already count. The stage change is the largest change of one stage, the
+driver's delay plus its wire to one load. The tree change is the largest change summed
+along a repeater tree from its root to a load. The skew change is the spread of the tree
+change over the clock pins, which bounds how far coupling can move the clock skew.
+
+The worst slack of each level, mode and corner is listed below, nominal and bound, in ps.
+
+=====  =====  ======  ==============  ==================  =============  =================
+Level  Mode   Corner  Setup, nominal  Setup, factor 2     Hold, nominal  Hold, factor 0
+=====  =====  ======  ==============  ==================  =============  =================
+Top    func   SS      +28.0           +8.7                +43.3          +20.5
+Top    func   FF      +69.0           +53.6               +11.9          +3.4
+Top    shift  SS      +28.0           +8.7                +43.3          +20.5
+Top    shift  FF      +69.0           +53.6               +11.9          +3.4
+Flat   func   SS      +28.0           −14.5               +40.4          +20.5
+Flat   func   FF      +69.0           +53.6               +11.9          +3.4
+Flat   shift  SS      +28.0           +8.7                +40.4          +20.5
+Flat   shift  FF      +69.0           +53.6               +11.9          +3.4
+=====  =====  ======  ==============  ==================  =============  =================
+
+The nominal figures repeat ``flat-timing`` and the sign-off. Every class of the top keeps
+its margin under the bound. The one reading under zero is the flat functional setup at
+SS, whose worst path lies inside every tile (``u_best_stage.q[37]`` to
+``u_extrinsic_stage.q[65]``, +35.7 ps nominal in the tile's own sign-off). The tile's
+own paths are not among the classes, and their bound was not mended at this release.
+The shift mode runs its clocks at 10 ns, so its setup bound is set by the APB feedthrough
+alone. The flat figures of each class are listed below, for setup at SS and for hold at
+FF, in the functional mode, in ps.
+
+======================  =====  ==============  ==============  ========  ========  ========
+Class                   Nets   Setup at SS,    Setup at SS,    Stage     Tree      Skew
+                               nominal         factor 2        change    change    change
+======================  =====  ==============  ==============  ========  ========  ========
+Broadcast buses         12785  +248.2          +62.6           +63.7     +207.8    —
+Collector               4825   +289.9          +110.2          +72.8     +167.7    —
+SRAM inputs             2309   +201.3          +89.6           +56.2     +127.8    —
+Resets and scan enable  1539   +220.7          +89.6           +54.0     +87.6     —
+APB feedthrough         493    +28.0           +8.7            +38.8     +50.8     —
+Clock                   1543   +32.1           −14.5           +17.7     +70.1     +68.7
+======================  =====  ==============  ==============  ========  ========  ========
+
+======================  =====  ==============  ==============  ========  ========  ========
+Class                   Nets   Hold at FF,     Hold at FF,     Stage     Tree      Skew
+                               nominal         factor 0        change    change    change
+======================  =====  ==============  ==============  ========  ========  ========
+Broadcast buses         12785  +16.9           +7.1            −36.7     −104.5    —
+Collector               4825   +17.7           +16.0           −36.6     −88.0     —
+SRAM inputs             2309   +11.9           +3.5            −27.3     −69.2     —
+Resets and scan enable  1539   +20.9           +19.6           −24.7     −42.2     —
+APB feedthrough         493    +17.5           +17.5           −18.8     −24.9     —
+Clock                   1543   +11.9           +3.5            −14.1     −52.4     +52.1
+======================  =====  ==============  ==============  ========  ========  ========
+
+The clock row gives the worst slack of the paths that the clock trees launch and capture,
+so its −14.5 ps is the tile's own path above. The tables of the top alone are in
+build/checks/crosstalk/top_MODE_CORNER.txt.
+
+10.2 Classes mended at release 1.3
+----------------------------------
+
+On the first layout with the spare cells (annex_sdd-18), four classes lost their margin
+under the bound, as on release 1.2. Each was mended at its cause in the top's flow (run
+annex_sdd-19), at a cost of 0.81 mW of the top's own power and 225 um2 of cell area.
+
+=================  ========  =================  ================  ====================================
+Class              Check     annex_sdd-18       annex_sdd-19      Fix
+=================  ========  =================  ================  ====================================
+Broadcast buses    Setup SS  +191.8 / −51.8     +248.2 / +62.6    Repeaters one size up, BUFx4f and
+                                                                  INVx2, against the coupled wire
+Collector          Setup SS  +206.0 / −44.1     +289.9 / +110.2   Repeaters to BUFx6f and INVx3, row
+                                                                  OR gates to x2
+APB feedthrough    Setup SS  +20.2 / −15.7      +28.0 / +8.7      First cell of each chain at its pin,
+                                                                  BUFx6f on address and write data
+SRAM inputs        Hold FF   +10.8 / −3.2       +11.9 / +3.5      Hold repair to 45 ps at the SRAM
+                                                                  inputs on global routes
+=================  ========  =================  ================  ====================================
+
+Each entry gives the nominal slack and the bound in ps. The bus lines run side by side
+over the tiles, and about 70% of their wire capacitance is coupling to the next bits.
+The repairs had sized their repeaters for slew with that capacitance grounded, so a line
+of BUFx2 repeaters lost up to 250 ps at SS with the coupling counted twice. The larger
+repeaters change the delay change little (the broadcast tree change fell from 230.5 to
+207.8 ps) and win the margin by making the lines faster at the nominal reading. The
+feedthrough window lost 21 ps on the port wire from the north pin to the first cell of
+its chain, which the driver outside had to carry. The SRAM write data lose up to 32 ps of
+hold at FF without their coupling, because they come in on long coupled wires and the
+SRAM clock branch on short ones. The SRAM has a typical view only, so its figures are
+estimates. The lead of ``pclk_s`` at FF fell to 30.4 ps against its floor of 30 ps with
+the first cells at the pins (section 2.2).
+
+10.3 Glitch screen
+------------------
+
+The nets that must hold still are screened by the share of coupling in their capacitance.
+A victim that is not driven and whose neighbours all switch by VDD together takes a step
+of VDD times that share. A driven victim takes less, since its driver pulls it back. The
+share is taken from the sign-off's parasitics at the top and in the tile, as the sum of
+the coupling capacitances over the net's ground and coupling capacitance. Pin
+capacitance is left out, which raises the share.
+
+The nets screened are the trees of ``rst_n`` and ``presetn`` and of the reset
+synchronizers' registers, the tree of ``scan_en``, the configuration stamp
+(``u_config_receiver.config_stamp`` and ``u_config_sender.config_hold``) and the trees
+that drive the ENA pin of every clock gate. A net that crosses into a tile is screened
+at each level.
+
+The limit is 0.30. A static CMOS receiver whose switching point lies near half the
+supply does not change state for an input step below about a third of VDD. The limit
+keeps a margin under that for receivers with skewed thresholds (stacked inputs, the reset
+inputs of the synchronizer registers and the enable latch of the clock gates) and for the
+coupling that the extraction grounds.
+
+The screen clears few nets, because coupling dominates the wire capacitance of this
+process. Its results are listed below. 
+
+====================  ============  ==============  ===============
+Class                 Nets, both    Over 0.30,      Over 0.30,
+                      levels        top             tile
+====================  ============  ==============  ===============
+Resets                63            35 (28)         1 (1)
+Scan enable           330           130 (83)        113 (70)
+Configuration stamp   120           69 (11)         none
+Clock gate enables    74            15 (11)         26 (15)
+====================  ============  ==============  ===============
+
+The figures in parentheses count the nets with at least 1 fF of coupling. The highest
+share is 0.85, on a net of the ``scan_en`` tree. The list is committed as
+runs/crosstalk-glitch.txt, generated by ``make crosstalk`` on the layouts of release 1.3.
+
+Every net listed is driven, so the ratio bounds its glitch from above and does not show
+that a glitch occurs. The listed nets need a noise analysis with their drivers'
+holding resistance and the aggressors' slews, or shielding where one is cheaper. The
+resets and the clock gate enables come first, since a glitch on them is not masked by a
+clock edge.
+
+10.4 Scope of the bound
+-----------------------
+
+What the bound counts and what it leaves out is listed below.
+
+==========================================  ==================================================
+Effect                                      In the bound
+==========================================  ==================================================
+Delay change of a victim from its           Counted through the factor on every coupling
+neighbours' switching                       capacitance, at SS and FF, both modes, top and flat
+Timing windows of the aggressors            Ignored. Every neighbour is taken to switch
+                                            against the victim at the worst moment, which is
+                                            pessimistic.
+Noise on the waveform                       Not modelled. The delay comes from the slower or
+                                            faster ramp of a larger or smaller grounded load,
+                                            not from a coupled waveform, so a bump that stops
+                                            a transition part way is not seen.
+Clock tree coupling                         Counted on both the launching and the capturing
+                                            side with the same factor. A clock aggressor that
+                                            slows one branch and speeds up another is not
+                                            bounded, beyond the skew change of section 10.1.
+Tile interior in the top's sign-off         The top alone reads the tile by its Liberty, which
+                                            holds no coupling. The flat runs count it.
+Coupling across the tile boundary           Not extracted. The top's parasitics see the tile as
+                                            an abstract and the tile's see no top wire above
+                                            it.
+Coupling below 0.1 fF                       Grounded by the extraction at its own value, so
+                                            the factor leaves it out.
+Neighbours in the DSP                       Not counted. Wires of the DSP over the macro on M8
+                                            and M9 carry power only.
+Glitches                                    A ratio screen on the nets that must hold still,
+                                            not a noise analysis. Driven victims and the
+                                            receivers' noise rejection are not counted.
+Functional-mode glitches on data nets       Not screened. They settle before the capture edge
+                                            and count as delay.
+==========================================  ==================================================
+
+The bound is a separate figure from the specification's timing limits, which hold for the
+nominal reading. ``make crosstalk`` is not one of the own checks of ``make signoff``,
+since it fails on the tile's own path and on the glitch screen, and it fails when it
+cannot read a parasitics file or finds no net of a class (``make crosstalk-fault`` takes
+the coupling out of the top's parasitics and is rejected).
