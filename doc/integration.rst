@@ -733,20 +733,22 @@ with its figure.
 +----------------------+------------------------------------------------+--------------------+------------------------+
 | Item                 | Figure                                         | Run                | Status                 |
 +======================+================================================+====================+========================+
-| Hold margin at FF    | +10.9 ps in the top (SRAM write data), +10.0   | Release, ``flat-   | Met                    |
-|                      | ps flat and +10.0 ps in the tile               | timing``           |                        |
+| Hold margin at FF    | +12.0 ps in the top (SRAM write address),      | Release, ``flat-   | Met                    |
+|                      | +11.9 ps flat and +13.7 ps in the tile         | timing``           |                        |
 +----------------------+------------------------------------------------+--------------------+------------------------+
 | Feedthrough window   | The window at SS is the worst setup path of    | Section 2.2        | Met                    |
-| and ``pclk_s`` lead  | the macro (+22.0 ps). The least lead at FF,    |                    |                        |
-|                      | 33.5 ps at the worse edge, lies 3.5 ps above   |                    |                        |
+| and ``pclk_s`` lead  | the macro (+28.0 ps). The least lead at FF,    |                    |                        |
+|                      | 30.4 ps at the worse edge, lies 0.4 ps above   |                    |                        |
 |                      | its 30 ps minimum.                             |                    |                        |
 +----------------------+------------------------------------------------+--------------------+------------------------+
-| Crosstalk            | The router's noise cures are off at the top    | Runs annex_sdd-14  | Open, not analysed     |
-|                      | since release 1.2, so the long bus, collector  | to annex_sdd-17    |                        |
-|                      | and SRAM lines are buffered for slew and       |                    |                        |
-|                      | timing only. No crosstalk or noise analysis    |                    |                        |
-|                      | has been run on them, and the sign-off does    |                    |                        |
-|                      | not time crosstalk.                            |                    |                        |
+| Crosstalk            | The sign-off does not time crosstalk. Under    | Section 10, run    | Met for the top's      |
+|                      | the bound of section 10 every class of the top | annex_sdd-19       | classes. Open for the  |
+|                      | keeps its margin (+8.7 ps setup at SS, +3.4 ps |                    | tile's own path and    |
+|                      | hold at FF), but a path inside every tile      |                    | the screened nets.     |
+|                      | reads -14.5 ps flat. Of the 587 nets that must |                    |                        |
+|                      | hold still, 389 have over 0.30 of their        |                    |                        |
+|                      | capacitance in coupling and need a noise       |                    |                        |
+|                      | analysis, which was not run.                   |                    |                        |
 +----------------------+------------------------------------------------+--------------------+------------------------+
 | SRAM model           | Placeholder view, typical only. Each SRAM      | Section 6.3        | Estimate until a real  |
 |                      | counts about four times the assumed 2 mW in    |                    | SRAM is placed         |
@@ -795,8 +797,9 @@ with its figure.
 | Corners              | One set of RC rules at SS, TT and FF, with     | Release            | Limit of the kit       |
 |                      | 113.6 pF of wire at each                       |                    |                        |
 +----------------------+------------------------------------------------+--------------------+------------------------+
-| Flat analyses        | 646 of 193,375 cells drive a net without       | ``clock-tree``,    | Within the 1% that the |
-|                      | parasitics                                     | ``flat-timing``    | checks allow           |
+| Flat analyses        | 0 of 200,174 cells drive a loaded net without  | ``clock-tree``,    | Within the 1% that the |
+|                      | parasitics. The open outputs of the spare      | ``flat-timing``    | checks allow           |
+|                      | cells drive no load and are not counted.       |                    |                        |
 +----------------------+------------------------------------------------+--------------------+------------------------+
 | Equivalence          | Proved with ``scan_en`` at 0 only, the         | Release            | Shift covered by       |
 |                      | ``scan_out`` ports not compared                |                    | ``scan-shift``         |
@@ -808,14 +811,19 @@ with its figure.
 |                      | bench asserts. Top 96 is beyond the bench's    |                    |                        |
 |                      | run length.                                    |                    |                        |
 +----------------------+------------------------------------------------+--------------------+------------------------+
-| Size                 | The routed top places 18,581 cells of its own  | Release            | Closed. The locked     |
+| Size                 | The routed top places 19,816 cells of its own  | Release            | Closed. The locked     |
 |                      | against an estimate of 14,000, for repeaters,  |                    | counts are a ceiling   |
-|                      | feedthrough chains and hold cells. The locked  |                    | on synthesis, not on   |
-|                      | counts bound synthesis, buffers and ties       |                    | the routed cells.      |
-|                      | aside. Synthesis gives 7,563 such cells in the |                    |                        |
-|                      | top (28,000 planned, at most 42,000) and       |                    |                        |
-|                      | 19,729 in the tile (48,000 planned, at most    |                    |                        |
-|                      | 72,000).                                       |                    |                        |
+|                      | feedthrough chains, hold and spare cells. The  |                    | on synthesis, not on   |
+|                      | locked counts bound synthesis, buffers and     |                    | the routed cells.      |
+|                      | ties aside. Synthesis gives 7,455 such cells   |                    |                        |
+|                      | in the top (28,000 planned, at most 42,000)    |                    |                        |
+|                      | and 19,729 in the tile (48,000 planned, at     |                    |                        |
+|                      | most 72,000).                                  |                    |                        |
++----------------------+------------------------------------------------+--------------------+------------------------+
+| Spare cells          | Every register lies within 14.8 um of a        | ``spare-reach``,   | Met. The reach of an   |
+|                      | cluster (plan 16 um), and every SRAM input pin | specification      | SRAM pin rests on the  |
+|                      | within 25.0 um (plan 31 um), since no cell may | section 15.2       | x2 spares.             |
+|                      | stand in the SRAMs' routing gaps.              |                    |                        |
 +----------------------+------------------------------------------------+--------------------+------------------------+
 
 10 Crosstalk

@@ -210,6 +210,18 @@ top's own cells must add up to the sign-off's ``power_mw`` less ``macro_power_mw
 within 0.01 mW. ``make power-classes-check`` also holds the table of the integration
 notes, section 6.3, to the generated one.
 
+**Spare reach.** ``spare-reach`` reads each level's routed DEF and finds every spare
+cluster by its instance names. Each cluster must hold exactly the 17 cells of the
+specification, section 15.2, and every register must lie within 16 um of a cluster's
+centre along the routing grid. At the top every SRAM input pin must lie within 31 um.
+
+**Crosstalk bound.** ``make crosstalk`` times the routed design with the coupling
+capacitance of the sign-off's parasitics scaled (integration notes, section 10). It is
+not among the own checks of ``make signoff``, because at this release it fails on a
+path inside the tile and on its glitch screen, which lists nets for a noise analysis.
+``make crosstalk-fault`` takes every coupling capacitance out of the top's parasitics,
+and the factor item and the glitch screen must fail on it.
+
 1.3 Fault cases
 ---------------
 
@@ -246,6 +258,7 @@ Target                       Bad input                                          
                              ``clk`` 5 ps late                                                  ``hold``
 ``power-classes-fault``      The instance power table with the row of one buffer left out       ``power_classes/missing``
                              The same table with one buffer's row cut to five fields            ``power_classes/table``
+``spare-reach-fault``        Tile DEF with one spare flop taken out of its cluster              ``spare_reach/clusters``
 ===========================  =================================================================  =====================================
 
 Each fault case was seen to fail as required in the release build (``make
