@@ -14,12 +14,12 @@ programmed over an APB bus that enters the north edge of copy 0 and passes from 
 copy by abutment. Function, ports and registers are defined in the Annex-SDD
 specification and the Annex-SDD interface.
 
-Every measured figure names the run that made it. The release run (annex_sdd-13,
-sdd_tile-7) is ``make signoff`` on a clean checkout of the release 1.1 commit 068ff53,
-followed by ``make signoff-release``. It builds the routed top of annex_sdd-13 on the
-routed tile of sdd_tile-7 and signs off both levels whole, and the tables name it
-Release. The layouts and the macro's GDS, netlist, Liberty and parasitics are those of
-release 1.0 (commit 221a5d4), byte for byte. A name in code type, such as
+Every measured figure names the run that made it. The release run (annex_sdd-19,
+sdd_tile-8) is ``make signoff`` on a clean checkout of the release 1.3 commit 006f992,
+followed by ``make signoff-release``. It builds the routed top of annex_sdd-19 on the
+routed tile of sdd_tile-8 and signs off both levels whole, and the tables name it
+Release. Its layouts equal those of the development runs annex_sdd-19 and sdd_tile-8
+byte for byte, DEF and GDS. A name in code type, such as
 ``apb-stack``, is one of the project's own checks, run by the same ``make signoff`` on
 these two layouts, and its log is build/checks/NAME.log. Values without a run are
 design values of the Annex-SDD specification. A cell marked — is a figure that no
@@ -238,23 +238,25 @@ constraints check (section 4.2).
 ======================================================  ==============  =====  ==============  ===================
 Figure, ps                                              SS              TT     FF              Run
 ======================================================  ==============  =====  ==============  ===================
-``pclk`` to ``pclk_s``, rising edge                     80.1 to 82.0    —      44.3 to 45.3    ``apb-feedthrough``
-Forward, north pin to south pin, 53 signals             142.4 to 166.3  —      78.7 to 93.5    ``apb-feedthrough``
-``presetn`` to ``presetn_s``                            146.5 to 157.0  —      81.0 to 86.2    ``apb-feedthrough``
-Response OR, south pin to north pin, 34 signals         93.4 to 128.8   —      54.6 to 80.8    ``apb-feedthrough``
-Own response, ``pclk`` to north pin                     429.7 to 589.5  —      229.0 to 304.6  ``apb-stack``
-``pclk_s`` lead, least (at least 30)                    60.4            —      33.5            ``apb-feedthrough``
-``pclk_s`` lead, greatest (at most 100)                 86.2            —      49.3            ``apb-feedthrough``
-Window slack, data at most 125 ps behind ``pclk_s``     +22.0           +52.6  +68.4           Release
-Window slack, data never ahead of ``pclk_s``            +41.2           +31.1  +24.3           Release
+``pclk`` to ``pclk_s``, rising edge                     88.4 to 90.4    —      49.8 to 50.8    ``apb-feedthrough``
+Forward, north pin to south pin, 53 signals             145.8 to 169.9  —      81.2 to 97.0    ``apb-feedthrough``
+``presetn`` to ``presetn_s``                            149.0 to 158.9  —      83.0 to 87.8    ``apb-feedthrough``
+Response OR, south pin to north pin, 34 signals         111.0 to 137.1  —      64.2 to 83.3    ``apb-feedthrough``
+Own response, ``pclk`` to north pin                     350.3 to 498.7  —      186.1 to 255.2  ``apb-stack``
+``pclk_s`` lead, least (at least 30)                    55.4            —      30.4            ``apb-feedthrough``
+``pclk_s`` lead, greatest (at most 100)                 81.6            —      47.3            ``apb-feedthrough``
+Window slack, data at most 125 ps behind ``pclk_s``     +28.0           +53.9  +69.0           Release
+Window slack, data never ahead of ``pclk_s``            +43.3           +31.3  +23.3           Release
 ======================================================  ==============  =====  ==============  ===================
 
-The least lead at SS comes from the rising edge of ``apb_n_psel[1]`` and the greatest
-from the falling edge of ``apb_n_pwdata[4]``. At FF they come from the rising edge of
-``apb_n_psel[1]`` and the falling edge of ``apb_n_pwdata[30]``. Since release 1.2 the
+The least lead at SS comes from the rising edge of ``apb_n_paddr[1]`` and the greatest
+from the falling edge of ``apb_n_paddr[11]``. At FF they come from the rising edge of
+``apb_n_psel[2]`` and the falling edge of ``apb_n_paddr[11]``. Since release 1.2 the
 ``pclk_s`` chain ends in an RVT output cell, which is slower by more at SS than at FF, so
 that the window keeps its setup slack at SS while the least lead at FF stays above 30 ps
-(run annex_sdd-16).
+(run annex_sdd-16). Since release 1.3 the first cell of every chain stands at its north
+pin, so that the driver outside sees a short port wire (run annex_sdd-19). That costs
+about 5 ps of lead at FF, which leaves the least lead 0.4 ps above its floor.
 
 3 Port budgets
 ==============
@@ -354,7 +356,7 @@ Clock     Corner  Reference pin                                      Early   Lat
 
 ``handoff-sdc`` times every port path of the sign-off's report in this way, at SS and
 FF in each mode, and holds each slack within 2 ps of the sign-off's. In the release run
-the 3,029 to 3,036 port paths of each mode and corner differ by at most 1.07 ps. The
+the 3,035 to 3,036 port paths of each mode and corner differ by at most 0.99 ps. The
 largest differences lie on the scan inputs that enter a tile directly, which the
 sign-off ends at the pin of the tile's Liberty view and the hand-off netlist times into
 the tile.
@@ -393,12 +395,12 @@ results for copy 7 are listed below.
 =================================================================  ======  ======
 Copy 7 at 100 MHz, ps                                              SS      FF
 =================================================================  ======  ======
-Read, response at the DSP after ``pclk`` (at most 5500)            2091.7  1213.3
-Read, earliest response at the DSP (at least 0)                    1588.8  890.8
-Write, lag of the inputs gathered over seven copies (at most 875)  635.4   355.8
-Write, setup slack of copy 7's input paths                         3848.2  4650.0
-Write, hold margin gathered over seven copies (at least 0)         +380.1  +214.6
-Write, hold slack of copy 7's input paths                          466.1   255.7
+Read, response at the DSP after ``pclk`` (at most 5500)            2139.1  1232.6
+Read, earliest response at the DSP (at least 0)                    1690.9  953.8
+Write, lag of the inputs gathered over seven copies (at most 875)  661.4   382.3
+Write, setup slack of copy 7's input paths                         4010.5  4679.9
+Write, hold margin gathered over seven copies (at least 0)         +329.3  +185.4
+Write, hold slack of copy 7's input paths                          407.6   227.0
 =================================================================  ======  ======
 
 4.2 Same-edge check of the feedthrough
@@ -550,9 +552,9 @@ of the DSP's own grid up to the M9 pins comes on top of the 3%.
 =======  ===================  ================  ================  ============
 Level    Share                VDD               VSS               Run
 =======  ===================  ================  ================  ============
-Tile     1.0% (7 mV)          0.133% (0.93 mV)  0.139% (0.97 mV)  Release
-Top      2.0% (14 mV)         1.184% (8.29 mV)  1.288% (9.01 mV)  Release
-Sum      3.0% (21 mV)         1.318%            1.426%            ``ir-sum``
+Tile     1.0% (7 mV)          0.209% (1.46 mV)  0.249% (1.74 mV)  Release
+Top      2.0% (14 mV)         1.184% (8.29 mV)  1.290% (9.03 mV)  Release
+Sum      3.0% (21 mV)         1.393%            1.538%            ``ir-sum``
 =======  ===================  ================  ================  ============
 
 6.3 Power at TT
@@ -677,7 +679,8 @@ Tile chain 0 and 1           Inside the  clk    1337 and      Chain 0 inverts,
                              tile               1338          chain 1 does not
 ===========================  ==========  =====  ============  ======================
 
-The macro holds 24,413 scan flops in all. The shift mode is timed at SS, TT and FF with
+The macro holds 24,413 scan flops on its chains, and 540 spare flops that are on none
+(section 1.5). The shift mode is timed at SS, TT and FF with
 the port budgets of section 3. Capture with ``scan_en`` at 0 is timed by the functional
 mode. The paths between ``clk`` and ``pclk`` have no hold check in either mode, so a
 capture should pulse one clock at a time.
@@ -686,7 +689,7 @@ capture should pulse one clock at a time.
 ================
 
 ``make handoff`` writes the views of the macro from the routed layouts of the release run
-(annex_sdd-13, sdd_tile-7). They are listed below.
+(annex_sdd-19, sdd_tile-8). They are listed below.
 
 ====================  =========================================================================
 View                  Contents
@@ -698,9 +701,10 @@ GDS                   Routed top with the tile's GDS (``annex_sdd.gds``), and th
                       alone (``sdd_tile.gds``). Both are streamed with each kit cell drawn once
                       and without time stamps. The kit has no SRAM layout, so the ten SRAMs
                       are empty cells.
-Netlist               Routed top and routed tile in one file, the SRAMs as instances
+Netlist               Routed top and routed tile in one file, the SRAMs as instances, the
+                      spare cells with their open outputs (section 1.5)
 Liberty, SS, TT, FF   Timing models, written one corner a session without driving cells. All
-                      5,988 port arcs lie within 2.0 ps at SS, 2.0 ps at TT and 2.0 ps at FF
+                      5,988 port arcs lie within 1.1 ps at SS, 0.7 ps at TT and 0.5 ps at FF
                       of the routed macro timed flat, against a limit of 10 ps
                       (``liberty-vs-layout``).
 SPEF, SS, TT, FF      Extracted parasitics of the top, and of the tile to be read into each of

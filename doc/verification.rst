@@ -22,12 +22,12 @@ simulator and the timer that the checks use are set in ``tools/checks.mk``.
 ---------------------
 
 The checks, their inputs and the data they were last run on are listed below. They ran
-in ``make signoff`` on a clean checkout of the release commit 1f85cab, on the routed tile
-sdd_tile-7 and the routed top annex_sdd-17, and the flat runs take both levels' netlists
+in ``make signoff`` on a clean checkout of the release commit 006f992, on the routed tile
+sdd_tile-8 and the routed top annex_sdd-19, and the flat runs take both levels' netlists
 and parasitics from the sign-off's export of these layouts in that run's whole runs.
 
 =================  ==============================  =======================  ============================================
-Check              Reads                           Target                   Status at release 1.2
+Check              Reads                           Target                   Status at release 1.3
 =================  ==============================  =======================  ============================================
 Scan shift         Netlists written from both      ``scan-shift``           Passed: tile chains of 1337 and 1338 flops,
                    levels' databases                                        top chains of 1519 to 1521 flops and the APB
@@ -35,25 +35,25 @@ Scan shift         Netlists written from both      ``scan-shift``           Pass
 Reset to known     RTL of the macro and its tiles  ``reset-x``              Passed: 2437 ``clk`` cycles with 1974 output
 outputs                                                                     beats and 227 ``pclk`` cycles with 35
                                                                             answers, no unknown control output (seed 1)
-SLVT share         Final DEF of both levels        ``slvt-share``           Passed: 0.78% of 193,365 cells (tile 0.86%,
+SLVT share         Final DEF of both levels        ``slvt-share``           Passed: 0.36% of 200,280 cells (tile 0.39%,
                                                                             top 0)
-Clock tree         Routed netlists and parasitics  ``clock-tree``           Passed: insertion 379.2 ps (SS) and 231.7 ps
-                   of both levels, flat                                     (FF), skew 25.2 ps (SS) and 15.1 ps (FF)
-                                                                            over 24,337 clock pins
-Flat timing        Routed netlists and parasitics  ``flat-timing``          Passed in both modes: setup +21.9 ps (SS, an
-                   of both levels, flat, both                               APB feedthrough), hold +32.0 ps (SS) and
-                   modes                                                    +10.0 ps (FF)
-Tile utilization   Final DEF of both levels, tile  ``tile-channels``        Passed: tile 52.62%, widest channel 9.72 um
+Clock tree         Routed netlists and parasitics  ``clock-tree``           Passed: insertion 389.1 ps (SS) and 237.2 ps
+                   of both levels, flat                                     (FF), skew 35.7 ps (SS) and 20.4 ps (FF)
+                                                                            over 24,851 clock pins
+Flat timing        Routed netlists and parasitics  ``flat-timing``          Passed in both modes: setup +28.0 ps (SS, an
+                   of both levels, flat, both                               APB feedthrough), hold +40.4 ps (SS) and
+                   modes                                                    +11.9 ps (FF)
+Tile utilization   Final DEF of both levels, tile  ``tile-channels``        Passed: tile 53.82%, widest channel 9.72 um
 and channels       abstract
-APB feedthrough    Top netlist and parasitics,     ``apb-feedthrough``      Passed: slowest forward path 166.3 ps,
-                   flat                                                     response OR 128.8 ps and ``pclk_s`` 82.0 ps
-                                                                            (SS). ``pclk_s`` leads by 60.4 to 86.2 ps
-                                                                            (SS) and 33.5 to 49.3 ps (FF), each at the
+APB feedthrough    Top netlist and parasitics,     ``apb-feedthrough``      Passed: slowest forward path 169.9 ps,
+                   flat                                                     response OR 137.1 ps and ``pclk_s`` 90.4 ps
+                                                                            (SS). ``pclk_s`` leads by 55.4 to 81.6 ps
+                                                                            (SS) and 30.4 to 47.3 ps (FF), each at the
                                                                             worse edge
-APB stack          Arc tables of the feedthrough   ``apb-stack``            Passed: read of copy 7 at the DSP 2091.7 ps
+APB stack          Arc tables of the feedthrough   ``apb-stack``            Passed: read of copy 7 at the DSP 2139.1 ps
                    check                                                    after ``pclk`` (SS). Write at copy 7 with
-                                                                            setup slack 3848.2 ps (SS) and hold slack
-                                                                            255.7 ps (FF)
+                                                                            setup slack 4010.5 ps (SS) and hold slack
+                                                                            227.0 ps (FF)
 LEF abutment       Abstract written from the       ``lef-abutment``         Passed: 90 south pins meet their north twins
                    top's database
 Keep-out           Final DEF of the top and its    ``keepout``              Passed: no cell, pin, wire or via below M6
@@ -61,23 +61,28 @@ Keep-out           Final DEF of the top and its    ``keepout``              Pass
                                                                             closed on M6 to M9
 Keep-out route     Kit LEFs and the abstract, in   ``keepout-route``        Passed: monitor placed legally, routed on M4
                    OpenROAD                                                 with 0 violations (23.95 um)
-IR sum             Both levels' sign-off reports   ``ir-sum``               Passed: VDD 1.318% (tile 0.133%, top
-                                                                            1.184%), VSS 1.426% (0.139% and 1.288%),
+IR sum             Both levels' sign-off reports   ``ir-sum``               Passed: VDD 1.393% (tile 0.209%, top
+                                                                            1.184%), VSS 1.538% (0.249% and 1.290%),
                                                                             limit 3%
 Timing views       Macro views written from the    ``liberty-vs-layout``    Passed: 5988 arcs at each corner, largest
-                   routed top, flat port timing                             difference 2.0 ps at SS, TT and FF
+                   routed top, flat port timing                             difference 1.1 ps (SS), 0.7 ps (TT) and
+                                                                            0.5 ps (FF)
 Tile GDS           GDS of both levels              ``tile-gds``             Passed: 8 tiles, each equal to the tile's
-                                                                            own GDS (830 taps, 285,717 placements, every
+                                                                            own GDS (830 taps, 292,545 placements, every
                                                                             drawn layer)
 Hand-off views     build/handoff and the           ``handoff-manifest``     Passed: 21 views, each of the size and
                    committed manifest                                       SHA-256 in release/MANIFEST, and six
                                                                             constraint files that read no other file
-Hand-off           Hand-off views and the kit's    ``handoff-sdc``          Passed: 3,029 to 3,036 port paths in each
-constraints        Liberty, in OpenSTA, against                             mode at SS and FF, largest difference 1.07
+Hand-off           Hand-off views and the kit's    ``handoff-sdc``          Passed: 3,035 to 3,036 port paths in each
+constraints        Liberty, in OpenSTA, against                             mode at SS and FF, largest difference 0.99
                    the sign-off's timing report                             ps
-Power by class     The top's final DEF, synthesis  ``power-classes``        Passed: 15.169 mW of the top's own at TT
-                   netlist and the sign-off's                               over 78,922 instances, equal to the
+Power by class     The top's final DEF, synthesis  ``power-classes``        Passed: 16.238 mW of the top's own at TT
+                   netlist and the sign-off's                               over 78,039 instances, equal to the
                    instance power table                                     sign-off's power_mw less macro_power_mw
+Spare reach        Final DEF of both levels        ``spare-reach``          Passed: 25 and 70 clusters of 17 cells,
+                                                                            farthest register 14.81 um (tile) and
+                                                                            13.98 um (top), farthest SRAM input pin
+                                                                            25.02 um
 =================  ==============================  =======================  ============================================
 
 The checks take their inputs from the make variables below, whose defaults point at the
