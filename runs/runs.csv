@@ -36,3 +36,4 @@ sdd_tile-8,sdd_tile,signoff,35.7,0,13.7,0,0,2964.4,22558,spare clusters and hold
 annex_sdd-18,annex_sdd,signoff-partial,20.1,0,10.9,,0,69155.9,19700,spare clusters; own power 15.43 mW; four classes lose margin under the crosstalk bound
 annex_sdd-19,annex_sdd,signoff-partial,28.0,0,12.0,,0,69155.9,19816,bus repeaters sized for crosstalk, feedthrough first cells at the pins, SRAM inputs to 45 ps of hold, router seed 2; own power 16.24 mW
 sdd_tile-eco-trial,sdd_tile,signoff,35.7,0,13.7,0,0,2964.4,22558,two spare inverters in series into one net by metal only; 4 nets rerouted; SIGNOFF PASS with frozen and equiv
+annex_sdd-19,annex_sdd,signoff,28.0,0,12.0,,0,69155.9,19816,release 1.3: make signoff on a clean clone of 006f992 with --record; sdd_tile-8 SIGNOFF PASS 27 checks and annex_sdd-19 30; --release SIGNOFF PASS 28 and 31; own power 16.24 mW; 18 own checks pass

@@ -511,12 +511,17 @@ def main():
     parser.add_argument("--gds", help="the level's GDS as its configuration names it: every run and draw must have read these bytes")
     parser.add_argument("--draws", action="append", default=[], metavar="FOLDER",
                         help="draws of scripts/drc_draw.py, as candidates that are not checked; once per folder")
+    parser.add_argument("--recorded", type=int, action="append", default=[], metavar="SEED",
+                        help="a seed whose whole DRC run passed on this GDS as the project's records give, but whose "
+                             "folder is gone: its windows are taken from its draw; once per seed")
     parser.add_argument("--pick", type=int, help="choose at most this many drawn seeds")
     parser.add_argument("--target", type=int, help="choose drawn seeds until this many required windows are checked")
     parser.add_argument("folders", nargs="*")
     args = parser.parse_args()
     if args.draws and not args.gds:
         parser.error("--draws needs --gds")
+    if args.recorded and not args.draws:
+        parser.error("--recorded needs --draws")
     if (args.pick is not None or args.target is not None) and not args.draws:
         parser.error("--pick and --target need --draws")
 
@@ -616,6 +621,17 @@ def main():
         print(f"draw s{seed}: {len(windows)} windows, {len(windows - checked)} not checked"
               + (f", the same as {', '.join(same)}" if same else ""))
 
+    # Runs whose folders are gone: each one's windows are those that its
+    # seed draws on the same GDS, since the draw is the run's own sample
+    for seed in args.recorded:
+        if seed not in reach:
+            result(False, f"recorded s{seed}", "no draw of this seed on this GDS; not counted")
+            continue
+        new = reach[seed] - checked
+        checked |= reach[seed]
+        result(True, f"recorded s{seed}", f"{len(reach[seed])} windows (recorded run, windows from its draw), "
+               f"{len(new)} not checked before, {len(checked)} of {total} in all")
+
     every = {(column, row) for column in range(columns) for row in range(rows)}
     print(f"windows checked: {len(checked)} of {total} ({columns} x {rows} of "
           f"{width / columns:.3f} x {height / rows:.3f} um)")
@@ -656,7 +672,7 @@ def main():
         required_columns = f"{'new required':>14}{'required':>10}" if classes else ""
         print(f"{'pick':<6}{'seed':>6}{required_columns}{'new windows':>13}{'windows':>9}")
         while (args.pick is None or len(chosen) < args.pick) and (args.target is None or len(routed & covered) < args.target):
-            candidates = [seed for seed in reach if seed not in chosen]
+            candidates = [seed for seed in reach if seed not in chosen and seed not in args.recorded]
             if not candidates:
                 break
             best = max(candidates, key=lambda seed: (len((reach[seed] & routed) - covered), len(reach[seed] - covered), -seed))
