@@ -266,12 +266,12 @@ Target                       Bad input                                          
 ``spare-reach-fault``        Tile DEF with one spare flop taken out of its cluster              ``spare_reach/clusters``
 ===========================  =================================================================  =====================================
 
-Each fault case was seen to fail as required in the release build (``make
-own-checks-faults`` after ``make signoff`` and ``make signoff-release`` on a clean
-checkout of commit 1f85cab, 17 of 17 targets and their 20 cases in 615 s), on whose
-data every check passes. With the heavy tile parasitics, for example, the flat
-insertion at SS grew from 379.2 to 972.3 ps against its limit of 595 ps, and the worst
-setup slack from +21.9 to -3508.4 ps.
+Each fault case was seen to fail as required at release 1.3 (``make own-checks-faults``
+after ``make signoff``, 18 of 18 targets and their 21 cases in 366 s), in a build whose
+layouts have the bytes of the release build of commit 006f992 and on whose data every
+check passes. With the heavy tile parasitics, for example, the flat insertion at SS grew
+from 389.1 to 962.5 ps against its limit of 595 ps, and the worst setup slack from +28.0
+to -3318.1 ps.
 
 2 Surviving mutants
 ===================

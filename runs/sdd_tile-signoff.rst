@@ -228,3 +228,96 @@ The release run, in its own folder, took about 19 min::
 
 The tile's DRC windows were not run with further seeds at this release.
 All 64 were checked on the same layout (sections 4, 5 and 8).
+
+10. Release 1.3
+---------------
+
+Release 1.3 adds the spare clusters to the tile and its hold repair on
+global routes (sdd_tile-8). A clean clone of the release commit 006f992,
+with an empty build folder, ran ``make signoff`` and then ``make
+signoff-release`` with 7 jobs. The tile gave the DEF and GDS of
+sdd_tile-8 in the development build byte for byte (GDS SHA-256
+b76a05c2...). The record run took about 22 min and gave SIGNOFF PASS
+with 27 checks::
+
+    PASS  slack        30 of 30 items passed, 134 s
+    PASS  equiv        5 of 5 items passed, 143 s
+    PASS  lvs          7 of 7 items passed, 152 s
+    PASS  drc          3 of 3 items passed, 1096 s
+    PASS  mutants      2 of 2 items passed, 1290 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS sdd_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The tile's rows of ``runs/signoff.csv`` changed as below.
+
+=================  ============  ============
+Figure             Release 1.2   Release 1.3
+=================  ============  ============
+cell_area_um2      2898.04       2964.38
+power_mw           3.04607       3.14831
+setup_slack_ns     0.044623      0.035705
+hold_slack_ns      0.01          0.013723
+wire_length_um     113,846       115,937
+=================  ============  ============
+
+The release run, in its own folder, passed every check again, the
+record check comparing 17 figures with the rows just written::
+
+    PASS  drc          3 of 3 items passed, 1135 s
+    PASS  mutants      2 of 2 items passed, 1418 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS sdd_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+11. DRC windows of release 1.3
+------------------------------
+
+The tile's GDS is new at release 1.3, so the windows of earlier releases
+no longer count. Seeds were chosen by drawing first with
+scripts/drc_draw.py, which starts the sign-off's DRC for a seed, records
+the windows that its clips cover once all are written and stops it
+before the deck. Seeds 0 to 18 and 41 to 206 were drawn on the same GDS,
+185 draws, and scripts/drc_windows.py picked the seeds that added the
+most windows. Only seed 126 of the 185 drew window (5, 0). The chosen
+seeds were run whole, at 3 jobs each, in a copy of the development build
+whose files are linked to the same bytes::
+
+    signoff run signoff/sdd_tile.toml --only drc --seed N -j 3 --out build/signoff/sdd_tile.drc-sN
+
+Every run passed with 0 markers judged and 10,820 to 11,562 markers in
+the 9 rules that stock blocks break too.
+
+==============================  ========  ===========  ================
+Run                             Time      New windows  Checked in all
+==============================  ========  ===========  ================
+Release record run (seed 0)     18.3 min  36           36
+Seed 10                         18.7 min  15           51
+Seed 14                         16.0 min  8            59
+Seed 16                         15.4 min  3            62
+Seed 9                          32.1 min  1            63
+Seed 126                        22.6 min  1            64
+==============================  ========  ===========  ================
+
+So all 64 windows of the tile's release GDS were checked, none with a
+marker judged. The release run drew seed 0 again and added none.
+
+The machine that made these runs was shut down, and their folders went
+with its build. The layouts were built again from the files of commit
+3cae40e, whose layout inputs are those of 006f992, and the tile's GDS came
+out with the same bytes (SHA-256 b76a05c2...). A second ``make signoff``
+and the five seeds above were run again there, the seeds side by side at
+2 jobs each, in 11.6 to 12.1 min. ``scripts/drc_windows.py`` on the six
+reports gave the same windows as before::
+
+    python3 scripts/drc_windows.py --gds build/sdd_tile/results/asap7/sdd_tile/base/6_final.gds \
+      --width 76.68 --height 76.68 build/signoff/sdd_tile build/signoff/sdd_tile.drc-s{10,14,16,9,126}
+
+    PASS build/signoff/sdd_tile: 36 windows (reports), 36 not checked before, 36 of 64 in all
+    PASS build/signoff/sdd_tile.drc-s10: 36 windows (reports), 15 not checked before, 51 of 64 in all
+    PASS build/signoff/sdd_tile.drc-s14: 36 windows (reports), 8 not checked before, 59 of 64 in all
+    PASS build/signoff/sdd_tile.drc-s16: 36 windows (reports), 3 not checked before, 62 of 64 in all
+    PASS build/signoff/sdd_tile.drc-s9: 36 windows (reports), 1 not checked before, 63 of 64 in all
+    PASS build/signoff/sdd_tile.drc-s126: 36 windows (reports), 1 not checked before, 64 of 64 in all
+    windows checked: 64 of 64 (8 x 8 of 9.585 x 9.585 um)
+
+Each run passed with 0 markers judged and 10,820 to 11,562 markers in
+the rules that stock blocks break too.
