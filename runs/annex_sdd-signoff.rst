@@ -401,3 +401,219 @@ three of the column channels, fifteen in the SRAM region and thirty over
 the tiles' edges. More seeds, or a draw that picks them first, are
 needed to reach the coverage of release 1.1; this was not done at this
 release.
+
+10. Release 1.3
+---------------
+
+Release 1.3 adds spare clusters to both levels and sizes the top's bus
+repeaters, feedthrough inputs and SRAM input hold for the crosstalk bound
+(runs sdd_tile-8, annex_sdd-18 and annex_sdd-19). A clean clone of the
+release commit 006f992, with an empty build folder, ran ``make
+signoff`` in 96 min (exit 0) and then ``make signoff-release`` in
+78 min, once each, with 7 jobs. The top's DEF and GDS came out with
+the same bytes as annex_sdd-19 in the development build (GDS SHA-256
+c40eb5bd...), and every hand-off view equalled release/MANIFEST (21 of
+21). The record run took 43 min and gave SIGNOFF PASS with 30 checks::
+
+    PASS  rebuilt      12 of 12 items passed, 8 s
+    PASS  equiv        6 of 6 items passed, 202 s
+    PASS  slack        42 of 42 items passed, 232 s
+    PASS  lvs          7 of 7 items passed, 421 s
+    PASS  power        4 of 4 items passed, 970 s
+    PASS  ir           2 of 2 items passed, 1417 s
+    PASS  mutants      2 of 2 items passed, 2553 s
+    PASS  drc          3 of 3 items passed, 2595 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS annex_sdd: 30 passed; not applicable: frozen, antenna, faults, record
+    figures: ... power_mw=120.05 period_ns=0.941 setup_slack_ns=0.027953 hold_slack_ns=0.012045 ... top_own_power_mw=16.238
+
+The top's rows of ``runs/signoff.csv`` changed as below.
+
+=====================  ============  ============
+Figure                 Release 1.2   Release 1.3
+=====================  ============  ============
+power_mw               118.158       120.048
+top_own_power_mw       15.1688       16.2381
+cell_area_um2          2243.12       2615.93
+setup_slack_ns         0.021958      0.027953
+hold_slack_ns          0.01093       0.012045
+synth_cells            7638          7530
+wire_length_um         617,802       627,107
+=====================  ============  ============
+
+The top's synthesis reads the tile's slow Liberty, so the new tile gave
+108 fewer cells there. ``make signoff-release`` then ran each level with
+``--release`` in its own folder::
+
+    sdd_tile, 23.6 min:
+    PASS  drc          3 of 3 items passed, 1135 s
+    PASS  mutants      2 of 2 items passed, 1418 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS sdd_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+    annex_sdd:
+    PASS  drc          3 of 3 items passed, 2974 s
+    PASS  mutants      2 of 2 items passed, 3220 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS annex_sdd: 31 passed; not applicable: frozen, antenna, faults
+
+The 18 own checks of ``make signoff`` passed, the new ``spare-reach``
+among them, and ``make own-checks-faults`` in the same build did not finish before that machine was shut down. Its build went with it; the layouts were built again from the files of commit 3cae40e, whose layout inputs are those of 006f992, to the same bytes (GDS SHA-256 c40eb5bd... and b76a05c2...), and a second ``make signoff`` in that build gave SIGNOFF PASS with 27 and 30 checks and all 18 own checks in 76 min. ``make own-checks-faults`` then passed there, each of the 21 fault cases of the 18 targets rejected, in 366 s.
+``make power-classes-check`` and ``make cell-census-check`` found the
+tables of the integration notes (section 6.3) and of the specification
+(section 15.1) equal to those generated from the development build,
+whose layouts have the same bytes.
+
+11. DRC windows of release 1.3
+------------------------------
+
+The top's GDS is new at release 1.3 (SHA-256 c40eb5bd...), so the windows
+of section 9 no longer count. Seeds were chosen by drawing first with
+scripts/drc_draw.py, which starts the sign-off's DRC for a seed, records
+the windows that its clips cover once all are written and stops it
+before the deck. Seeds 0 to 24 were drawn on the release GDS, at about
+5 min a draw on one core, and scripts/drc_windows.py picked, one at a
+time, the seed that added the most required windows not yet checked.
+The picked seeds were run whole in a copy of the development build whose
+files are linked to the same bytes::
+
+    signoff run signoff/annex_sdd.toml --only drc --seed N -j 3 --out build/signoff/annex_sdd.drc-sN
+
+Every run passed with 0 markers judged and 88,393 to 89,992 markers in
+the rules that stock blocks break too.
+
+=============================  ========  ============  ================  ==============
+Run                            Time      New required  Required checked  All checked
+=============================  ========  ============  ================  ==============
+Release record run (seed 0)    43.2 min  116           116               143
+Seed 3                         48.2 min  63            179               224
+Seed 23                        69.9 min  42            221               283
+Seed 9                         70.5 min  31            252               336
+=============================  ========  ============  ================  ==============
+
+Over the four runs 336 of the 714 windows were checked, none with a
+marker judged, and 252 of the 353 windows that hold top-level cells or
+wires below M6, against the target of 340. On this GDS 353 windows hold
+top-level cells or wires below M6, four more than at release 1.2. The
+windows by class are listed below.
+
+==============  =======  =======  ==============  =======  ===============  =======
+Class           Windows  Checked  Cells or wires  Checked  Grid vias only   Checked
+==============  =======  =======  ==============  =======  ===============  =======
+Keep-out        4        0        3               0        0                0
+East pins       15       10       15              10       0                0
+West pins       17       17       17              17       0                0
+Row channel     34       30       34              30       0                0
+Column channel  80       72       80              72       0                0
+SRAM region     100      65       100             65       0                0
+Tile footprint  464      142      104             58       360              84
+All             714      336      353             252      360              84
+==============  =======  =======  ==============  =======  ===============  =======
+
+Seeds 16, 13 and 4, the next three picks, were started on the same GDS
+and stopped after about 12 min, with 4 to 6 of their 143 windows done,
+to leave the cores to the release run. They are not counted. Each top
+seed took 48 to 70 min on a machine shared with the release run, so the
+picks that would have reached 338 of the 353 (21 more seeds) did not
+fit. Even all 25 drawn seeds reach only 338: no seed from 0 to 24 draws
+the 15 required windows below.
+
+==============  =====================================================================
+Class           Windows that no drawn seed reaches
+==============  =====================================================================
+Keep-out        (41, 15)
+SRAM region     (36, 1), (36, 2)
+Tile footprint  (3, 16), (4, 0), (5, 0), (5, 16), (6, 0), (6, 9), (8, 0), (8, 3),
+                (8, 11), (8, 13), (29, 0), (30, 0)
+==============  =====================================================================
+
+The 101 required windows left unchecked are listed by
+``scripts/drc_windows.py`` with the command below, run from the
+project's root on the release build. Most lie at the die's edges, over
+the SRAMs and at the tiles' edges, where the draw, which favours the
+windows with the most signal wires, seldom goes::
+
+    python3 scripts/drc_windows.py --def build/annex_sdd/results/asap7/annex_sdd/base/6_final.def \
+      --lef <technology, cell, SRAM and tile LEFs> --gds build/annex_sdd/results/asap7/annex_sdd/base/6_final.gds \
+      --draws DRAWS/top --target 340 build/signoff/annex_sdd build/signoff/annex_sdd.drc-s3 \
+      build/signoff/annex_sdd.drc-s23 build/signoff/annex_sdd.drc-s9
+
+12. DRC windows of release 1.3, second round
+--------------------------------------------
+
+The machine of section 11 was shut down, and its build and run folders
+went with it. The layouts were built again from the files of commit
+3cae40e, whose layout inputs are those of 006f992, and the top's GDS came
+out with the same bytes (SHA-256 c40eb5bd...). A second ``make signoff``
+there gave SIGNOFF PASS with 27 and 30 checks, its record run drawing
+seed 0 again. Seeds 0, 3, 9, 23 and 25 to 219 were drawn on that GDS,
+199 draws at about 110 s each to the clips on one core, 6 or 8 side by
+side. The draws of seeds 0, 3, 23 and 9 give the window counts of their
+runs in section 11 exactly (143, 224, 283 and 336 windows, 252 of them
+required), so a draw is the sample that its run checks.
+``scripts/drc_windows.py`` picked seeds 43 and 37 from the first 40
+draws, then 80, 91, 145, 95, 149, 55 and 190 to pass the target of 340,
+then 86, 35, 106, 77, 87 and 122 to reach every required window. Seeds
+3, 23 and 9 were run again, so that every window counted has a report in
+this build. Each run was::
+
+    signoff run signoff/annex_sdd.toml --only drc --seed N -j J --out build/signoff/annex_sdd.drc-sN
+
+with J = 2 (27 to 32 min) or 1 (54 to 56 min), several side by side, and
+each passed with 0 markers judged and 86,019 to 92,418 markers in the
+rules that stock blocks break too. The windows of the 19 reports, in the
+order they were counted (the command of section 11, with the draws and
+these folders)::
+
+    PASS build/signoff/annex_sdd: 143 windows (reports), 143 not checked before, 143 of 714 in all
+    PASS build/signoff/annex_sdd.drc-s43: 143 windows (reports), 89 not checked before, 232 of 714 in all
+    PASS build/signoff/annex_sdd.drc-s37: 143 windows (reports), 57 not checked before, 289 of 714 in all
+    PASS build/signoff/annex_sdd.drc-s80: 143 windows (reports), 49 not checked before, 338 of 714 in all
+    PASS build/signoff/annex_sdd.drc-s91: 143 windows (reports), 39 not checked before, 377 of 714 in all
+    PASS build/signoff/annex_sdd.drc-s145: 143 windows (reports), 32 not checked before, 409 of 714 in all
+    PASS build/signoff/annex_sdd.drc-s95: 143 windows (reports), 32 not checked before, 441 of 714 in all
+    PASS build/signoff/annex_sdd.drc-s149: 143 windows (reports), 24 not checked before, 465 of 714 in all
+    PASS build/signoff/annex_sdd.drc-s55: 143 windows (reports), 23 not checked before, 488 of 714 in all
+    PASS build/signoff/annex_sdd.drc-s190: 143 windows (reports), 19 not checked before, 507 of 714 in all
+    PASS build/signoff/annex_sdd.drc-s3: 143 windows (reports), 17 not checked before, 524 of 714 in all
+    PASS build/signoff/annex_sdd.drc-s23: 143 windows (reports), 17 not checked before, 541 of 714 in all
+    PASS build/signoff/annex_sdd.drc-s9: 143 windows (reports), 17 not checked before, 558 of 714 in all
+    PASS build/signoff/annex_sdd.drc-s86: 143 windows (reports), 12 not checked before, 570 of 714 in all
+    PASS build/signoff/annex_sdd.drc-s35: 143 windows (reports), 11 not checked before, 581 of 714 in all
+    PASS build/signoff/annex_sdd.drc-s106: 143 windows (reports), 10 not checked before, 591 of 714 in all
+    PASS build/signoff/annex_sdd.drc-s77: 143 windows (reports), 11 not checked before, 602 of 714 in all
+    PASS build/signoff/annex_sdd.drc-s87: 143 windows (reports), 10 not checked before, 612 of 714 in all
+    PASS build/signoff/annex_sdd.drc-s122: 143 windows (reports), 8 not checked before, 620 of 714 in all
+    windows checked: 620 of 714 (42 x 17 of 9.900 x 9.784 um)
+
+    class             windows  checked  cells or wires  checked  grid vias only  checked
+    keep-out                4        3               3        3               0        0
+    east-pins              15       15              15       15               0        0
+    west-pins              17       17              17       17               0        0
+    row-channel            34       34              34       34               0        0
+    column-channel         80       80              80       80               0        0
+    sram                  100      100             100      100               0        0
+    tile                  464      371             104      104             360      267
+    all                   714      620             353      353             360      267
+
+So all 353 windows that hold top-level cells or wires below M6 were
+checked on the release GDS, against the target of 340, and 620 of the
+714, none with a marker judged. Of the 94 windows that no run checked,
+93 lie over tiles and hold nothing of the top but the grid's vias from M6
+down to the tiles' straps (listed below), and one is the window of the
+keep-out that holds nothing of the top. Each of the 94 is drawn by at
+least one seed of the 199.
+
+    required windows not checked, with grid vias only: 93
+      tile            (2,1) (2,2) (2,3) (3,12) (3,13) (3,15) (4,2) (4,3) (4,5) (4,7) (4,12) (4,13)
+                      (4,14) (5,1) (5,11) (6,11) (6,12) (6,13) (6,14) (6,15) (7,1) (7,3) (7,10) (7,11)
+                      (7,13) (7,15) (10,15) (11,3) (11,5) (11,13) (11,15) (12,6) (12,12) (12,14) (13,2) (13,3)
+                      (13,4) (14,1) (14,3) (15,2) (15,3) (16,2) (19,3) (19,5) (20,14) (21,14) (21,15) (22,14)
+                      (23,10) (24,14) (25,6) (25,14) (28,1) (28,2) (28,7) (29,1) (29,2) (29,3) (29,4) (29,5)
+                      (29,6) (29,7) (29,10) (29,11) (29,15) (30,1) (30,4) (30,7) (30,11) (31,1) (31,2) (31,3)
+                      (31,11) (31,12) (31,13) (31,14) (31,15) (32,4) (32,6) (32,11) (32,14) (33,3) (33,6) (33,7)
+                      (33,12) (33,14) (33,15) (34,4) (34,7) (34,10) (34,11) (34,13) (34,15)
+    

@@ -15,50 +15,169 @@ place it in [doc/integration.rst](doc/integration.rst).
 
 ![annex_sdd layout](doc/pictures/annex_sdd.png)
 
-**Status: release 1.2, signed off.** Both levels give SIGNOFF PASS from
-one `make signoff` on a clean checkout of commit 1f85cab: `sdd_tile` with
-27 checks and `annex_sdd` with 30, each with `--record`, and again from
-`make signoff-release` with `--release` (28 and 31 checks, the record check
-included). The top's own cells draw 15.17 mW at TT, against the goal of
-17.0 mW and 24.14 mW at release 1.1. All 17 own checks pass on that build,
-and each fails on its fault case (20 cases of 17 targets). Nothing stands
-in `signoff/pending`. The RTL is frozen at commit f8b4c7b and the tile is as at release 1.0. Every figure below
-comes from that run (layouts sdd_tile-7 and annex_sdd-17) unless its row
-names another.
+**Status: release 1.3, signed off.** Both levels give SIGNOFF PASS from one `make signoff` on a
+clean checkout of commit 006f992: `sdd_tile` with 27 checks and `annex_sdd`
+with 30, each with `--record`, and again from `make signoff-release` with
+`--release` (28 and 31 checks, the record check included). Release 1.3 adds
+spare cells to both levels, with a trial metal-only change that gives
+SIGNOFF PASS with its frozen check, and a crosstalk bound, under which every
+net class of the top keeps its margin. The top's own cells draw 16.24 mW at
+TT against the goal of 17.0 mW. All 18 own checks pass on that build, and
+each fails on its fault case (21 cases of 18 targets, `make
+own-checks-faults` in a build of the same layout bytes). The tile was
+checked by DRC on all 64 of its windows, the top on 353 of the 353
+windows that hold top-level cells or wires below M6, against the target of
+340, and on 620 of all 714 (section Release 1.3).
+Nothing stands in `signoff/pending`. The RTL is frozen at commit f8b4c7b.
+Every figure below comes from that run (layouts sdd_tile-8 and annex_sdd-19)
+unless its row names another.
 
 ## Targets and results
 
 The table below sets each target of the specification against the figure
-measured in the release 1.2 run (section Release 1.2) and the check that
-made it. The layouts are sdd_tile-7 and annex_sdd-17, rebuilt from a clean
+measured in the release 1.3 run (section Release 1.3) and the check that
+made it. The layouts are sdd_tile-8 and annex_sdd-19, rebuilt from a clean
 checkout of the release commit.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
 | Throughput | 272 Gb/s coded at least | 272.05 Gb/s | bench `test=workload` |
 | Decode latency, same in bypass | 28 cycles at most | 22 cycles in every run | bench, goals |
-| Core clock, setup at SS with 5% OCV | 941 ps | tile +44.6 ps, top +22.0 ps (feedthrough window; registers +159.0 ps), flat +21.9 ps | sign-off, `flat-timing` |
-| Hold at SS and FF | met | tile +10.0 ps (FF), top +10.9 ps (FF), flat +32.0 ps (SS) and +10.0 ps (FF) | sign-off, `flat-timing` |
-| Clock insertion, clk pin to any flop | 595 ps at most | 379.2 ps (SS), 231.7 ps (FF) | `clock-tree` |
-| Clock skew, flat | 100 ps at most | 25.2 ps (SS), 15.1 ps (FF) | `clock-tree` |
-| Tile utilization | 52% | 52.6% | sign-off, `tile-channels` |
+| Core clock, setup at SS with 5% OCV | 941 ps | tile +35.7 ps, top +28.0 ps (feedthrough window), flat +28.0 ps | sign-off, `flat-timing` |
+| Hold at SS and FF | met | tile +13.7 ps (FF), top +12.0 ps (FF), flat +40.4 ps (SS) and +11.9 ps (FF) | sign-off, `flat-timing` |
+| Clock insertion, clk pin to any flop | 595 ps at most | 389.1 ps (SS), 237.2 ps (FF) | `clock-tree` |
+| Clock skew, flat | 100 ps at most | 35.7 ps (SS), 20.4 ps (FF) | `clock-tree` |
+| Tile utilization | 52% | 53.8% with the spare cells | sign-off, `tile-channels` |
 | Channels between tiles | 10 um at most | 9.72 um | `tile-channels` |
 | Outline | 415.8 x 166.32 um (2.5 : 1), tile 76.68 x 76.68 um | as targeted, pin order file unchanged | sign-off goals, `handoff-manifest` |
-| SLVT share of all cells | 25% at most | 0.78% of 193,365 cells | `slvt-share` |
-| APB feedthrough per copy | 0.8 ns at most (design target 0.3 ns) | 166.3 ps forward, 128.8 ps response, pclk_s 82.0 ps (SS), at the worse edge | `apb-feedthrough` |
-| Lead of pclk_s over the forward APB outputs, worse edge of each | 30 to 100 ps | 60.4 to 86.2 ps (SS), 33.5 to 49.3 ps (FF) | `apb-feedthrough` |
-| Eight stacked copies at 100 MHz | read within 5.5 ns, hold met | read at 2.09 ns (SS), write hold +255.7 ps (FF) | `apb-stack` |
-| Static IR drop, both levels added | 3% per rail at most | VDD 1.32% (tile 0.13% + top 1.18%), VSS 1.43% (0.14% + 1.29%) | sign-off, `ir-sum` |
-| Liberty models against the routed macro | within 10 ps at SS, TT, FF | 2.0 ps at each corner | `liberty-vs-layout` |
-| Hand-off constraints against the sign-off, plain OpenSTA | port slacks within 2 ps at SS and FF, each mode | 1.07 ps largest over 3,029 to 3,036 port paths | `handoff-sdc` |
+| SLVT share of all cells | 25% at most | 0.36% of 200,280 cells | `slvt-share` |
+| APB feedthrough per copy | 0.8 ns at most (design target 0.3 ns) | 169.9 ps forward, 137.1 ps response, pclk_s 90.4 ps (SS), at the worse edge | `apb-feedthrough` |
+| Lead of pclk_s over the forward APB outputs, worse edge of each | 30 to 100 ps | 55.4 to 81.6 ps (SS), 30.4 to 47.3 ps (FF) | `apb-feedthrough` |
+| Eight stacked copies at 100 MHz | read within 5.5 ns, hold met | read at 2.14 ns (SS), write hold +227.0 ps (FF) | `apb-stack` |
+| Static IR drop, both levels added | 3% per rail at most | VDD 1.39% (tile 0.21% + top 1.18%), VSS 1.54% (0.25% + 1.29%) | sign-off, `ir-sum` |
+| Liberty models against the routed macro | within 10 ps at SS, TT, FF | 1.1 ps (SS), 0.7 ps (TT), 0.5 ps (FF) | `liberty-vs-layout` |
+| Hand-off constraints against the sign-off, plain OpenSTA | port slacks within 2 ps at SS and FF, each mode | 0.99 ps largest over 3,035 to 3,036 port paths | `handoff-sdc` |
 | Monitor keep-out, 15 x 15 um north-east | no cell, no routing below M6 | none in the layout or the abstract; monitor placed and routed on M4 | `keepout`, `keepout-route` |
-| DRC | no marker | 0 judged in every window run: tile 64 of 64 windows, top 470 of 714 (293 of the 349 with top-level cells or wires below M6) | sign-off and seeded DRC runs |
+| DRC | no marker | 0 judged in every window run: tile 64 of 64 windows, top 620 of 714 (353 of the 353 with top-level cells or wires below M6, target 340) | sign-off and seeded DRC runs |
+| Spare cells, reach of a patch net | every register within 16 um of a cluster (own plan) | 14.8 um (tile), 14.0 um (top), SRAM input pins 25.0 um (plan 31 um) | `spare-reach` |
+| Trial metal-only ECO on the tile | SIGNOFF PASS with frozen and equiv | SIGNOFF PASS, 28 checks; 0 cells added, 4 nets rerouted | sign-off of signoff/sdd_tile_eco_trial.toml |
+| Crosstalk bound, coupling twice for setup at SS and none for hold at FF | every class of the top keeps its margin | top +8.7 ps setup, +3.4 ps hold; flat -14.5 ps on a path inside the tile | `make crosstalk` |
 | Coverage, lines and branches | 90% | tile 98.3% and 95.7%, top 98.8% and 97.7% | sign-off |
 | Mutants, all and control | 85% and 70% | tile 29/30 and 19/20, top 30/30 and 19/20 | sign-off |
-| Power of the top's own cells, workload at TT | 17.0 mW at most (goal `top_own_power_mw`) | 15.17 mW (24.14 mW at release 1.1) | sign-off goals, `power-classes` |
-| Power, workload at TT | none set | 118.2 mW, of which 103.0 mW in the tiles and SRAMs | sign-off |
-| Tile cells | about 24,000 | 21,848 (32 test patterns) | sign-off, `make cell-census` |
-| Top cells of its own | about 14,000 | 18,581 (bus repeaters, port buffers, hold cells; doc/specification.rst, section 15.1) | sign-off, `make cell-census` |
+| Power of the top's own cells, workload at TT | 17.0 mW at most (goal `top_own_power_mw`) | 16.24 mW (15.17 mW at release 1.2) | sign-off goals, `power-classes` |
+| Power, workload at TT | none set | 120.0 mW, of which 103.8 mW in the tiles and SRAMs | sign-off |
+| Tile cells | about 24,000 | 22,558 (32 test patterns, 425 spare cells) | sign-off, `make cell-census` |
+| Top cells of its own | about 14,000 | 19,816 (bus repeaters, port buffers, hold and spare cells; doc/specification.rst, section 15.1) | sign-off, `make cell-census` |
+
+## Release 1.3
+
+Release 1.3 is commit 006f992. It keeps the RTL (frozen at f8b4c7b) and
+the function, and adds what a chip team checks on every hard macro before
+tape-out: spare cells at both levels with a trial metal-only change, a
+crosstalk bound, and DRC over more of the top.
+
+- **Spare cells.** Every tile holds 25 clusters and the top 70, of 17
+  cells each: three inverters, a buffer, two NAND2 and two NOR2, an AOI22,
+  an OAI22, an AO22 as 2:1 mux, an XOR2, a tie-high and a tie-low, two scan
+  flops, and the tie cell that holds the spare inputs low. The mix and the
+  lattice follow from the fixes that a metal-only change must make and from
+  the wire that a patch adds: every register is within 16 um of a cluster,
+  where a patch net costs at most 20 ps at SS behind an x1 spare
+  (doc/specification.rst, section 15.2). They are inserted by
+  flow/common/spares.tcl after global placement, kept from the repairs,
+  and counted as a class of the cell census and of the power split.
+
+| Level | Clusters | Cells | Farthest register | Area | Power at TT |
+|---|---|---|---|---|---|
+| Tile, each | 25 | 425 | 14.8 um | 51.4 um2 (1.7%) | 0.065 mW |
+| Top | 70 | 1,190 | 14.0 um (SRAM pins 25.0 um) | 143.9 um2 | 0.151 mW |
+
+  The outline, pins, pin order (file byte-equal), floorplan and clock plan
+  are those of release 1.2. The repair settings are too, with three
+  additions that a floor or the crosstalk bound asked for: the tile takes
+  the top's hold repair on global routes at 18 ps, since the spares took
+  its hold at FF from +10.0 to +8.6 ps (sdd_tile-8); the top repairs the
+  SRAM inputs to 45 ps of hold and then slew (annex_sdd-19); and the top
+  is routed with router seed 2, since the default seed left a short at an
+  SRAM pin.
+
+- **Trial metal-only ECO.** eco/metal_eco.tcl rewires placed cells from a
+  patch of pin and net rows on a routed database and reroutes only the
+  touched nets, as a flow variant of its own. `make sdd_tile-eco-trial`
+  put two spare inverters in series into one net of the release tile: 0
+  cells added or moved, 4 nets rerouted on M2 to M4, 2.4 s for the stage.
+  Its own configuration, signoff/sdd_tile_eco_trial.toml, freezes the base
+  layers, pins, pin order, outline, V4 and M5, and the whole sign-off gave
+  SIGNOFF PASS with 28 checks, frozen and equiv among them
+  ([runs/sdd_tile-eco-trial.rst](runs/sdd_tile-eco-trial.rst)). The trial
+  is not released, and `make signoff` does not build it.
+- **Crosstalk bound.** `make crosstalk` times the top alone and flat, both
+  modes, with every coupling capacitance counted twice for setup at SS and
+  not at all for hold at FF (doc/integration.rst, section 10). On the first
+  layout with spares four classes lost their margin, and each was mended at
+  its cause (annex_sdd-19): the broadcast and collector repeaters one or two
+  sizes up, the first cell of each feedthrough chain at its pin, and the SRAM
+  inputs repaired to 45 ps of hold. Every class of the top now keeps its
+  margin (+8.7 ps setup, +3.4 ps hold), for 0.81 mW. A path inside the tile
+  reads -14.5 ps flat under the bound and is not mended. The glitch screen
+  lists 389 of 587 nets that must hold still with over 0.30 of their
+  capacitance in coupling (runs/crosstalk-glitch.txt); no noise analysis was
+  run on them.
+- **DRC over the top.** The sign-off checks a sample of 10 um windows, 143
+  of the top's 714 and 36 of the tile's 64 a run, and `--seed` draws
+  others. Seeds were chosen by drawing first: scripts/drc_draw.py starts
+  the sign-off's DRC for a seed, keeps which windows its clips cover and
+  stops it before the deck, and scripts/drc_windows.py picks the seeds
+  that add the most windows not yet checked. The tile was checked on all
+  64 windows (release run and seeds 10, 14, 16, 9 and 126). For the top,
+  seeds 0, 3, 9, 23 and 25 to 219 were drawn on the release GDS, 199
+  draws, and the picks were run whole: the top was checked on 353 of
+  its 353 windows with top-level cells or wires below M6 and on 620
+  of 714, in 19 runs on the same GDS, each with no marker judged
+  (runs/annex_sdd-signoff.rst, sections 11 and 12, list the runs and the
+  windows left).
+
+Every figure against release 1.2, from the release runs of both:
+
+| Figure | Release 1.2 | Release 1.3 | Why it moved |
+|---|---|---|---|
+| Setup at SS, tile / top / flat | +44.6 / +22.0 / +21.9 ps | +35.7 / +28.0 / +28.0 ps | tile: cells moved for the spares and hold cells (sdd_tile-8); top: feedthrough chains start at the pins |
+| Hold at FF, tile / top / flat | +10.0 / +10.9 / +10.0 ps | +13.7 / +12.0 / +11.9 ps | repair on global routes at 18 ps in the tile; SRAM inputs to 45 ps |
+| Top's own power at TT | 15.17 mW | 16.24 mW | +0.15 mW spare flops' clock pins, the rest larger bus repeaters |
+| Static drop, VDD / VSS, both levels | 1.32% / 1.43% | 1.39% / 1.54% | tile drop 0.13% to 0.25% with its power and cells |
+| Clock insertion, flat, SS | 379.2 ps | 389.1 ps | |
+| Flat skew, SS | 25.2 ps | 35.7 ps | limit 100 ps |
+| Insertion target, clk / pclk, SS | 352.8 / 224.0 ps | 350.6 / 161.4 ps | pclk tree 63 ps shorter (doc/integration.rst, section 2.1) |
+| pclk_s lead, SS / FF, least | 60.4 / 33.5 ps | 55.4 / 30.4 ps | first feedthrough cells at the pins slow pclk_s against the data |
+| Stack read of copy 7, SS | 2.09 ns | 2.14 ns | limit 5.5 ns |
+| Liberty against the routed macro | 2.0 ps | 1.1 ps | |
+| Tile cells / top cells | 21,848 / 18,581 | 22,558 / 19,816 | spares, hold cells, larger repeaters |
+| Tile utilization | 52.6% | 53.8% | spares |
+| Throughput, latency | 272.05 Gb/s, 22 | 272.05 Gb/s, 22 | RTL unchanged |
+| Outline, pins, pin order | | unchanged, pin order file byte-equal | |
+
+The lead of `pclk_s` at FF is the thinnest margin, 0.4 ps above its 30 ps
+floor. The floors of the release hold: setup +20 ps, hold +10 ps at FF,
+own power 17.0 mW, drop 3%, insertion 595 ps, skew 100 ps, lead 30 to
+100 ps, Liberty within 10 ps.
+
+A clean clone of 006f992, with an empty build folder, ran `make signoff`
+in 96 min (exit 0) and then `make signoff-release` in 78 min, once each,
+with 7 jobs. The tile and the top came out byte for byte as sdd_tile-8
+and annex_sdd-19 of the development build, DEF and GDS. Their records are
+in [runs/sdd_tile-signoff.rst](runs/sdd_tile-signoff.rst) and
+[runs/annex_sdd-signoff.rst](runs/annex_sdd-signoff.rst).
+
+| Level | `make signoff` (`--record`) | `make signoff-release` (`--release`) |
+|---|---|---|
+| sdd_tile | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks |
+| annex_sdd | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
+
+All 18 own checks passed in `make signoff`, the new `spare-reach` among
+them, and `make own-checks-faults` in the same build did not finish before that machine was shut down. Its build went with it; the layouts were built again from the files of commit 3cae40e, whose layout inputs are those of 006f992, to the same bytes (GDS SHA-256 c40eb5bd... and b76a05c2...), and a second `make signoff` in that build gave SIGNOFF PASS with 27 and 30 checks and all 18 own checks in 76 min. `make own-checks-faults` then passed there, each of the 21 fault cases of the 18 targets rejected, in 366 s. Every
+hand-off view equalled release/MANIFEST byte for byte (21 of 21), and the
+sign-off's rebuilt check passed 12 of 12. `.ci/run` on a clean clone of 3cae40e, with an empty HOME, passed 12 of 12 steps in 1519 s; the commits after it change documents, records and the DRC scripts, which CI does not run.
+
 
 ## Release 1.2
 
@@ -233,11 +352,19 @@ Closed:
   cell once and carry no time stamps (runs/annex_sdd-12.rst,
   runs/annex_sdd-13.rst).
 - Sign-off: SIGNOFF PASS at both levels, with and without `--release`.
-- Own checks: 17 of 17 pass on the release build, and each failed on its
-  fault case (`make own-checks-faults` in the release build).
-- Power of the top's own cells: 15.17 mW at TT against the goal of
+- Own checks: 18 of 18 pass on the release build, and each failed on its
+  fault case (`make own-checks-faults` in a build of the release's layout bytes).
+- Power of the top's own cells: 16.24 mW at TT against the goal of
   17.0 mW, split by class (`power-classes`, doc/integration.rst,
-  section 6.3), with 18,581 own cells in place of 35,918.
+  section 6.3), with 19,816 own cells in place of 35,918 at release 1.1.
+- Spare cells at both levels, with every register within 16 um of a
+  cluster (`spare-reach`), and a metal-only ECO stage (eco/) whose trial
+  on the tile gives SIGNOFF PASS with frozen and equiv.
+- Crosstalk bound of the top's net classes (doc/integration.rst,
+  section 10): every class keeps its margin.
+- DRC on all 64 windows of the tile, and on 353 of the top's 353
+  windows with top-level cells or wires below M6 (target 340) and
+  620 of its 714, every run with no marker judged.
 - Hand-off views, committed text views and manifest, as above: an
   abstract with the keep-out open below M6, stand-alone constraints, one
   clock insertion target.
@@ -245,26 +372,37 @@ Closed:
 Open, and weaknesses (doc/integration.rst, section 9, gives each with
 its figure):
 
-- Thin margins: hold at FF is +10.9 ps at the top (SRAM write data),
-  +10.0 ps in the tile and +10.0 ps flat; the lead of `pclk_s` at FF, at
-  the worse edge, is 3.5 ps above its 30 ps minimum; setup at SS is
-  +22.0 ps on the APB forward window, which moves with the routes of the
-  `pclk` input wire (runs/annex_sdd-15.rst).
+- DRC at the top stays a sample: 94 of its 714 windows were checked by
+  no run: 93 over tiles that hold only the grid's vias of the top, and
+  one in the keep-out that holds nothing of the top
+  (runs/annex_sdd-signoff.rst, section 12, lists them). The seeded runs
+  of both levels were made in a build laid out again from the same files
+  to the same GDS bytes, since the folders of the earlier runs went with
+  the machine that made them.
+- Thin margins: the lead of `pclk_s` at FF, at the worse edge, is 0.4 ps
+  above its 30 ps minimum, since the first feedthrough cells stand at the
+  pins (annex_sdd-19); hold at FF is +12.0 ps at the top (SRAM write
+  address), +13.7 ps in the tile and +11.9 ps flat; setup at SS is
+  +28.0 ps on the APB forward window.
+- Under the crosstalk bound a path inside every tile reads -14.5 ps flat
+  (`u_best_stage` to `u_extrinsic_stage`, +35.7 ps nominal). The tile's own
+  paths are not among the bound's classes and were not mended. The glitch
+  screen lists 389 of the 587 nets that must hold still with over 0.30 of
+  their capacitance in coupling (runs/crosstalk-glitch.txt); no noise
+  analysis was run on them. `make crosstalk` therefore fails and is not
+  an own check of `make signoff`.
+- The spare flops are on no scan chain, and the SRAM input pins are
+  reached from clusters at the ends of the routing gaps (25 um), by the
+  x2 spares only. The trial ECO is not released, and `make signoff` does
+  not build it.
+- The top's detailed routing needs router seed 2: the default seed left a
+  short at one SRAM read data pin (tools/README.rst).
 - The bus, collector and SRAM input repeaters are placed by the router's
   repair under the slew limit, not by a script of the project's own. Their
   count and spacing match the plan that specification section 15.1 derives
-  from the wire's RC, but their layer and size are the router's choice.
-- Crosstalk is not analysed. The router's noise cures are off at the top
-  since release 1.2, the long lines are buffered for slew and timing
-  alone, and the sign-off does not time crosstalk.
-- DRC ran on sampled windows at the top. Release 1.2 has a new GDS of
-  the top, so the seeded runs of release 1.1 no longer count for it:
-  470 of its 714 windows were checked over the release run and eight
-  seeded runs on the same GDS, all with no marker, and 293 of the 349
-  windows that hold top-level cells or wires below M6
-  (runs/annex_sdd-signoff.rst, section 9). The coverage of release 1.1,
-  328 of 347 on its GDS, is not reached again. Every one of the tile's 64 windows was
-  checked.
+  from the wire's RC. Their size is set by the project's script for the
+  crosstalk bound (flow/annex_sdd/bus_repeaters.tcl), their layer by the
+  router.
 - The monitor can only be placed in the keep-out by a placer that reads
   the abstract's OVERLAP footprint. The kit's technology LEF holds that
   layer as a comment, so the DSP's technology LEF must declare it;
@@ -288,7 +426,7 @@ its figure):
   2 mW setting to the 5.86 mW of that view.
 - The M8 pins step by 6.32 um from copy to copy in a stack, since the
   outline's height is not a multiple of their 20 um pitch.
-- The top holds 18,581 cells of its own against the estimate of 14,000
+- The top holds 19,816 cells of its own against the estimate of 14,000
   (doc/specification.rst, section 15.1). The broadcast lines still
   toggle along their whole length on every beat, although each beat is
   for one tile column; quieting them is an RTL change of the feeder that
@@ -318,6 +456,9 @@ each step. `build/` holds every result and may be a link to a larger disk.
 | `make kit-libs` | Run-time copies of the kit's register libraries as the sign-off reads them, for timing shift mode in OpenSTA |
 | `make cell-census`, `make cell-census-check` | The cell counts by class, and the specification's table against them |
 | `make power-classes-check` | The top's own power by class from the sign-off's instance table, against the table of the integration notes |
+| `make crosstalk`, `make crosstalk-fault` | The crosstalk bound of the top and flat, with the glitch screen (doc/integration.rst, section 10), and its fault case |
+| `make sdd_tile-eco-trial`, `make sdd_tile-eco-trial-signoff` | The trial metal-only ECO on the routed tile as the flow variant `eco_trial`, and its whole sign-off with `--record` |
+| `python3 scripts/drc_draw.py signoff/LEVEL.toml --seeds A-B -P N --out DIR` | The DRC windows that each seed draws, without running the deck; `scripts/drc_windows.py --draws DIR --target N` picks seeds from them |
 | `make cases-check` | The testbench's case files against their generator |
 | `make check-floorplan` | The placed layouts against the floorplan and scan targets |
 | `make -f tools/annex_sdd.mk annex_sdd-picture` | The layout picture above |
