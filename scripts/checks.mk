@@ -616,11 +616,12 @@ spare-reach-fault:
 
 # Every level, mode and corner is timed three times from the sign-off's
 # parasitics: coupling capacitance once (nominal), twice (setup bound)
-# and not at all (hold bound). The top alone reads the tiles by their
-# Liberty, as the sign-off does, and the flat runs read both netlists.
+# and not at all (hold bound). The tile alone and the top alone are read
+# as their sign-offs read them, the top with the tiles by their Liberty,
+# and the flat runs read both netlists.
 CROSSTALK         := $(CHECKS_WORK)/crosstalk
 CROSSTALK_JOBS    ?= 4
-CROSSTALK_LEVELS  := top flat
+CROSSTALK_LEVELS  := tile top flat
 CROSSTALK_MODES   := func shift
 CROSSTALK_CORNERS := SS FF
 CROSSTALK_ITEMS   := $(foreach level,$(CROSSTALK_LEVELS),$(foreach mode,$(CROSSTALK_MODES),$(foreach corner,$(CROSSTALK_CORNERS),$(level)_$(mode)_$(corner))))
@@ -634,19 +635,29 @@ CROSSTALK_TABLES  := $(foreach item,$(CROSSTALK_ITEMS),$(foreach factor,1 2 0,$(
 # (Annex-SDD integration notes, crosstalk section).
 CROSSTALK_GLITCH_LIMIT ?= 0.30
 
+# Constraints of each level and mode, the top's serving the flat runs
+CHECK_TILE_FUNC_SDC  ?= constraints/sdd_tile_func.sdc
+CHECK_TILE_SHIFT_SDC ?= constraints/sdd_tile_shift.sdc
+crosstalk_sdc_tile_func  = $(CHECK_TILE_FUNC_SDC)
+crosstalk_sdc_tile_shift = $(CHECK_TILE_SHIFT_SDC)
+crosstalk_sdc_top_func   = $(CHECK_FUNC_SDC)
+crosstalk_sdc_top_shift  = $(CHECK_SHIFT_SDC)
+crosstalk_sdc = $(crosstalk_sdc_$(if $(filter tile,$(1)),tile,top)_$(2))
+
 crosstalk_libs = $(if $(filter top,$(1)),$(call reference_libs,$(2)),$(call gated_libs,$(2)))
 
-# Arguments: level, mode, corner, factor, table, and the top's parasitics
-# where they are not the sign-off's
+# Arguments: level, mode, corner, factor, table, and the top's and the
+# tile's parasitics where they are not the sign-off's
 crosstalk_session = env CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_FACTOR=$(4) \
-  CHECK_LIBS="$(strip $(call crosstalk_libs,$(1),$(3)))" CHECK_SDC=constraints/annex_sdd_$(2).sdc \
+  CHECK_LIBS="$(strip $(call crosstalk_libs,$(1),$(3)))" \
+  CHECK_SDC=$(call crosstalk_sdc,$(1),$(2)) \
   CHECK_TOP_NETLIST=$(CHECK_TOP_FINAL_V) CHECK_TOP_SPEF=$(or $(6),$(subst CORNER,$(3),$(CHECK_TOP_SPEFS))) \
-  CHECK_TILE_NETLIST=$(CHECK_TILE_FINAL_V) CHECK_TILE_SPEF=$(subst CORNER,$(3),$(CHECK_TILE_SPEFS)) \
+  CHECK_TILE_NETLIST=$(CHECK_TILE_FINAL_V) CHECK_TILE_SPEF=$(or $(7),$(subst CORNER,$(3),$(CHECK_TILE_SPEFS))) \
   CHECK_TABLE=$(5) $(run_check) $(basename $(5)).log $(CHECK_TIMER) scripts/crosstalk.tcl
 
 crosstalk_word = $(word $(1),$(subst _, ,$(notdir $(2))))
 
-$(CROSSTALK)/%.tsv:
+$(CROSSTALK_TABLES): $(CROSSTALK)/%.tsv:
 	@$(call crosstalk_session,$(call crosstalk_word,1,$*),$(call crosstalk_word,2,$*),$(call crosstalk_word,3,$*),$(call crosstalk_word,4,$*),$@)
 
 crosstalk_compare = $(run_check) $(CROSSTALK)/$(1)-compare.log python3 scripts/crosstalk.py compare \
@@ -659,7 +670,8 @@ crosstalk_glitch = python3 scripts/crosstalk.py glitch --threshold $(CROSSTALK_G
 # The sessions run CROSSTALK_JOBS at a time, one thread each. The
 # comparisons stand on a line of their own, so that make -n runs none.
 crosstalk: kit-libs
-	$(call require,$(call flat_files,SS FF) $(foreach corner,SS FF,$(CHECK_TILE_VIEWS)/sdd_tile_$(call view_name,$(corner)).lib))
+	$(call require,$(call flat_files,SS FF) $(foreach corner,SS FF,$(CHECK_TILE_VIEWS)/sdd_tile_$(call view_name,$(corner)).lib) \
+	  $(CHECK_FUNC_SDC) $(CHECK_SHIFT_SDC) $(CHECK_TILE_FUNC_SDC) $(CHECK_TILE_SHIFT_SDC))
 	rm -rf $(CROSSTALK)
 	mkdir -p $(CROSSTALK)
 	+$(MAKE) --no-print-directory -k -j $(CROSSTALK_JOBS) -f $(firstword $(MAKEFILE_LIST)) $(CROSSTALK_TABLES) \
@@ -671,21 +683,86 @@ crosstalk: kit-libs
 	  --report $(CROSSTALK)/glitch.txt || status=1; \
 	exit $$status
 
-# The top's parasitics with every coupling capacitor taken out: the
-# factor then changes nothing, and the glitch screen has no coupling
+# The top's and the tile's parasitics with every coupling capacitor
+# taken out: the factor then changes nothing, and the glitch screen has
+# no coupling
 CROSSTALK_FAULT := $(CHECKS_FAULT)/crosstalk
 uncoupled_top_spef = $(CROSSTALK_FAULT)/annex_sdd_uncoupled_SS.spef
+uncoupled_tile_spef = $(CROSSTALK_FAULT)/sdd_tile_uncoupled_SS.spef
+uncoupled = awk '/^\*CAP/ { section = 1 } /^\*(RES|CONN|END|D_NET)/ { section = 0 } !(section && NF == 4) { print }'
 
 crosstalk-fault: kit-libs
 	$(call require,$(call flat_files,SS) $(CHECK_TILE_VIEWS)/sdd_tile_slow.lib)
 	rm -rf $(CROSSTALK_FAULT)
 	mkdir -p $(CROSSTALK_FAULT)
-	awk '/^\*CAP/ { section = 1 } /^\*(RES|CONN|END|D_NET)/ { section = 0 } !(section && NF == 4) { print }' \
-	  $(subst CORNER,SS,$(CHECK_TOP_SPEFS)) > $(uncoupled_top_spef)
+	$(uncoupled) $(subst CORNER,SS,$(CHECK_TOP_SPEFS)) > $(uncoupled_top_spef)
+	$(uncoupled) $(subst CORNER,SS,$(CHECK_TILE_SPEFS)) > $(uncoupled_tile_spef)
 	-@$(foreach factor,1 2 0,$(call crosstalk_session,top,func,SS,$(factor),$(CROSSTALK_FAULT)/top_func_SS_$(factor).tsv,$(uncoupled_top_spef)); )
+	-@$(foreach factor,1 2 0,$(call crosstalk_session,tile,func,SS,$(factor),$(CROSSTALK_FAULT)/tile_func_SS_$(factor).tsv,,$(uncoupled_tile_spef)); )
 	@$(expect_failure) $@ 'crosstalk/top/func/SS/factor' $(CROSSTALK_FAULT)/compare.log python3 scripts/crosstalk.py compare \
 	  --item top/func/SS --nominal $(CROSSTALK_FAULT)/top_func_SS_1.tsv --setup $(CROSSTALK_FAULT)/top_func_SS_2.tsv \
 	  --hold $(CROSSTALK_FAULT)/top_func_SS_0.tsv
+	@$(expect_failure) $@ 'crosstalk/tile/func/SS/factor' $(CROSSTALK_FAULT)/compare-tile.log python3 scripts/crosstalk.py compare \
+	  --item tile/func/SS --nominal $(CROSSTALK_FAULT)/tile_func_SS_1.tsv --setup $(CROSSTALK_FAULT)/tile_func_SS_2.tsv \
+	  --hold $(CROSSTALK_FAULT)/tile_func_SS_0.tsv
 	@$(expect_failure) $@ 'crosstalk/spef' $(CROSSTALK_FAULT)/glitch.log python3 scripts/crosstalk.py glitch \
 	  --threshold $(CROSSTALK_GLITCH_LIMIT) --spef top=$(uncoupled_top_spef) \
 	  --spef tile=$(subst CORNER,SS,$(CHECK_TILE_SPEFS)) --nets $(CROSSTALK_FAULT)/top_func_SS_1.tsv
+
+# ----------------------------------------------------------------------
+# Loss split of the worst paths under the bound
+# ----------------------------------------------------------------------
+
+# Each level is timed for its worst setup paths at SS under factor 2 and
+# its worst hold paths at FF under factor 0, in the functional mode, and
+# then at factor 1 again through the same pins. The split is a report,
+# not one of the own checks.
+CROSSTALK_LOSS          := $(CROSSTALK)/loss
+CROSSTALK_LOSS_COUNT    ?= 100
+CROSSTALK_LOSS_LEVELS   := tile top flat
+CROSSTALK_LOSS_TECH_LEF ?= $(CHECK_ASAP7)/lef/asap7_tech_1x_201209.lef
+crosstalk_loss_files     = $(foreach level,$(CROSSTALK_LOSS_LEVELS),$(CROSSTALK_LOSS)/$(level)_$(1))
+CROSSTALK_LOSS_TABLES   := $(foreach session,setup_2 setup_1 hold_0 hold_1,$(call crosstalk_loss_files,$(session).tsv))
+
+.PHONY: crosstalk-loss
+
+# Arguments: level, check, corner, factor, table, and the list of paths
+# to time again
+crosstalk_loss_session = env CHECK_LOSS_CHECK=$(2) CHECK_LOSS_COUNT=$(CROSSTALK_LOSS_COUNT) CHECK_LOSS_SPEC=$(6) \
+  CHECK_LOSS_PATHS=$(basename $(5)).rpt CHECK_LOSS_NETS=$(basename $(5)).nets \
+  $(call crosstalk_session,$(1),func,$(3),$(4),$(5))
+
+crosstalk_loss_select = $(run_check) $(basename $(2)).log python3 scripts/crosstalk_loss.py select \
+  --paths $(basename $(1)).rpt --count $(CROSSTALK_LOSS_COUNT) --spec $(2)
+
+$(call crosstalk_loss_files,setup_2.tsv): $(CROSSTALK_LOSS)/%_setup_2.tsv:
+	@$(call crosstalk_loss_session,$*,setup,SS,2,$@)
+$(call crosstalk_loss_files,hold_0.tsv): $(CROSSTALK_LOSS)/%_hold_0.tsv:
+	@$(call crosstalk_loss_session,$*,hold,FF,0,$@)
+$(call crosstalk_loss_files,setup.spec): $(CROSSTALK_LOSS)/%_setup.spec: $(CROSSTALK_LOSS)/%_setup_2.tsv
+	@$(call crosstalk_loss_select,$<,$@)
+$(call crosstalk_loss_files,hold.spec): $(CROSSTALK_LOSS)/%_hold.spec: $(CROSSTALK_LOSS)/%_hold_0.tsv
+	@$(call crosstalk_loss_select,$<,$@)
+$(call crosstalk_loss_files,setup_1.tsv): $(CROSSTALK_LOSS)/%_setup_1.tsv: $(CROSSTALK_LOSS)/%_setup.spec
+	@$(call crosstalk_loss_session,$*,setup,SS,1,$@,$<)
+$(call crosstalk_loss_files,hold_1.tsv): $(CROSSTALK_LOSS)/%_hold_1.tsv: $(CROSSTALK_LOSS)/%_hold.spec
+	@$(call crosstalk_loss_session,$*,hold,FF,1,$@,$<)
+
+crosstalk_loss_report = python3 scripts/crosstalk_loss.py report --work $(CROSSTALK_LOSS) \
+  --levels $(CROSSTALK_LOSS_LEVELS) --count $(CROSSTALK_LOSS_COUNT) --lef $(CROSSTALK_LOSS_TECH_LEF) \
+  --tile-def $(CHECK_TILE_DEF) --top-def $(CHECK_TOP_DEF) --tile-spef $(subst CORNER,SS,$(CHECK_TILE_SPEFS)) \
+  --top-spef $(subst CORNER,SS,$(CHECK_TOP_SPEFS)) --out $(CROSSTALK)
+
+# The sessions run CROSSTALK_JOBS at a time, one thread each, and the
+# report is written for every level whose sessions ended.
+crosstalk-loss: kit-libs
+	$(call require,$(call flat_files,SS FF) $(foreach corner,SS FF,$(CHECK_TILE_VIEWS)/sdd_tile_$(call view_name,$(corner)).lib) \
+	  $(CHECK_FUNC_SDC) $(CHECK_TILE_FUNC_SDC) $(CHECK_TILE_DEF) $(CHECK_TOP_DEF) $(CROSSTALK_LOSS_TECH_LEF))
+	rm -rf $(CROSSTALK_LOSS) $(CROSSTALK)/loss*.txt
+	mkdir -p $(CROSSTALK_LOSS)
+	+$(MAKE) --no-print-directory -k -j $(CROSSTALK_JOBS) -f $(firstword $(MAKEFILE_LIST)) $(CROSSTALK_LOSS_TABLES) \
+	  || touch $(CROSSTALK_LOSS)/sessions.failed
+	@status=0; \
+	[ ! -e $(CROSSTALK_LOSS)/sessions.failed ] || { echo "FAIL crosstalk/loss/sessions: a timing session failed, see $(CROSSTALK_LOSS)"; status=1; }; \
+	$(run_check) $(CROSSTALK_LOSS)/report.log $(crosstalk_loss_report) || status=1; \
+	exit $$status

@@ -10,6 +10,11 @@ from collections import defaultdict
 from pathlib import Path
 
 TIMED_CLASSES = ("broadcast", "collector", "sram", "reset_scan", "feedthrough", "clock")
+LEVEL_CLASSES = {
+    "top": TIMED_CLASSES,
+    "flat": TIMED_CLASSES,
+    "tile": ("broadcast", "collector", "data", "reset_scan", "clock"),
+}
 STILL_CLASSES = ("reset", "scan_enable", "stamp", "gate_enable")
 CLASS_TITLES = {
     "broadcast": "Broadcast buses",
@@ -18,6 +23,7 @@ CLASS_TITLES = {
     "reset_scan": "Resets and scan enable",
     "feedthrough": "APB feedthrough",
     "clock": "Clock",
+    "data": "Tile data",
     "reset": "Resets",
     "scan_enable": "Scan enable",
     "stamp": "Configuration stamp",
@@ -204,6 +210,9 @@ def compare(arguments, results):
         for check in ("setup", "hold"):
             if check not in session.worst:
                 raise CheckError("tables", f"{session.path} has no worst {check} path")
+    level = nominal.head[0]
+    if level not in LEVEL_CLASSES:
+        raise CheckError("tables", f"{nominal.path} is of level {level}, not one of {', '.join(LEVEL_CLASSES)}")
 
     # Wire delay grows about linearly with the capacitance, so the second
     # count of the coupling must add about as much as the first. Some
@@ -223,7 +232,7 @@ def compare(arguments, results):
         worst = bound.worst[check]
         results.add(worst[0] >= 0, f"{item}/{check}",
                     f"worst slack {base:+.1f} ps nominal, {worst[0]:+.1f} ps at factor {factor}, {worst[1]} to {worst[2]}")
-        for name in TIMED_CLASSES:
+        for name in LEVEL_CLASSES[level]:
             count = sum(1 for record in nominal.nets.values() if record["class"] == name)
             if count == 0:
                 results.add(False, f"{item}/{check}/{name}", "no net of the class")

@@ -31,11 +31,11 @@ proc finish {} {
 # Inputs
 # ----------------------------------------------------------------------
 
-set needed {CHECK_LEVEL CHECK_MODE CHECK_CORNER CHECK_FACTOR CHECK_LIBS CHECK_TOP_NETLIST CHECK_TOP_SPEF
-  CHECK_SDC CHECK_TABLE}
-if {[info exists ::env(CHECK_LEVEL)] && $::env(CHECK_LEVEL) eq "flat"} {
-  lappend needed CHECK_TILE_NETLIST CHECK_TILE_SPEF
-}
+set needed {CHECK_LEVEL CHECK_MODE CHECK_CORNER CHECK_FACTOR CHECK_LIBS CHECK_SDC CHECK_TABLE}
+set level unknown
+if {[info exists ::env(CHECK_LEVEL)]} { set level $::env(CHECK_LEVEL) }
+if {$level in {top flat}} { lappend needed CHECK_TOP_NETLIST CHECK_TOP_SPEF }
+if {$level in {tile flat}} { lappend needed CHECK_TILE_NETLIST CHECK_TILE_SPEF }
 set missing {}
 foreach variable $needed {
   if {![info exists ::env($variable)] || $::env($variable) eq ""} {
@@ -48,10 +48,9 @@ foreach variable $needed {
 }
 set label "unknown"
 if {[llength $missing] == 0} {
-  set level   $::env(CHECK_LEVEL)
   set factor  $::env(CHECK_FACTOR)
   set label   $level/$::env(CHECK_MODE)/$::env(CHECK_CORNER)/$factor
-  if {$level ni {top flat}} { lappend missing "level $level, top or flat expected" }
+  if {$level ni {tile top flat}} { lappend missing "level $level, tile, top or flat expected" }
   if {$factor ni {0 1 2}} { lappend missing "factor $factor, 0, 1 or 2 expected" }
 }
 if {[llength $missing] > 0} {
@@ -64,20 +63,25 @@ if {[llength $missing] > 0} {
 # ----------------------------------------------------------------------
 
 # At the top level the tiles are the Liberty views among CHECK_LIBS, as
-# the sign-off reads the top.
+# the sign-off reads the top. The tile alone is read as its own sign-off
+# reads it.
 foreach lib $::env(CHECK_LIBS) {
   read_liberty $lib
 }
-if {$level eq "flat"} {
+if {$level ne "top"} {
   read_verilog $::env(CHECK_TILE_NETLIST)
 }
-read_verilog $::env(CHECK_TOP_NETLIST)
-link_design annex_sdd
-
-set tiles [get_cells -quiet {g_tile[*].u_tile}]
-if {[llength $tiles] != 8} {
-  result 0 crosstalk/$label/inputs "[llength $tiles] tile instances linked, 8 expected"
-  finish
+if {$level eq "tile"} {
+  link_design sdd_tile
+  set tiles {}
+} else {
+  read_verilog $::env(CHECK_TOP_NETLIST)
+  link_design annex_sdd
+  set tiles [get_cells -quiet {g_tile[*].u_tile}]
+  if {[llength $tiles] != 8} {
+    result 0 crosstalk/$label/inputs "[llength $tiles] tile instances linked, 8 expected"
+    finish
+  }
 }
 
 # ----------------------------------------------------------------------
@@ -191,7 +195,11 @@ proc tree_of {driver {through_gates 0}} {
 # side. Late and early parasitics with different factors in one session
 # would put the factor's whole effect on the clock trees into skew.
 if {[catch {
-  read_spef -coupling_reduction_factor $factor $::env(CHECK_TOP_SPEF)
+  if {$level eq "tile"} {
+    read_spef -coupling_reduction_factor $factor $::env(CHECK_TILE_SPEF)
+  } else {
+    read_spef -coupling_reduction_factor $factor $::env(CHECK_TOP_SPEF)
+  }
   if {$level eq "flat"} {
     foreach tile $tiles {
       read_spef -coupling_reduction_factor $factor -path [get_full_name $tile] $::env(CHECK_TILE_SPEF)
@@ -238,9 +246,20 @@ foreach clock [all_clocks] {
 # Net classes
 # ----------------------------------------------------------------------
 
-# First class wins, in the order of this list
-set class_order {feedthrough clock reset_scan broadcast collector sram}
-set hold_still_order {reset scan_enable stamp gate_enable}
+# First class wins, in the order of this list. Inside the tile alone the
+# broadcast and collector classes are the tile's part of those buses, and
+# every other net of the tile is its own data.
+if {$level eq "tile"} {
+  set class_order {clock reset_scan broadcast collector data}
+  set hold_still_order {reset scan_enable gate_enable}
+  set clock_ports {clk}
+  set reset_ports {rst_n}
+} else {
+  set class_order {feedthrough clock reset_scan broadcast collector sram}
+  set hold_still_order {reset scan_enable stamp gate_enable}
+  set clock_ports {clk pclk}
+  set reset_ports {rst_n presetn}
+}
 array set members {}
 
 proc add_tree {class driver {through_gates 0}} {
@@ -261,12 +280,12 @@ foreach cell [get_cells -quiet feed_*] {
 }
 
 # Clock trees from the clock ports through the clock gates
-foreach port {clk pclk} {
+foreach port $clock_ports {
   add_tree clock [port_pin $port] 1
 }
 
 # Reset ports, the reset synchronizers' registers and scan enable
-foreach port {rst_n presetn} {
+foreach port $reset_ports {
   add_tree reset [port_pin $port]
 }
 foreach pin [get_pins -quiet -filter "direction == output" {u_core_reset.*/* u_apb_reset.*/*}] {
@@ -286,6 +305,14 @@ foreach tile $tiles {
     if {$driver ne ""} { add_tree collector $driver }
   }
 }
+if {$level eq "tile"} {
+  foreach port [get_ports -quiet cw_*] {
+    add_tree broadcast [port_pin [get_full_name $port]]
+  }
+  foreach port [get_ports -quiet res_*] {
+    add_tree collector [driver_of $port]
+  }
+}
 
 # SRAM inputs, clocks aside
 foreach sram [get_cells -quiet -filter "ref_name =~ fakeregfile*" *] {
@@ -293,6 +320,19 @@ foreach sram [get_cells -quiet -filter "ref_name =~ fakeregfile*" *] {
     if {[get_property $pin lib_pin_name] in {rclk wclk}} { continue }
     set driver [flat_driver $pin]
     if {$driver ne ""} { add_tree sram $driver }
+  }
+}
+
+# The tile's own data: every other driver of a loaded net. Tie cells
+# carry no timing.
+if {$level eq "tile"} {
+  foreach port [all_inputs] {
+    set driver [port_pin [get_full_name $port]]
+    if {$driver ne ""} { lappend members(data) $driver }
+  }
+  foreach pin [get_pins -quiet -of_objects [get_cells *] -filter "direction == output"] {
+    if {[regexp {^TIE} $cell_master([cell_of $pin])]} { continue }
+    if {[llength [loads_of $pin]] > 0} { lappend members(data) $pin }
   }
 }
 
@@ -450,4 +490,9 @@ foreach class $hold_still_order {
 }
 
 close $table
+
+# Worst paths for the loss split, in the sessions that ask for them
+if {[info exists ::env(CHECK_LOSS_CHECK)]} {
+  source [file join [file dirname [info script]] crosstalk_loss.tcl]
+}
 finish
