@@ -615,17 +615,25 @@ spare-reach-fault:
 # ----------------------------------------------------------------------
 
 # Every level, mode and corner is timed three times from the sign-off's
-# parasitics: coupling capacitance once (nominal), twice (setup bound)
-# and not at all (hold bound). The tile alone and the top alone are read
-# as their sign-offs read them, the top with the tiles by their Liberty,
-# and the flat runs read both netlists.
-CROSSTALK         := $(CHECKS_WORK)/crosstalk
-CROSSTALK_JOBS    ?= 4
-CROSSTALK_LEVELS  := tile top flat
-CROSSTALK_MODES   := func shift
-CROSSTALK_CORNERS := SS FF
-CROSSTALK_ITEMS   := $(foreach level,$(CROSSTALK_LEVELS),$(foreach mode,$(CROSSTALK_MODES),$(foreach corner,$(CROSSTALK_CORNERS),$(level)_$(mode)_$(corner))))
-CROSSTALK_TABLES  := $(foreach item,$(CROSSTALK_ITEMS),$(foreach factor,1 2 0,$(CROSSTALK)/$(item)_$(factor).tsv))
+# parasitics: coupling capacitance once (nominal), twice and not at all.
+# The bound sessions time setup again at factor 2 and hold at factor 0,
+# each with the capture clock taken from the other factor's session. The
+# tile alone and the top alone are read as their sign-offs read them,
+# the top with the tiles by their Liberty, and the flat runs read both
+# netlists.
+CROSSTALK              := $(CHECKS_WORK)/crosstalk
+CROSSTALK_JOBS         ?= 4
+CROSSTALK_LEVELS       := tile top flat
+CROSSTALK_MODES        := func shift
+CROSSTALK_CORNERS      := SS FF
+CROSSTALK_ITEMS        := $(foreach level,$(CROSSTALK_LEVELS),$(foreach mode,$(CROSSTALK_MODES),$(foreach corner,$(CROSSTALK_CORNERS),$(level)_$(mode)_$(corner))))
+CROSSTALK_TABLES       := $(foreach item,$(CROSSTALK_ITEMS),$(foreach factor,1 2 0,$(CROSSTALK)/$(item)_$(factor).tsv))
+CROSSTALK_SETUP_BOUNDS := $(foreach item,$(CROSSTALK_ITEMS),$(CROSSTALK)/$(item)_setup.tsv)
+CROSSTALK_HOLD_BOUNDS  := $(foreach item,$(CROSSTALK_ITEMS),$(CROSSTALK)/$(item)_hold.tsv)
+
+# Most endpoints of a path group, and most startpoints of one endpoint,
+# that a bound session times before it gives up as undecided
+CROSSTALK_BOUND_LIMIT ?= 200000
 
 .PHONY: crosstalk crosstalk-fault
 
@@ -655,14 +663,26 @@ crosstalk_session = env CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK
   CHECK_TILE_NETLIST=$(CHECK_TILE_FINAL_V) CHECK_TILE_SPEF=$(or $(7),$(subst CORNER,$(3),$(CHECK_TILE_SPEFS))) \
   CHECK_TABLE=$(5) $(run_check) $(basename $(5)).log $(CHECK_TIMER) scripts/crosstalk.tcl
 
+# Arguments as above, then the check (setup or hold), the other factor's
+# table and the limit
+crosstalk_bound_session = env CHECK_BOUND=$(8) CHECK_BOUND_OTHER=$(9) CHECK_BOUND_LIMIT=$(or $(10),$(CROSSTALK_BOUND_LIMIT)) \
+  $(call crosstalk_session,$(1),$(2),$(3),$(4),$(5),$(6),$(7))
+
 crosstalk_word = $(word $(1),$(subst _, ,$(notdir $(2))))
 
 $(CROSSTALK_TABLES): $(CROSSTALK)/%.tsv:
 	@$(call crosstalk_session,$(call crosstalk_word,1,$*),$(call crosstalk_word,2,$*),$(call crosstalk_word,3,$*),$(call crosstalk_word,4,$*),$@)
 
-crosstalk_compare = $(run_check) $(CROSSTALK)/$(1)-compare.log python3 scripts/crosstalk.py compare \
-  --item $(subst _,/,$(1)) --nominal $(CROSSTALK)/$(1)_1.tsv --setup $(CROSSTALK)/$(1)_2.tsv \
-  --hold $(CROSSTALK)/$(1)_0.tsv --report $(CROSSTALK)/$(1).txt
+$(CROSSTALK_SETUP_BOUNDS): $(CROSSTALK)/%_setup.tsv: $(CROSSTALK)/%_0.tsv
+	@$(call crosstalk_bound_session,$(call crosstalk_word,1,$*),$(call crosstalk_word,2,$*),$(call crosstalk_word,3,$*),2,$@,,,setup,$<)
+
+$(CROSSTALK_HOLD_BOUNDS): $(CROSSTALK)/%_hold.tsv: $(CROSSTALK)/%_2.tsv
+	@$(call crosstalk_bound_session,$(call crosstalk_word,1,$*),$(call crosstalk_word,2,$*),$(call crosstalk_word,3,$*),0,$@,,,hold,$<)
+
+# Arguments: the folder of the tables and the item
+crosstalk_compare = $(run_check) $(1)/$(2)-compare.log python3 scripts/crosstalk.py compare \
+  --item $(subst _,/,$(2)) --nominal $(1)/$(2)_1.tsv --setup $(1)/$(2)_2.tsv --hold $(1)/$(2)_0.tsv \
+  --setup-bound $(1)/$(2)_setup.tsv --hold-bound $(1)/$(2)_hold.tsv --report $(1)/$(2).txt
 
 crosstalk_glitch = python3 scripts/crosstalk.py glitch --threshold $(CROSSTALK_GLITCH_LIMIT) \
   --spef top=$(subst CORNER,SS,$(CHECK_TOP_SPEFS)) --spef tile=$(subst CORNER,SS,$(CHECK_TILE_SPEFS))
@@ -675,10 +695,10 @@ crosstalk: kit-libs
 	rm -rf $(CROSSTALK)
 	mkdir -p $(CROSSTALK)
 	+$(MAKE) --no-print-directory -k -j $(CROSSTALK_JOBS) -f $(firstword $(MAKEFILE_LIST)) $(CROSSTALK_TABLES) \
-	  || touch $(CROSSTALK)/sessions.failed
+	  $(CROSSTALK_SETUP_BOUNDS) $(CROSSTALK_HOLD_BOUNDS) || touch $(CROSSTALK)/sessions.failed
 	@status=0; \
 	[ ! -e $(CROSSTALK)/sessions.failed ] || { echo "FAIL crosstalk/sessions: a timing session failed, see $(CROSSTALK)"; status=1; }; \
-	$(foreach item,$(CROSSTALK_ITEMS),$(call crosstalk_compare,$(item)) || status=1; ) \
+	$(foreach item,$(CROSSTALK_ITEMS),$(call crosstalk_compare,$(CROSSTALK),$(item)) || status=1; ) \
 	$(run_check) $(CROSSTALK)/glitch.log $(crosstalk_glitch) --nets $(CROSSTALK)/flat_func_SS_1.tsv \
 	  --report $(CROSSTALK)/glitch.txt || status=1; \
 	exit $$status
@@ -691,23 +711,42 @@ uncoupled_top_spef = $(CROSSTALK_FAULT)/annex_sdd_uncoupled_SS.spef
 uncoupled_tile_spef = $(CROSSTALK_FAULT)/sdd_tile_uncoupled_SS.spef
 uncoupled = awk '/^\*CAP/ { section = 1 } /^\*(RES|CONN|END|D_NET)/ { section = 0 } !(section && NF == 4) { print }'
 
+# The tile's own tables with the late clock arrival at factor 2 of every
+# clock tree end 100 ps later: the hold bound must take that capture
+# clock change and fail, where the tables as read give +6.8 ps at
+# release 1.3. A candidate limit of 10 endpoints must leave the hold
+# bound undecided.
+CROSSTALK_LATE := $(CROSSTALK_FAULT)/late_capture
+late_capture = awk -F '\t' -v OFS='\t' '$$1 == "clock" && $$4 == 1 { \
+  for (field = 7; field <= 8; field++) if ($$field != "-") $$field = sprintf("%.4f", $$field + 100) } { print }'
+
 crosstalk-fault: kit-libs
 	$(call require,$(call flat_files,SS) $(CHECK_TILE_VIEWS)/sdd_tile_slow.lib)
 	rm -rf $(CROSSTALK_FAULT)
-	mkdir -p $(CROSSTALK_FAULT)
+	mkdir -p $(CROSSTALK_FAULT) $(CROSSTALK_LATE)
 	$(uncoupled) $(subst CORNER,SS,$(CHECK_TOP_SPEFS)) > $(uncoupled_top_spef)
 	$(uncoupled) $(subst CORNER,SS,$(CHECK_TILE_SPEFS)) > $(uncoupled_tile_spef)
 	-@$(foreach factor,1 2 0,$(call crosstalk_session,top,func,SS,$(factor),$(CROSSTALK_FAULT)/top_func_SS_$(factor).tsv,$(uncoupled_top_spef)); )
+	-@$(call crosstalk_bound_session,top,func,SS,2,$(CROSSTALK_FAULT)/top_func_SS_setup.tsv,$(uncoupled_top_spef),,setup,$(CROSSTALK_FAULT)/top_func_SS_0.tsv)
+	-@$(call crosstalk_bound_session,top,func,SS,0,$(CROSSTALK_FAULT)/top_func_SS_hold.tsv,$(uncoupled_top_spef),,hold,$(CROSSTALK_FAULT)/top_func_SS_2.tsv)
 	-@$(foreach factor,1 2 0,$(call crosstalk_session,tile,func,SS,$(factor),$(CROSSTALK_FAULT)/tile_func_SS_$(factor).tsv,,$(uncoupled_tile_spef)); )
-	@$(expect_failure) $@ 'crosstalk/top/func/SS/factor' $(CROSSTALK_FAULT)/compare.log python3 scripts/crosstalk.py compare \
-	  --item top/func/SS --nominal $(CROSSTALK_FAULT)/top_func_SS_1.tsv --setup $(CROSSTALK_FAULT)/top_func_SS_2.tsv \
-	  --hold $(CROSSTALK_FAULT)/top_func_SS_0.tsv
-	@$(expect_failure) $@ 'crosstalk/tile/func/SS/factor' $(CROSSTALK_FAULT)/compare-tile.log python3 scripts/crosstalk.py compare \
-	  --item tile/func/SS --nominal $(CROSSTALK_FAULT)/tile_func_SS_1.tsv --setup $(CROSSTALK_FAULT)/tile_func_SS_2.tsv \
-	  --hold $(CROSSTALK_FAULT)/tile_func_SS_0.tsv
+	-@$(call crosstalk_bound_session,tile,func,SS,2,$(CROSSTALK_FAULT)/tile_func_SS_setup.tsv,,$(uncoupled_tile_spef),setup,$(CROSSTALK_FAULT)/tile_func_SS_0.tsv)
+	-@$(call crosstalk_bound_session,tile,func,SS,0,$(CROSSTALK_FAULT)/tile_func_SS_hold.tsv,,$(uncoupled_tile_spef),hold,$(CROSSTALK_FAULT)/tile_func_SS_2.tsv)
+	@$(expect_failure) $@ 'crosstalk/top/func/SS/factor' $(CROSSTALK_FAULT)/compare.log \
+	  $(call crosstalk_compare,$(CROSSTALK_FAULT),top_func_SS)
+	@$(expect_failure) $@ 'crosstalk/tile/func/SS/factor' $(CROSSTALK_FAULT)/compare-tile.log \
+	  $(call crosstalk_compare,$(CROSSTALK_FAULT),tile_func_SS)
 	@$(expect_failure) $@ 'crosstalk/spef' $(CROSSTALK_FAULT)/glitch.log python3 scripts/crosstalk.py glitch \
 	  --threshold $(CROSSTALK_GLITCH_LIMIT) --spef top=$(uncoupled_top_spef) \
 	  --spef tile=$(subst CORNER,SS,$(CHECK_TILE_SPEFS)) --nets $(CROSSTALK_FAULT)/top_func_SS_1.tsv
+	-@$(foreach factor,1 2 0,$(call crosstalk_session,tile,func,SS,$(factor),$(CROSSTALK_LATE)/tile_func_SS_$(factor).tsv); )
+	$(late_capture) $(CROSSTALK_LATE)/tile_func_SS_2.tsv > $(CROSSTALK_LATE)/tile_func_SS_2_late.tsv
+	-@$(call crosstalk_bound_session,tile,func,SS,2,$(CROSSTALK_LATE)/tile_func_SS_setup.tsv,,,setup,$(CROSSTALK_LATE)/tile_func_SS_0.tsv)
+	-@$(call crosstalk_bound_session,tile,func,SS,0,$(CROSSTALK_LATE)/tile_func_SS_hold.tsv,,,hold,$(CROSSTALK_LATE)/tile_func_SS_2_late.tsv)
+	@$(expect_failure) $@ 'crosstalk/tile/func/SS/hold' $(CROSSTALK_LATE)/compare.log \
+	  $(call crosstalk_compare,$(CROSSTALK_LATE),tile_func_SS)
+	@$(expect_failure) $@ 'crosstalk/tile/func/SS/0/bound/candidates' $(CROSSTALK_LATE)/undecided.log \
+	  $(call crosstalk_bound_session,tile,func,SS,0,$(CROSSTALK_LATE)/tile_func_SS_undecided.tsv,,,hold,$(CROSSTALK_LATE)/tile_func_SS_2.tsv,10)
 
 # ----------------------------------------------------------------------
 # Loss split of the worst paths under the bound

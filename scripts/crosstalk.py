@@ -88,6 +88,9 @@ class Session:
         self.paths = {}
         self.nets = {}
         self.still = defaultdict(set)
+        self.clock_pins = 0
+        self.bound = {}
+        self.candidates = defaultdict(list)
         try:
             lines = Path(path).read_text().splitlines()
         except OSError as error:
@@ -123,6 +126,26 @@ class Session:
             }
         elif kind == "still":
             self.still[fields[1]].add(fields[2])
+        elif kind == "clock":
+            if len(fields) != 8:
+                raise ValueError(kind)
+            self.clock_pins += 1
+        elif kind == "candidate":
+            if len(fields) != 12:
+                raise ValueError(kind)
+            self.candidates[fields[1]].append({
+                "slack": float(fields[2]), "bound": float(fields[3]), "change": float(fields[4]), "group": fields[5],
+                "start": fields[6], "end": fields[7], "launch": fields[8], "capture": fields[9], "common": fields[10],
+                "classes": set() if fields[11] == "-" else set(fields[11].split(",")),
+            })
+        elif kind == "bound":
+            if len(fields) != 13 or fields[11] not in ("0", "1"):
+                raise ValueError(kind)
+            self.bound[fields[1]] = {
+                "slack": float(fields[2]), "bound": float(fields[3]), "reach": float(fields[4]), "cut": float(fields[5]),
+                "under": int(fields[6]), "endpoints": int(fields[7]), "split": int(fields[8]),
+                "searches": int(fields[9]), "paths": int(fields[10]), "decided": fields[11] == "1", "notes": fields[12],
+            }
         else:
             raise ValueError(kind)
 
@@ -196,12 +219,31 @@ def wire_sum(session):
     return sum(late for record in session.nets.values() for late, early in record["loads"].values())
 
 
+# Worst bound of the paths through a class. It is no less than the worst
+# bound of all paths, nor than the class's one factor slack less the
+# largest gain, and no more than its worst evaluated path.
+def class_bound(name, one_factor, summary, candidates):
+    through = [row for row in candidates if name in row["classes"]]
+    worst = min(through, key=lambda row: row["bound"]) if through else None
+    floor = summary["bound"]
+    if one_factor is not None:
+        floor = max(floor, one_factor - summary["reach"])
+    return floor, worst
+
+
+def bound_text(floor, worst):
+    if worst is not None and abs(worst["bound"] - floor) < 0.05:
+        return number(worst["bound"])
+    return f"{number(floor)} to {number(worst['bound'])}" if worst else f"at least {number(floor)}"
+
+
 def compare(arguments, results):
     item = f"crosstalk/{arguments.item}"
     nominal = Session(arguments.nominal)
     setup = Session(arguments.setup)
     hold = Session(arguments.hold)
-    for session, factor in ((nominal, "1"), (setup, "2"), (hold, "0")):
+    bounds = {"setup": Session(arguments.setup_bound), "hold": Session(arguments.hold_bound)}
+    for session, factor in ((nominal, "1"), (setup, "2"), (hold, "0"), (bounds["setup"], "2"), (bounds["hold"], "0")):
         if session.head[3] != factor:
             raise CheckError("tables", f"{session.path} holds factor {session.head[3]}, {factor} expected")
         if session.head[:3] != nominal.head[:3]:
@@ -210,6 +252,11 @@ def compare(arguments, results):
         for check in ("setup", "hold"):
             if check not in session.worst:
                 raise CheckError("tables", f"{session.path} has no worst {check} path")
+        if session.clock_pins == 0:
+            raise CheckError("tables", f"{session.path} has no clock arrivals")
+    for check, session in bounds.items():
+        if check not in session.bound:
+            raise CheckError("tables", f"{session.path} has no {check} bound")
     level = nominal.head[0]
     if level not in LEVEL_CLASSES:
         raise CheckError("tables", f"{nominal.path} is of level {level}, not one of {', '.join(LEVEL_CLASSES)}")
@@ -224,48 +271,93 @@ def compare(arguments, results):
     results.add(first > 0.01 * sums[1] and 0.5 * first <= second <= 2 * first, f"{item}/factor",
                 "wire delays of the classes sum to {:.0f}, {:.0f} and {:.0f} ps at factors 0, 1 and 2".format(*sums))
 
+    # The bound sessions time the same design at the same factor as the
+    # class sessions, so their worst slacks must agree.
+    for check, session in (("setup", setup), ("hold", hold)):
+        summary = bounds[check].bound[check]
+        if abs(summary["slack"] - session.worst[check][0]) > 0.01:
+            raise CheckError("tables", f"{bounds[check].path} gives a worst {check} slack of {summary['slack']:+.2f} ps, "
+                                       f"{session.path} {session.worst[check][0]:+.2f} ps")
+
     late = class_changes(nominal, setup, 0)
     early = class_changes(nominal, hold, 1)
     rows = []
-    for check, bound, changes, factor in (("setup", setup, late, 2), ("hold", hold, early, 0)):
+    worst_rows = []
+    for check, session, changes, factor, other in (("setup", setup, late, 2, 0), ("hold", hold, early, 0, 2)):
+        summary = bounds[check].bound[check]
+        candidates = bounds[check].candidates[check]
         base = nominal.worst[check][0]
-        worst = bound.worst[check]
-        results.add(worst[0] >= 0, f"{item}/{check}",
-                    f"worst slack {base:+.1f} ps nominal, {worst[0]:+.1f} ps at factor {factor}, {worst[1]} to {worst[2]}")
+        one_factor = session.worst[check][0]
+        worst = min(candidates, key=lambda row: row["bound"]) if candidates else None
+        scope = (f"endpoints under {summary['cut']:+.1f} ps (worst bound plus the largest capture clock gain of "
+                 f"{summary['reach']:.1f} ps): {summary['under']}; endpoints evaluated: {summary['endpoints']}; "
+                 f"split by fan-in: {summary['split']}; paths: {summary['paths']}")
+        if worst is None or not summary["decided"]:
+            results.add(False, f"{item}/{check}", f"undecided: {summary['notes']}; {scope}")
+        else:
+            results.add(summary["bound"] >= 0 and abs(worst["bound"] - summary["bound"]) < 0.01, f"{item}/{check}",
+                        f"bound {summary['bound']:+.1f} ps with the capture clock at factor {other} beyond the common "
+                        f"point, one factor {one_factor:+.1f} ps at factor {factor}, nominal {base:+.1f} ps; worst "
+                        f"{worst['start']} to {worst['end']} ({worst['slack']:+.1f} ps at factor {factor}, capture "
+                        f"clock {worst['change']:+.1f} ps from {worst['common'] if worst['common'] != '-' else 'its source'}"
+                        f" to {worst['capture']}); {scope}")
+            worst_rows.append((check, number(base), number(one_factor), number(summary["bound"]),
+                               f"{worst['change']:+.1f}", worst["start"], worst["end"],
+                               worst["common"] if worst["common"] != "-" else "—"))
+        side = 0 if check == "setup" else 1
         for name in LEVEL_CLASSES[level]:
             count = sum(1 for record in nominal.nets.values() if record["class"] == name)
             if count == 0:
                 results.add(False, f"{item}/{check}/{name}", "no net of the class")
                 continue
-            side = 0 if check == "setup" else 1
             before = nominal.class_slack(name, side)
-            after = bound.class_slack(name, side)
-            path = bound.paths.get((name, check))
+            after = session.class_slack(name, side)
             change = changes[name]
+            floor, through = class_bound(name, after, summary, candidates)
+            shown = bound_text(floor, through)
             detail = (f"{count} nets, worst stage {number(change['stage'])} ps, tree {number(change['tree'])} ps "
                       f"at {change['load']}, spread over sinks {number(spread(change))} ps")
             if after is None:
                 results.add(True, f"{item}/{check}/{name}", f"{detail}, no constrained path through the class")
+                shown = None
             elif name == "clock":
                 # A clock net's slack is that of every path it clocks, which
                 # the data classes and the design's worst path already judge.
                 results.add(True, f"{item}/{check}/{name}",
                             f"{detail}, paths clocked through the class {number(before)} ps nominal, "
-                            f"{after:+.1f} ps at factor {factor}")
+                            f"{after:+.1f} ps at factor {factor}, bound {number(summary['bound'])} ps")
+                shown = number(summary["bound"])
             else:
-                shown = f", worst data path {path[1]} through {path[2]} to {path[3]} ({path[0]:+.1f} ps)" if path else ""
-                results.add(after >= 0, f"{item}/{check}/{name}",
-                            f"{detail}, slack {number(before)} ps nominal, {after:+.1f} ps at factor {factor}{shown}")
-            rows.append((check, CLASS_TITLES[name], count, number(before), number(after), number(change["stage"]),
-                         number(change["tree"]), number(spread(change) if name == "clock" else None)))
+                path = (f", worst bound {through['start']} to {through['end']} ({through['bound']:+.1f} ps)"
+                        if through else "")
+                text = (f"{detail}, slack {number(before)} ps nominal, {after:+.1f} ps at factor {factor}, "
+                        f"bound {shown} ps{path}")
+                if floor >= 0 and summary["decided"]:
+                    results.add(True, f"{item}/{check}/{name}", text)
+                elif through is not None and through["bound"] < 0:
+                    results.add(False, f"{item}/{check}/{name}", text)
+                else:
+                    results.add(False, f"{item}/{check}/{name}", f"undecided, {text}")
+            rows.append((check, CLASS_TITLES[name], count, number(before), number(after), shown or "—",
+                         number(change["stage"]), number(change["tree"]),
+                         number(spread(change) if name == "clock" else None)))
 
     if arguments.report:
         level, mode, corner = nominal.head[:3]
         lines = [f"{level} {mode} {corner}: worst setup {nominal.worst['setup'][0]:+.1f} ps nominal, "
-                 f"{setup.worst['setup'][0]:+.1f} ps at factor 2; worst hold {nominal.worst['hold'][0]:+.1f} ps "
-                 f"nominal, {hold.worst['hold'][0]:+.1f} ps at factor 0.", ""]
-        lines += table(("Check", "Class", "Nets", "Slack, nominal", "Slack, bound", "Stage change", "Tree change",
-                        "Skew change"), rows)
+                 f"{setup.worst['setup'][0]:+.1f} ps at factor 2 on both clocks, "
+                 f"{bounds['setup'].bound['setup']['bound']:+.1f} ps with the capture clock at factor 0; worst hold "
+                 f"{nominal.worst['hold'][0]:+.1f} ps nominal, {hold.worst['hold'][0]:+.1f} ps at factor 0 on both "
+                 f"clocks, {bounds['hold'].bound['hold']['bound']:+.1f} ps with the capture clock at factor 2.", "",
+                 "The bound takes the launch clock and the data at the session's factor and the capture clock at "
+                 "the other factor beyond the point where the two clock paths part. A port's clock is the clock of "
+                 "its constraint: a reference pin's clock path stands for the launching or capturing register, and "
+                 "a virtual clock has no path, so the whole capture clock of a path from a virtual clock counts.", ""]
+        lines += table(("Check", "Nominal", "One factor", "Bound", "Capture change", "Startpoint", "Endpoint",
+                        "Common point"), worst_rows) if worst_rows else ["No decided bound."]
+        lines += [""]
+        lines += table(("Check", "Class", "Nets", "Slack, nominal", "Slack, one factor", "Bound", "Stage change",
+                        "Tree change", "Skew change"), rows)
         Path(arguments.report).write_text("\n".join(lines) + "\n")
 
 
@@ -395,6 +487,8 @@ def main():
     bound.add_argument("--nominal", required=True, help="table at factor 1")
     bound.add_argument("--setup", required=True, help="table at factor 2")
     bound.add_argument("--hold", required=True, help="table at factor 0")
+    bound.add_argument("--setup-bound", required=True, help="table of the setup bound session")
+    bound.add_argument("--hold-bound", required=True, help="table of the hold bound session")
     bound.add_argument("--report")
     screen = commands.add_parser("glitch", help="coupling ratio of the nets that must hold still")
     screen.add_argument("--spef", action="append", default=[], help="top=FILE or tile=FILE")

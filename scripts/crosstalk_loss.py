@@ -1000,6 +1000,9 @@ def summary(levels, count, arguments):
     lines = [f"Loss split of the {count} worst setup paths at SS (factor 2) and hold paths at FF (factor 0), "
              "against factor 1, in ps. Loss is the slack at factor 1 minus the slack under the bound, and the "
              "capture clock counts with its sign. Details are in loss_LEVEL.txt.", "",
+             "Both clocks of a path take the one factor here, so the split is of the one-factor bound. The bound "
+             "that make crosstalk judges also takes the capture clock beyond the common point at the other "
+             "factor; that part is not split here, and the paths are chosen by their one-factor slack.", "",
              f"Read: the timing sessions in {arguments.work} (functional mode only), the routed layouts "
              f"{arguments.tile_def} and {arguments.top_def}, the SS parasitics {arguments.tile_spef} and "
              f"{arguments.top_spef}, and the wire widths of {arguments.lef}. The shift mode, the TT corner, "
