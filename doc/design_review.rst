@@ -106,3 +106,129 @@ runs. The findings are listed below.
 |       | arrives untimed and flops can take it on     |          | assertion is timed as well as release      | ``core_reset``                     |
 |       | different edges or go metastable.            |          | (section 8).                               |                                    |
 +-------+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+
+Signal integrity
+================
+
+The signal integrity plan of release 1.4 (Annex-SDD specification, section 16) was
+reviewed in the same way before its first layout, by one reviewer who had the
+requirements and the plan. The reviewer recomputed its figures with the kit's LEF, the
+flow's deck and ngspice on the kit's cell netlists. The findings are listed below.
+
++-------+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| ID    | Failing case                                 | Severity | Fix                                        | Covered by                         |
++=======+==============================================+==========+============================================+====================================+
+| SI-01 | The bound timed launch and capture clocks at | Serious  | The setup bound takes the launch clock and | ``make crosstalk`` at every level, |
+|       | one factor. Under the setup bound the        |          | the data path at factor 2 and the capture  | mode and corner                    |
+|       | capture clock is slowed too and gives back   |          | clock beyond the common point at factor 0. |                                    |
+|       | its own delay change, and under the hold     |          | The hold bound takes the reverse (section  |                                    |
+|       | bound it is sped up. The trees change by     |          | 16.1).                                     |                                    |
+|       | 70.1 ps from factor 1 to 2, so a path whose  |          |                                            |                                    |
+|       | clocks split near the root is credited with  |          |                                            |                                    |
+|       | up to twice its unshared branch's change.    |          |                                            |                                    |
++-------+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| SI-02 | A cap of the estimate at VDD times the       | Serious  | No cap. The peak at each receiver is the   | ``make glitch-calibrate``, and     |
+|       | coupling share of the whole net is no bound  |          | sum over the net's RC tree of the shared   | ``make glitch-fault`` on a net of  |
+|       | where wire resistance isolates the coupled   |          | resistance, the holding driver's included, | that shape                         |
+|       | end. A 100 um M2 net held by a BUFx2 and     |          | times each coupling current (section       |                                    |
+|       | coupled over its last 30 um reads 215 mV     |          | 16.4).                                     |                                    |
+|       | under the cap and 336 mV in simulation at    |          |                                            |                                    |
+|       | SS, against a noise margin of 275 mV.        |          |                                            |                                    |
++-------+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| SI-03 | The nets that must hold still left out the   | Serious  | Every clock net joins the glitch analysis, | ``make glitch``                    |
+|       | clock nets, which sit still behind a clock   |          | judged at the register clock pins in both  |                                    |
+|       | gate that is off and between the edges of    |          | directions (section 16.4).                 |                                    |
+|       | ``pclk``, while core clock aggressors        |          |                                            |                                    |
+|       | switch. A glitch there clocks registers.     |          |                                            |                                    |
++-------+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| SI-04 | Double width is not a legal width. The kit's | Serious  | The clock rule doubles spacing only. The   | Sign-off DRC of both levels        |
+|       | width table allows 0.024 and 0.12 um on M4   |          | insertion delay has 206 ps of room, so no  |                                    |
+|       | and M5 and 0.032 and 0.16 um on M6 and M7,   |          | trunk needs a wider wire (section 16.2).   |                                    |
+|       | and short wires of 0.048 and 0.064 um gave   |          |                                            |                                    |
+|       | M4.W.3 and M6.W.3 markers in the flow's      |          |                                            |                                    |
+|       | deck.                                        |          |                                            |                                    |
++-------+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| SI-05 | A holding resistance taken from the Liberty  | Moderate | The resistance is the 50% delay slope over | ``make glitch-calibrate``          |
+|       | slopes (2.59 to 3.28 kOhm for a BUFx2 at SS) |          | load divided by ln 2, at the largest slew  |                                    |
+|       | lies under the large-signal figure that      |          | of the arc that restores the held level.   |                                    |
+|       | ngspice gives at 0.30 V (3.72 kOhm), so the  |          | The aggressor's edge is taken 2.2 times as |                                    |
+|       | estimate is no bound.                        |          | steep as VDD over its 10-90% slew (section |                                    |
+|       |                                              |          | 16.4).                                     |                                    |
++-------+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| SI-06 | Only the active direction was judged, but an | Moderate | Both directions are judged on every net. A | ``make glitch``                    |
+|       | enable held high that dips drops a clock     |          | receiver's limit is the unity-gain point   |                                    |
+|       | pulse, and scan enable that dips breaks a    |          | of its input stage in ngspice, and the     |                                    |
+|       | shift. A sequential input has no unity-gain  |          | least of these over the kit's cells is     |                                    |
+|       | point of its own.                            |          | taken for a sequential input (section      |                                    |
+|       |                                              |          | 16.4).                                     |                                    |
++-------+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| SI-07 | No miss among ten simulated nets still       | Moderate | Every net whose estimate lies within twice | ``make glitch-calibrate``          |
+|       | allows about a quarter of the nets to be     |          | its limit is simulated, together with nets |                                    |
+|       | missed at 95% confidence, and the worst-     |          | whose coupling lies far from the driver    |                                    |
+|       | estimated nets are not those where the       |          | (section 16.4).                            |                                    |
+|       | estimate is weakest.                         |          |                                            |                                    |
++-------+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| SI-08 | The router can drop a net's rule where it is | Moderate | The spacing of the routed clock wires is   | Run records of the layouts         |
+|       | congested and still write the rule into the  |          | measured on the DEF of each level (section |                                    |
+|       | DEF, so the rule on a net proves nothing of  |          | 16.2).                                     |                                    |
+|       | its wires.                                   |          |                                            |                                    |
++-------+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| SI-09 | Under the setup bound the flat skew reads    | Moderate | The limit holds at the sign-off reading.   | ``flat-timing`` and ``make         |
+|       | 35.7 + 68.7 = 104.4 ps, over the 100 ps      |          | The skew change under the bound is         | crosstalk``                        |
+|       | limit, and the plan did not say at which     |          | reported with the bound (section 16.1).    |                                    |
+|       | reading the limit holds.                     |          |                                            |                                    |
++-------+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| SI-10 | The floor of +10 ps of hold at FF was read   | Moderate | None needed. The +10 ps floor is the sign- | ``make crosstalk``                 |
+|       | as applying under the bound, where the SRAM  |          | off reading and the floor under the bound  |                                    |
+|       | inputs read +3.4 ps.                         |          | is 0 ps (section 16.1). SRAM input hold    |                                    |
+|       |                                              |          | under the bound is repaired in the top's   |                                    |
+|       |                                              |          | flow.                                      |                                    |
++-------+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| SI-11 | The rule changes the clock latencies after   | Moderate | The balance reads estimated parasitics,    | Sign-off clock checks and ``clock- |
+|       | the branches are balanced, and a top         |          | which do not see the rule, so its order    | tree``                             |
+|       | balanced to stale tile views missed hold.    |          | does not matter. The tile's views are      |                                    |
+|       |                                              |          | written from its routed layout, one corner |                                    |
+|       |                                              |          | a session, before the top is built.        |                                    |
++-------+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| SI-12 | Double spacing at the tile's clock pin needs | Moderate | The pins stay as they are. The tile's      | Router's violation count and sign- |
+|       | a free track on each side of it.             |          | clock pin has no other pin on the          | off DRC at the top                 |
+|       |                                              |          | neighbouring tracks.                       |                                    |
++-------+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| SI-13 | Spacing ``pclk_s`` alone and not its data    | Moderate | The forward feedthrough chains take the    | ``apb-feedthrough``                |
+|       | moves their offset by about 37 ps against a  |          | same rule and layers as ``pclk_s``         |                                    |
+|       | window of 60 ps.                             |          | (section 16.2).                            |                                    |
++-------+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| SI-14 | Couplings under 0.1 fF are grounded by the   | Moderate | None. The extraction is the sign-off's     | —                                  |
+|       | extraction, so runs to one neighbour shorter |          | own. The gap is listed in the scope of the |                                    |
+|       | than about 2 um on M2 leave both the bound   |          | bound (section 16.1).                      |                                    |
+|       | and the glitch estimate.                     |          |                                            |                                    |
++-------+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| SI-15 | Factors of 2 and 0 bound the delay change    | Moderate | None in this release. The bound keeps 2    | —                                  |
+|       | only where the aggressor is no faster than   |          | and 0 and lists the gap (section 16.1).    |                                    |
+|       | the victim. A fast aggressor can take it to  |          |                                            |                                    |
+|       | 3 or -1.                                     |          |                                            |                                    |
++-------+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| SI-16 | The clock pins are on M1 inside the cells,   | Moderate | The rule doubles spacing on M4 to M7 only, | Router's violation count           |
+|       | and a double-spaced access wire on M2 takes  |          | where the clock trees run (section 16.2).  |                                    |
+|       | three of the six free tracks of a row.       |          |                                            |                                    |
++-------+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| SI-17 | Rules on clock nets have stopped repair      | Moderate | The rule is given after the repair behind  | The layout runs                    |
+|       | after the tree (ODB-0445) and the global     |          | the tree.                                  |                                    |
+|       | router (GRT-0183) on this machine.           |          |                                            |                                    |
++-------+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| SI-18 | The cost as clock wire times pitch counts    | Minor    | The cost is given as blocked track length  | Run records of the layouts         |
+|       | the track that the wire already takes, not   |          | per layer against the layer's free tracks  |                                    |
+|       | the two that double spacing blocks.          |          | (section 16.2).                            |                                    |
++-------+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| SI-19 | The share of clock wire on leaf nets was     | Minor    | The split into root, inner and leaf nets   | ``make crosstalk-loss``            |
+|       | given for the tile only and counted every    |          | is given for each level (section 16.2).    |                                    |
+|       | net below the root.                          |          |                                            |                                    |
++-------+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| SI-20 | Sharing a net's delay change among layers by | Minor    | The layer split is stated with its rule,   | ``make crosstalk-loss``            |
+|       | wire length gives too little to an M2 stub   |          | and the rule is read only as a guide to    |                                    |
+|       | at the far end, whose coupling sees all the  |          | the fix.                                   |                                    |
+|       | resistance upstream.                         |          |                                            |                                    |
++-------+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| SI-21 | A fault case with the weakest holding driver | Minor    | The fault case uses a long net coupled at  | ``make glitch-fault``              |
+|       | on a short net can pass.                     |          | its far end.                               |                                    |
++-------+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
