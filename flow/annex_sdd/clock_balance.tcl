@@ -244,3 +244,9 @@ estimate_parasitics -placement
 report_clock_skew -clock clk
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# ----------------------------------------------------------------------
+# Clock routing rules
+# ----------------------------------------------------------------------
+
+source [file dirname [info script]]/../common/clock_rule.tcl

@@ -90,6 +90,13 @@ export MAX_ROUTING_LAYER     = M7
 
 export PLACE_DENSITY = 0.55
 
+# Global placement weights nets by timing but leaves the netlist to the
+# repair after it. With its own buffering the placement swung apart on
+# half of the placer's seeds (wire 740 to 1,212 mm against 595) and on
+# small changes of the tile's timing views. Without it six seeds ended
+# within 553 to 566 mm (run annex_sdd-20).
+export GPL_KEEP_OVERFLOW = 0
+
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DESIGN_DIR)/global_place.tcl
 
 # Spare clusters on a 26 x 11 lattice (16 x 15 um) wherever the cells hold

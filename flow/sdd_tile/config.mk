@@ -98,6 +98,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CLOCK_
 
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TILE_FLOW)/cts.tcl
+
+# Clock nets at double spacing behind the tree (specification, section 16.2)
+export CLOCK_RULE_PORTS = clk
 export SETUP_SLACK_MARGIN     = 10
 export HOLD_SLACK_MARGIN      = 6
 

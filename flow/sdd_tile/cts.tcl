@@ -17,3 +17,5 @@ estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+source [file dirname [info script]]/../common/clock_rule.tcl
