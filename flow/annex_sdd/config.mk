@@ -130,6 +130,12 @@ export POST_CTS_TCL           = $(FLOW_DESIGN_DIR)/clock_balance.tcl
 export ANNEX_SDD_SDC          = $(SDC_FILE)
 export SETUP_SLACK_MARGIN     = 10
 
+# Clock nets at double spacing behind the tree. The pclk_s chain keeps the
+# default rule of the feedthrough chains, whose lead it must keep
+# (specification, section 16.2).
+export CLOCK_RULE_PORTS = clk pclk
+export CLOCK_RULE_KEEP  = ^feed_
+
 # Hold is repaired behind the tree with 17 ps in hand. After global
 # routing the flow's own repair keeps a margin just under 0, which leaves
 # out its padding of every end that meets hold narrowly (1,427 buffers
