@@ -160,9 +160,4 @@ export SDD_TILE_GDS    ?= $(PROJECT_ROOT)/build/sdd_tile/results/asap7/sdd_tile/
 export ADDITIONAL_GDS   = $(SDD_TILE_GDS)
 export GDS_ALLOW_EMPTY  = fakeregfile.*
 
-# With the router's default seed one wire to the read data pin
-# rdata_out[48] of bank 0, column 1 reached over the macro's VSS rail on
-# M4 (three violations, a short among them). Seed 2 routed clean.
-export OR_SEED = 2
-
 export PRE_FINAL_REPORT_TCL = $(FLOW_DESIGN_DIR)/final_report.tcl

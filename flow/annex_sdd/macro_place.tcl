@@ -105,6 +105,39 @@ foreach bank {0 1} {
 }
 
 # ----------------------------------------------------------------------
+# Via blockage at the SRAM pins
+# ----------------------------------------------------------------------
+
+# The SRAM view obstructs M4 only from 100 nm inside its west edge, but
+# its M4 supply rails start at 48 nm, 24 nm east of the pins. The router
+# dropped vias from M5 tracks over that strip onto the pins' M4 and ran
+# their M4 onto a rail, so V4 is blocked there and the pins are reached
+# from the west.
+set sram_master [find_master fakeregfile_128x64]
+set m4 [$tech findLayer M4]
+set rail_west [$sram_master getWidth]
+foreach mterm [$sram_master getMTerms] {
+  if {[$mterm getSigType] ni {POWER GROUND}} { continue }
+  foreach mpin [$mterm getMPins] {
+    foreach shape [$mpin getGeometry] {
+      if {[$shape getTechLayer] eq $m4} { set rail_west [expr {min($rail_west, [$shape xMin])}] }
+    }
+  }
+}
+set m4_obstruction_west [$sram_master getWidth]
+foreach shape [$sram_master getObstructions] {
+  if {[$shape getTechLayer] eq $m4} { set m4_obstruction_west [expr {min($m4_obstruction_west, [$shape xMin])}] }
+}
+
+set v4 [$m4 getUpperLayer]
+foreach inst $srams {
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $v4 [expr {[$box xMin] + $rail_west}] [$box yMin] \
+    [expr {[$box xMin] + $m4_obstruction_west}] [$box yMax]
+}
+puts [format "macro placement: V4 blocked from %.3f to %.3f um inside each SRAM" [microns $rail_west] [microns $m4_obstruction_west]]
+
+# ----------------------------------------------------------------------
 # Check
 # ----------------------------------------------------------------------
 
