@@ -98,11 +98,16 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CLOCK_
 
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TILE_FLOW)/cts.tcl
+export HOLD_SLACK_MARGIN      = 6
+
+# The repairs aim at 50 ps of setup slack, not 10, so that the drivers of
+# the long nets between the selection and extrinsic stages are sized for
+# the coupling that the estimates ground. Under the crosstalk bound those
+# paths lost up to 60 ps (specification, section 16.3).
+export SETUP_SLACK_MARGIN = 50
 
 # Clock nets at double spacing behind the tree (specification, section 16.2)
 export CLOCK_RULE_PORTS = clk
-export SETUP_SLACK_MARGIN     = 10
-export HOLD_SLACK_MARGIN      = 6
 
 # ----------------------------------------------------------------------
 # Routing
