@@ -13,12 +13,16 @@
 # of a BUFx2 or an INVx1 and the OR gates to their x2 size. Delay cells are
 # hold padding and stay as they are.
 set ::broadcast_stronger {
-  BUFx2_ASAP7_75t_L  BUFx4f_ASAP7_75t_L
-  BUFx2_ASAP7_75t_R  BUFx4f_ASAP7_75t_R
-  BUFx3_ASAP7_75t_L  BUFx4f_ASAP7_75t_L
-  BUFx3_ASAP7_75t_R  BUFx4f_ASAP7_75t_R
-  INVx1_ASAP7_75t_L  INVx2_ASAP7_75t_L
-  INVx1_ASAP7_75t_R  INVx2_ASAP7_75t_R
+  BUFx2_ASAP7_75t_L  BUFx6f_ASAP7_75t_L
+  BUFx2_ASAP7_75t_R  BUFx6f_ASAP7_75t_R
+  BUFx3_ASAP7_75t_L  BUFx6f_ASAP7_75t_L
+  BUFx3_ASAP7_75t_R  BUFx6f_ASAP7_75t_R
+  BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+  BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+  INVx1_ASAP7_75t_L  INVx3_ASAP7_75t_L
+  INVx1_ASAP7_75t_R  INVx3_ASAP7_75t_R
+  INVx2_ASAP7_75t_L  INVx3_ASAP7_75t_L
+  INVx2_ASAP7_75t_R  INVx3_ASAP7_75t_R
 }
 set ::collector_stronger {
   BUFx2_ASAP7_75t_L  BUFx6f_ASAP7_75t_L

@@ -140,16 +140,23 @@ export CLOCK_RULE_KEEP  = ^feed_
 # routing the flow's own repair keeps a margin just under 0, which leaves
 # out its padding of every end that meets hold narrowly (1,427 buffers
 # where no end missed), and a second repair then takes only the ends
-# under 18 ps up to it with delay cells, the SRAM inputs to 45 ps. With
+# under 22 ps up to it with delay cells, the SRAM inputs to 65 ps. With
 # the coupling taken away, the SRAM write data lose 19 to 32 ps of hold
 # at FF, because they come in on long coupled wires and the SRAM clock
 # branch on short ones. On those wires the estimate on global routes
-# reads up to 18 ps more hold than the extracted layout.
+# reads up to 18 ps more hold than the extracted layout. At 18 ps the
+# top's least hold at FF came out at 9.0 ps against the 10 ps floor
+# (specification, section 16.1).
 export TREE_HOLD_MARGIN      = 17
 export HOLD_SLACK_MARGIN     = -0.1
-export ROUTE_HOLD_MARGIN     = 18
-export SRAM_HOLD_MARGIN      = 45
+export ROUTE_HOLD_MARGIN     = 22
+export SRAM_HOLD_MARGIN      = 65
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DESIGN_DIR)/global_route.tcl
+
+# The broadcast lines lose about 220 ps of setup at SS under the crosstalk
+# bound, so their setup is repaired on the global routes to 250 ps
+# (specification, section 16.3).
+export BROADCAST_SETUP_MARGIN = 250
 
 # ----------------------------------------------------------------------
 # Routing and GDS
