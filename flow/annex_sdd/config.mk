@@ -168,3 +168,10 @@ export ADDITIONAL_GDS   = $(SDD_TILE_GDS)
 export GDS_ALLOW_EMPTY  = fakeregfile.*
 
 export PRE_FINAL_REPORT_TCL = $(FLOW_DESIGN_DIR)/final_report.tcl
+
+# Leads of pclk_s over the forward data that the trim of the delay cells
+# aims inside, in ps: at least FEED_LEAD_FAST at FF and at most
+# FEED_LEAD_SLOW at SS, each 3 ps inside the specification's 35 ps and
+# the SS window's share (specification, section 13)
+export FEED_LEAD_FAST = 38
+export FEED_LEAD_SLOW = 86

@@ -9,11 +9,10 @@ source [file dirname [info script]]/outline.tcl
 # first cell near the pin and the rest in the row channel. Forward data take
 # three more stages than pclk_s, which gives the clock its lead at every
 # corner: three of the smallest delay cell, whose rise and fall match
-# where the larger ones differ by up to 25%. The outer two are LVT because
-# the RVT cell is twice as slow at SS as at FF and spreads its rise and
-# fall there; the RVT one in the middle keeps the lead above 30 ps at FF
-# and under 95 ps at SS. The chains are fixed and kept from repairs, so
-# the router and the tree builder leave them as built.
+# where the larger ones differ by up to 25%. They start as LVT, RVT, LVT,
+# and the trim after routing (feed_trim.tcl) sets each chain's flavours
+# from its delays on the routed layout. The chains are fixed and kept
+# from repairs, so the router and the tree builder leave them as built.
 set ::feed_delays {HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_L}
 set ::feed_cells {
   input   BUFx4f_ASAP7_75t_L
@@ -168,16 +167,11 @@ foreach {north_name south_name} $forward {
   strip_buffers $buffers $sinks $ports
   lappend ::feed_nets $in_net
 
-  # The address and write data bits run side by side to the channel, and
-  # the write data pins stand over tile 0, where no row lies, so their
-  # first cells stand in the west region. These 44 chains drive their
-  # long wire from a larger cell. The select and control bits keep the
-  # smaller one, because they set the least lead of pclk_s at FF.
-  if {[regexp {^apb_n_(paddr|pwdata)} $north_name]} {
-    set role bus
-  } else {
-    set role input
-  }
+  # Every chain, pclk_s included, drives its long wire from the larger
+  # cell. With the smaller one the select and control chains, whose wire
+  # is as long, were slow at SS and fast at FF, which the trim of the delay
+  # cells could not bring inside the lead's range at both corners.
+  set role bus
   set x [pin_x $north_name]
   set first [new_cell $role feed_${label}_in $x $north_edge]
   [$first findITerm A] connect $in_net
