@@ -87,8 +87,18 @@ annex_sdd-route:
 # and the pictures read
 annex_sdd-final:
 	$(ANNEX_SDD_FLOW) finish
+	$(ANNEX_SDD_FEED_TRIM)
 	$(ANNEX_SDD_STREAM)
 	$(call ANNEX_SDD_CLOCK_REPORT,6_final)
+
+# The forward feedthroughs' delay cells take their flavours from the
+# routed layout's delays at the slow and the fast corner, one corner a
+# session, and the final database, DEF and netlist are written again.
+ANNEX_SDD_FEED_TRIM = for corner in slow fast; do \
+	  $(ANNEX_SDD_FLOW) run RUN_SCRIPT=$(ANNEX_SDD_ROOT)/flow/annex_sdd/feed_measure.tcl \
+	    CORNERS=$$corner RUN_LOG_NAME_STEM=6_final_feed_$$corner || exit 1; \
+	done; \
+	$(ANNEX_SDD_FLOW) run RUN_SCRIPT=$(ANNEX_SDD_ROOT)/flow/annex_sdd/feed_trim.tcl RUN_LOG_NAME_STEM=6_final_feed_trim
 
 # The flow's merge adds the tile's copy of each kit cell to the kit's own,
 # which draws those cells twice. The macro's GDS is streamed again with
