@@ -136,6 +136,10 @@ export SETUP_SLACK_MARGIN     = 10
 export CLOCK_RULE_PORTS = clk pclk
 export CLOCK_RULE_KEEP  = ^feed_
 
+# The scripted trunk, its taps and branch buffers take the wide rule
+# (specification, section 16.2)
+export CLOCK_TRUNK_NETS = ^clknet_clk_
+
 # Hold is repaired behind the tree with 17 ps in hand. After global
 # routing the flow's own repair keeps a margin just under 0, which leaves
 # out its padding of every end that meets hold narrowly (1,427 buffers
