@@ -27,7 +27,7 @@ SCAN_PINS = {"SI", "SE", "scan_in", "scan_en", "scan_out"}
 FEEDTHROUGH = re.compile(r"^feed_\w+_(in|out|tap|invert|delay_\d+)$")
 PORT_BUFFER = re.compile(r"^((input|output)\d+|port_buffer_\w+)$")
 HOLD_BUFFER = re.compile(r"^hold\d+$")
-REPEATER = re.compile(r"^(rebuffer|load_slew|max_length|wire)\d+$")
+REPEATER = re.compile(r"^(rebuffer|load_slew|max_length|max_cap|wire)\d+$")
 RESTRUCTURED = re.compile(r"^remap\d+$")
 SPARE = re.compile(r"^spare_\d+_\d+_[a-z]+\d*$")
 
