@@ -137,8 +137,10 @@ export CLOCK_RULE_PORTS = clk pclk
 export CLOCK_RULE_KEEP  = ^feed_
 
 # The scripted trunk, its taps and branch buffers take the wide rule
-# (specification, section 16.2)
-export CLOCK_TRUNK_NETS = ^clknet_clk_
+# (specification, section 16.2), but the tile column taps: their short
+# nets turn into the tile pins, where the wide wire broke the rectangle
+# rule of M6 at router seeds 1 and 3 (annex_sdd-24).
+export CLOCK_TRUNK_NETS = ^clknet_clk_(?!tile_column)
 
 # Hold is repaired behind the tree with 17 ps in hand. After global
 # routing the flow's own repair keeps a margin just under 0, which leaves
