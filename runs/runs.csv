@@ -37,3 +37,10 @@ annex_sdd-18,annex_sdd,signoff-partial,20.1,0,10.9,,0,69155.9,19700,spare cluste
 annex_sdd-19,annex_sdd,signoff-partial,28.0,0,12.0,,0,69155.9,19816,bus repeaters sized for crosstalk, feedthrough first cells at the pins, SRAM inputs to 45 ps of hold, router seed 2; own power 16.24 mW
 sdd_tile-eco-trial,sdd_tile,signoff,35.7,0,13.7,0,0,2964.4,22558,two spare inverters in series into one net by metal only; 4 nets rerouted; SIGNOFF PASS with frozen and equiv
 annex_sdd-19,annex_sdd,signoff,28.0,0,12.0,,0,69155.9,19816,release 1.3: make signoff on a clean clone of 006f992 with --record; sdd_tile-8 SIGNOFF PASS 27 checks and annex_sdd-19 30; --release SIGNOFF PASS 28 and 31; own power 16.24 mW; 18 own checks pass
+sdd_tile-9,sdd_tile,route,,,,,0,,,clock nets at double spacing on M4 to M7 (168 nets); tile alone under one-factor crosstalk bound +15.6 ps setup at SS
+annex_sdd-20,annex_sdd,route,,,,,558,69155.9,,clock rule with the feedthrough chains; placement swung apart (822 mm against 595); router left 558 violations; extraction stopped
+annex_sdd-21,annex_sdd,route,,,,,0,69155.9,,placement without its own buffering (556 mm); clock rule on 278 nets; one-factor bound top -1.7 ps setup and -8.5 ps hold
+annex_sdd-22,annex_sdd,route,,,,,0,69155.9,,feedthrough chains on the clock rule: slowest forward chain 201 ps at SS and greatest lead 109 ps; chains back to the default rule
+sdd_tile-10,sdd_tile,signoff,73.5,0,13.2,,0,2969.3,22722,repairs aim at 50 ps of setup; SIGNOFF PASS 27 checks in the development build of 033b447 and again of 98faaa6 (same GDS bytes)
+annex_sdd-23,annex_sdd,signoff,26.2,0,11.9,,0,69155.9,20495,V4 blocked at the SRAM rails (default seed); broadcast repair to 250 ps; SRAM hold 65 ps; feedthrough trim; SIGNOFF FAIL on rebuilt alone (release/ of 1.3); own power 16.71 mW
+annex_sdd-24,annex_sdd,signoff,20.0,0,12.0,,0,69155.9,20376,trunk at 0.16 um on M6 and M7 (47 nets); default seed and seeds 1 and 3 clean; SIGNOFF PASS 30 checks with --record after release views of this build (98faaa6); own power 16.77 mW; 18 own checks and their faults pass
