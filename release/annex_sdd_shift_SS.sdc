@@ -51,41 +51,41 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 # Core ports
 # ----------------------------------------------------------------------
 
-# Insertion delay target of clk at SS: 350.6 ps, the mean clock arrival
-# over the macro's own registers (3031). Port delays on clk count from its
-# arrival at u_input_stage.llr[428]$_DFF_P_/CLK, the register nearest that mean:
-# 322.09 ps early and 379.1 ps late, in shift mode on annex_sdd-19 with the
+# Insertion delay target of clk at SS: 367.0 ps, the mean clock arrival
+# over the macro's own registers (3067). Port delays on clk count from its
+# arrival at u_feeder.bus_b_llr[495]$_DFF_P_/CLK, the register nearest that mean:
+# 338.16 ps early and 395.89 ps late, in shift mode on annex_sdd-24 with the
 # sign-off's parasitics. A delay adds or takes the late arrival on its -max
 # and the early arrival on its -min, as a timer does with the reference pin.
-# Insertion delay target of pclk at SS: 161.4 ps, the mean clock arrival
+# Insertion delay target of pclk at SS: 164.0 ps, the mean clock arrival
 # over the macro's own registers (132). Port delays on pclk count from its
-# arrival at u_apb_slave.prdata[25]$_DFF_P_/CLK, the register nearest that mean:
-# 148.78 ps early and 174.1 ps late, in shift mode on annex_sdd-19 with the
+# arrival at u_apb_slave.prdata[19]$_DFF_P_/CLK, the register nearest that mean:
+# 151.72 ps early and 176.26 ps late, in shift mode on annex_sdd-24 with the
 # sign-off's parasitics. A delay adds or takes the late arrival on its -max
 # and the early arrival on its -min, as a timer does with the reference pin.
 
 # West LLR input
 set llr_inputs [get_ports {in_llr* in_valid in_start}]
-set_input_delay -clock clk -max 709.1 $llr_inputs
-set_input_delay -clock clk -min 322.09 $llr_inputs
+set_input_delay -clock clk -max 725.89 $llr_inputs
+set_input_delay -clock clk -min 338.16 $llr_inputs
 
 # East decoded output
 set decoded_outputs [get_ports {out_data* out_valid out_start}]
-set_output_delay -clock clk -max -4.1 $decoded_outputs
-set_output_delay -clock clk -min -322.09 $decoded_outputs
+set_output_delay -clock clk -max -20.89 $decoded_outputs
+set_output_delay -clock clk -min -338.16 $decoded_outputs
 
 # Scan: chains 0 to 15 shift on clk, chain 16 on pclk. The scan ports sit
 # on the west edge, and chain 2t+c runs to tile t across the tile array.
 set core_scan_inputs  [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_input_delay -clock clk -max 479.1 $core_scan_inputs
-set_input_delay -clock clk -min 322.09 $core_scan_inputs
-set_output_delay -clock clk -max -279.1 $core_scan_outputs
-set_output_delay -clock clk -min -322.09 $core_scan_outputs
-set_input_delay -clock pclk -max 274.1 [get_ports {scan_in[16]}]
-set_input_delay -clock pclk -min 148.78 [get_ports {scan_in[16]}]
-set_output_delay -clock pclk -max -74.1 [get_ports {scan_out[16]}]
-set_output_delay -clock pclk -min -148.78 [get_ports {scan_out[16]}]
+set_input_delay -clock clk -max 495.89 $core_scan_inputs
+set_input_delay -clock clk -min 338.16 $core_scan_inputs
+set_output_delay -clock clk -max -295.89 $core_scan_outputs
+set_output_delay -clock clk -min -338.16 $core_scan_outputs
+set_input_delay -clock pclk -max 276.26 [get_ports {scan_in[16]}]
+set_input_delay -clock pclk -min 151.72 [get_ports {scan_in[16]}]
+set_output_delay -clock pclk -max -76.26 [get_ports {scan_out[16]}]
+set_output_delay -clock pclk -min -151.72 [get_ports {scan_out[16]}]
 
 # ----------------------------------------------------------------------
 # APB ports of this copy
@@ -94,14 +94,14 @@ set_output_delay -clock pclk -min -148.78 [get_ports {scan_out[16]}]
 set apb_forward_inputs [get_ports {apb_n_psel* apb_n_penable apb_n_pwrite apb_n_paddr* apb_n_pwdata*}]
 set apb_responses      [get_ports {apb_n_prdata* apb_n_pready apb_n_pslverr}]
 
-set_input_delay -clock pclk -max 4674.1 $apb_forward_inputs
-set_input_delay -clock pclk -min 148.78 $apb_forward_inputs
+set_input_delay -clock pclk -max 4676.26 $apb_forward_inputs
+set_input_delay -clock pclk -min 151.72 $apb_forward_inputs
 
 # The own response leaves a register and must reach the north pin within
 # 1.0 ns of pclk for a stack of eight copies to close at 100 MHz. Its
 # output delay of 10 - 1.0 = 9.0 ns is tighter than the port's 4.5 ns.
-set_output_delay -clock pclk -max 8825.9 $apb_responses
-set_output_delay -clock pclk -min -148.78 $apb_responses
+set_output_delay -clock pclk -max 8823.74 $apb_responses
+set_output_delay -clock pclk -min -151.72 $apb_responses
 
 # ----------------------------------------------------------------------
 # APB feedthrough
