@@ -15,22 +15,16 @@ place it in [doc/integration.rst](doc/integration.rst).
 
 ![annex_sdd layout](doc/pictures/annex_sdd.png)
 
-**Status: release 1.3, signed off.** Both levels give SIGNOFF PASS from one `make signoff` on a
-clean checkout of commit 006f992: `sdd_tile` with 27 checks and `annex_sdd`
-with 30, each with `--record`, and again from `make signoff-release` with
-`--release` (28 and 31 checks, the record check included). Release 1.3 adds
-spare cells to both levels, with a trial metal-only change that gives
-SIGNOFF PASS with its frozen check, and a crosstalk bound, under which every
-net class of the top keeps its margin. The top's own cells draw 16.24 mW at
-TT against the goal of 17.0 mW. All 18 own checks pass on that build, and
-each fails on its fault case (21 cases of 18 targets, `make
-own-checks-faults` in a build of the same layout bytes). The tile was
-checked by DRC on all 64 of its windows, the top on 353 of the 353
-windows that hold top-level cells or wires below M6, against the target of
-340, and on 620 of all 714 (section Release 1.3).
-Nothing stands in `signoff/pending`. The RTL is frozen at commit f8b4c7b.
-Every figure below comes from that run (layouts sdd_tile-8 and annex_sdd-19)
-unless its row names another.
+**Status: release 1.3 (commit 006f992) is the signed-off release. The
+head carries the work toward release 1.4, which is not released** (section
+Work toward release 1.4). Its development build gives SIGNOFF PASS at both
+levels, `sdd_tile` with 27 checks and `annex_sdd` with 30, and all 18 own
+checks pass there, but four readings under the crosstalk bound, the glitch
+analysis and the 35 ps lead of `pclk_s` at FF are still open, and no
+release run was made. release/ holds the views of that development build.
+The table of targets below gives release 1.3's figures, and the 1.4
+section sets the development build's beside them. Nothing stands in
+`signoff/pending`. The RTL is frozen at commit f8b4c7b.
 
 ## Targets and results
 
@@ -68,6 +62,115 @@ checkout of the release commit.
 | Power, workload at TT | none set | 120.0 mW, of which 103.8 mW in the tiles and SRAMs | sign-off |
 | Tile cells | about 24,000 | 22,558 (32 test patterns, 425 spare cells) | sign-off, `make cell-census` |
 | Top cells of its own | about 14,000 | 19,816 (bus repeaters, port buffers, hold and spare cells; doc/specification.rst, section 15.1) | sign-off, `make cell-census` |
+
+## Work toward release 1.4 (development, not released)
+
+Release 1.4 is to close signal integrity at both levels. The plan is the
+Annex-SDD specification, section 16, reviewed before its first layout
+(doc/design_review.rst, SI-01 to SI-21, four of them serious). The head of
+the repository holds this work. It is not released: no clean-checkout
+release run was made, the DRC windows were not drawn again, and four
+readings under the crosstalk bound still miss (below). The figures of this
+section come from `make signoff` in the development build of commit
+98faaa6 (layouts sdd_tile-10 and annex_sdd-24) unless a row names another,
+and release/ holds that build's views.
+
+- **Where the bound's loss comes from.** `make crosstalk` now times the tile
+  alone too, and its bound takes the capture clock at the other factor
+  beyond the point where launch and capture part, as the review asked
+  (SI-01). `make crosstalk-loss` splits the loss of the 100 worst paths of
+  each level into launch clock, capture clock and data, by net class, clock
+  tree level and routing layer. On release 1.3 the tile's worst path lost
+  60.2 ps, 57.4 ps of it in its data path and 2.7 ps in its clock
+  (doc/integration.rst, section 10.2).
+- **Clock routing rule.** Every clock net of both levels, 172 in the tile
+  and 252 at the top, is routed at double spacing on M4 to M7, and the top's
+  scripted trunk (47 nets, 1.3 mm) at 0.16 um on M6 and M7, the next width
+  that the kit allows. The tile column taps stay at the least width, since
+  there the wide wire broke the rectangle rule of M6 at router seeds 1 and
+  3. The rule costs the figures below.
+
+| Cost of the clock rule | Release 1.3 | Development build |
+|---|---|---|
+| Clock wire on M4 to M7, tile | 3.1 mm (0.25 mm on the tree's rule) | 2.6 mm, all on the rule, blocking 5.2 mm of neighbouring track (2.1% of M4 and M5 over the tile) |
+| Clock wire on M4 to M7, top | 4.5 mm (2.2 mm on the tree's rule) | 5.4 mm, all on the rule, 1.3 mm of it at 0.16 um; the rest blocks 8.2 mm of neighbouring track |
+| Global route usage, tile / top | 31.4% / 25.7% | 31.8% / 28.3% |
+| Global route overflow, tile / top (gcell edges) | 0 / 1,337 | 1 / 2,144, both routed with no violation |
+| Wire length, tile / top | 115.9 mm / 627.1 mm | 116.0 mm / 653.0 mm |
+| Clock power at TT, tile / top | 0.539 / 2.072 mW | 0.521 / 2.254 mW |
+| Cell area | | none added by the rule |
+
+- **Placement.** The top's placement now leaves buffering to the repair
+  after it (`GPL_KEEP_OVERFLOW` 0). With the placer's own buffering, half
+  of its seeds and a small change of the tile's views swung the placement
+  apart (740 to 1,212 mm of wire against 595 mm), and the first layout
+  with the clock rule did (runs/annex_sdd-20.rst).
+- **Default router seed.** The short at the SRAM read data pin came from
+  pin access: the SRAM view leaves V4 open over the west ends of its M4
+  rails, 24 nm east of the pins, and the router dropped vias there whose
+  M4 ran onto a rail. V4 is blocked over that strip, the seed setting is
+  gone, and the top routes with no violation at the default seed and at
+  seeds 1 and 3 (runs/annex_sdd-23.rst, runs/annex_sdd-24.rst).
+- **Data paths.** The tile's repairs aim at 50 ps of setup slack, which sizes
+  the long nets between the selection and extrinsic stages for their
+  coupling (sdd_tile-10). The top's broadcast repeaters take the
+  collector's sizes and their setup is repaired on global routes to
+  250 ps; the SRAM input hold is repaired to 65 ps and other ends to 22 ps
+  (annex_sdd-23).
+- **Feedthrough lead.** Every forward chain's delay cells take LVT or RVT
+  after routing, from the chain's delays at SS and FF on the routed layout,
+  aiming 3 ps inside the floors (doc/specification.rst, section 13). The
+  least lead at FF rose from 30.4 to 32.7 ps, short of its 35 ps floor.
+- **Trial ECO.** The patch applies to the new tile unchanged (same net and
+  spare cluster), and `make sdd_tile-eco-trial-signoff` gave SIGNOFF PASS
+  with 28 checks, frozen and equiv among them.
+- **Glitch analysis.** The peak-noise analysis of the specification,
+  section 16.4, was not finished and was not run. `make crosstalk` still
+  screens the nets by their share of coupling, which lists 349 of 505 nets
+  over 0.30 (runs/crosstalk-glitch.txt), and no net is judged by its noise.
+
+Every figure against release 1.3:
+
+| Figure | Release 1.3 | Development build | Why it moved |
+|---|---|---|---|
+| Setup at SS, tile / top / flat | +35.7 / +28.0 / +28.0 ps | +73.5 / +20.0 / +20.0 ps | tile: repairs aim at 50 ps; top, 8.0 ps worse: the feedthrough trim lifts the least lead at FF by setting the greatest at SS to 90.8 ps, which takes slack from the forward window (annex_sdd-24) |
+| Hold at FF, tile / top / flat | +13.7 / +12.0 / +11.9 ps | +13.2 / +12.0 / +13.2 ps | other ends repaired to 22 ps on global routes at the top |
+| Top's own power at TT | 16.24 mW | 16.77 mW | 0.53 mW more: broadcast repeaters at the collector's sizes and repaired to 250 ps, hold cells to 22 ps |
+| Static drop, VDD / VSS, both levels | 1.39% / 1.54% | 1.50% / 1.42% | the top's power |
+| Clock insertion, flat, SS | 389.1 ps | 412.1 ps | 23.0 ps more: the spaced clock nets at the top took longer routes (clock wire on M6 2.2 to 2.8 mm), and the trunk reaches the tile pins 38 ps later; limit 595 ps |
+| Flat skew, SS | 35.7 ps | 47.4 ps | 11.7 ps more: the register branches are balanced on estimates, which do not see the rule, and the tile flops now arrive last; limit 100 ps |
+| pclk_s lead, least at SS / FF | 55.4 / 30.4 ps | 62.6 / 32.7 ps | the trim; the FF floor of 35 ps is not reached |
+| pclk_s lead, greatest at SS / FF | 81.6 / 47.3 ps | 90.8 / 45.5 ps | the trim; 95 ps at most |
+| Liberty against the routed macro | 1.1 ps | 1.6 ps | limit 10 ps |
+| Tile cells / top cells | 22,558 / 19,816 | 22,722 / 20,376 | tile: repairs to 50 ps; top: broadcast repair and hold cells |
+| Tile utilization | 53.8% | 53.9% | |
+| Registers to their nearest spare cluster, tile / top | 14.8 / 14.0 um | 14.8 / 13.8 um | limit 16 um; SRAM input pins 25.0 um |
+| Throughput, latency | 272.05 Gb/s, 22 | 272.05 Gb/s, 22 | RTL unchanged |
+| Outline, pins, pin order, floorplan, spare plan | | unchanged, pin order file byte-equal | |
+
+Under the crosstalk bound (doc/integration.rst, section 10.1), in ps:
+
+| Level | Setup at SS, bound | Hold at FF, bound | Hold at SS, bound |
+|---|---|---|---|
+| Tile | +34.8 (release 1.3: -29.7) | +1.9 (+1.7) | -9.8 (+6.8) |
+| Top | -19.7 (-16.0) | -15.4 (-32.4) | -2.5 (-7.5) |
+| Flat | -19.7 (-29.7) | -16.1 (-45.0) | -2.1 (-42.3) |
+
+`make signoff` in that build gave SIGNOFF PASS for `sdd_tile` (27 checks)
+and, for `annex_sdd`, 29 checks passed and `rebuilt` failed, since release/
+still held the views of release 1.3. `make handoff` and `make
+release-views` then wrote this build's views into release/, and the top's
+whole sign-off again, with `--record`, gave SIGNOFF PASS (30 checks). All
+18 own checks passed in that build (`make own-checks`), and `make
+own-checks-faults` then passed in the same build, every fault case of the 18 targets
+rejected, in 336 s. `make crosstalk` fails, as above, and is
+not an own check.
+
+Not done for release 1.4: the peak-noise glitch analysis, the crosstalk
+floors at the top and the SS hold floor in the tile, the 35 ps lead at
+FF, the DRC window campaign on this GDS (the sign-off's own sample of 143
+windows at the top and 36 in the tile passed, each with no marker
+judged), and a clean-checkout release run with `make signoff-release`.
 
 ## Release 1.3
 
@@ -351,20 +454,28 @@ Closed:
   the APB feedthrough as matched chains. Both GDS files draw each kit
   cell once and carry no time stamps (runs/annex_sdd-12.rst,
   runs/annex_sdd-13.rst).
-- Sign-off: SIGNOFF PASS at both levels, with and without `--release`.
-- Own checks: 18 of 18 pass on the release build, and each failed on its
-  fault case (`make own-checks-faults` in a build of the release's layout bytes).
-- Power of the top's own cells: 16.24 mW at TT against the goal of
-  17.0 mW, split by class (`power-classes`, doc/integration.rst,
-  section 6.3), with 19,816 own cells in place of 35,918 at release 1.1.
+- Sign-off: SIGNOFF PASS at both levels, with and without `--release`, at
+  release 1.3, and SIGNOFF PASS at both levels in the development build of
+  the release 1.4 work (98faaa6).
+- Own checks: 18 of 18 pass on the release 1.3 build and on the
+  development build of 98faaa6, and each failed on its fault case.
+- Power of the top's own cells: 16.77 mW at TT in the development build
+  (16.24 mW at release 1.3) against the goal of 17.0 mW, split by class
+  (`power-classes`, doc/integration.rst, section 6.3).
 - Spare cells at both levels, with every register within 16 um of a
   cluster (`spare-reach`), and a metal-only ECO stage (eco/) whose trial
   on the tile gives SIGNOFF PASS with frozen and equiv.
-- Crosstalk bound of the top's net classes (doc/integration.rst,
-  section 10): every class keeps its margin.
+- Crosstalk bound at three levels, with the capture clock on the other
+  side and a loss split of the worst paths (doc/integration.rst, section
+  10). The tile meets it for setup at SS and hold at FF. Clock nets of both
+  levels run at double spacing, the top's trunk at 0.16 um.
+- The top routes clean at the router's default seed and at seeds 1 and 3,
+  since V4 is blocked over the SRAM rails' ends, and its placement no longer
+  swings apart with the seed.
 - DRC on all 64 windows of the tile, and on 353 of the top's 353
   windows with top-level cells or wires below M6 (target 340) and
-  620 of its 714, every run with no marker judged.
+  620 of its 714, every run with no marker judged, on the GDS of release
+  1.3. The development build's GDS passed the sign-off's own sample only.
 - Hand-off views, committed text views and manifest, as above: an
   abstract with the keep-out open below M6, stand-alone constraints, one
   clock insertion target.
@@ -379,24 +490,23 @@ its figure):
   of both levels were made in a build laid out again from the same files
   to the same GDS bytes, since the folders of the earlier runs went with
   the machine that made them.
-- Thin margins: the lead of `pclk_s` at FF, at the worse edge, is 0.4 ps
-  above its 30 ps minimum, since the first feedthrough cells stand at the
-  pins (annex_sdd-19); hold at FF is +12.0 ps at the top (SRAM write
-  address), +13.7 ps in the tile and +11.9 ps flat; setup at SS is
-  +28.0 ps on the APB forward window.
-- Under the crosstalk bound a path inside every tile reads -14.5 ps flat
-  (`u_best_stage` to `u_extrinsic_stage`, +35.7 ps nominal). The tile's own
-  paths are not among the bound's classes and were not mended. The glitch
-  screen lists 389 of the 587 nets that must hold still with over 0.30 of
-  their capacitance in coupling (runs/crosstalk-glitch.txt); no noise
-  analysis was run on them. `make crosstalk` therefore fails and is not
+- Thin margins in the development build: the lead of `pclk_s` at FF is
+  32.7 ps, under the 35 ps that release 1.4 asks and 2.7 ps above its
+  30 ps limit; setup at SS at the top is +20.0 ps on the APB forward
+  window, on its floor; hold at FF is +12.0 ps at the top, +13.2 ps in the
+  tile and flat.
+- Under the crosstalk bound the development build misses at the top and
+  flat: setup at SS -19.7 ps on the APB forward window, whose capture clock
+  `pclk_s` counts its whole change; hold at FF -15.4 ps (flat -16.1 ps) on
+  input and SRAM paths, and hold at SS -2.5 ps; in the tile, hold at SS
+  -9.8 ps. The peak-noise glitch analysis was not finished; the coupling
+  share screen lists 349 of 505 nets (runs/crosstalk-glitch.txt) and no
+  net is judged by its noise. `make crosstalk` therefore fails and is not
   an own check of `make signoff`.
 - The spare flops are on no scan chain, and the SRAM input pins are
   reached from clusters at the ends of the routing gaps (25 um), by the
   x2 spares only. The trial ECO is not released, and `make signoff` does
   not build it.
-- The top's detailed routing needs router seed 2: the default seed left a
-  short at one SRAM read data pin (tools/README.rst).
 - The bus, collector and SRAM input repeaters are placed by the router's
   repair under the slew limit, not by a script of the project's own. Their
   count and spacing match the plan that specification section 15.1 derives
@@ -456,7 +566,8 @@ each step. `build/` holds every result and may be a link to a larger disk.
 | `make kit-libs` | Run-time copies of the kit's register libraries as the sign-off reads them, for timing shift mode in OpenSTA |
 | `make cell-census`, `make cell-census-check` | The cell counts by class, and the specification's table against them |
 | `make power-classes-check` | The top's own power by class from the sign-off's instance table, against the table of the integration notes |
-| `make crosstalk`, `make crosstalk-fault` | The crosstalk bound of the top and flat, with the glitch screen (doc/integration.rst, section 10), and its fault case |
+| `make crosstalk`, `make crosstalk-fault` | The crosstalk bound of the tile, the top and flat, with the glitch screen (doc/integration.rst, section 10), and its fault cases |
+| `make crosstalk-loss` | The loss of the 100 worst paths of each level under the bound, split into launch clock, capture clock and data, by class, clock tree level and layer |
 | `make sdd_tile-eco-trial`, `make sdd_tile-eco-trial-signoff` | The trial metal-only ECO on the routed tile as the flow variant `eco_trial`, and its whole sign-off with `--record` |
 | `python3 scripts/drc_draw.py signoff/LEVEL.toml --seeds A-B -P N --out DIR` | The DRC windows that each seed draws, without running the deck; `scripts/drc_windows.py --draws DIR --target N` picks seeds from them |
 | `make cases-check` | The testbench's case files against their generator |
