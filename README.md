@@ -84,9 +84,12 @@ and release/ holds that build's views.
   60.2 ps, 57.4 ps of it in its data path and 2.7 ps in its clock
   (doc/integration.rst, section 10.2).
 - **Clock routing rule.** Every clock net of both levels, 172 in the tile
-  and 252 at the top, is routed at double spacing on M4 to M7, and the top's
-  scripted trunk (47 nets, 1.3 mm) at 0.16 um on M6 and M7, the next width
-  that the kit allows. The tile column taps stay at the least width, since
+  and 248 at the top, is routed at double spacing on M4 to M7, and 47 of the
+  top's, its scripted trunk (1.3 mm), at 0.16 um on M6 and M7, the next
+  width that the kit allows. The four nets of the `pclk_s` chain keep the
+  default rule of the feedthrough chains. No global routing log holds the
+  router's message for a rule it dropped, and the routed DEF carries the
+  rule on every one of these nets. The tile column taps stay at the least width, since
   there the wide wire broke the rectangle rule of M6 at router seeds 1 and
   3. The rule costs the figures below.
 
