@@ -169,6 +169,9 @@ own-checks-faults` then passed in the same build, every fault case of the 18 tar
 rejected, in 336 s. `make crosstalk` fails, as above, and is
 not an own check.
 
+`.ci/run` on a clean clone of 635f09f, with an empty HOME, passed 12 of 12
+steps in 615 s; the commits after it change the README alone.
+
 Not done for release 1.4: the peak-noise glitch analysis, the crosstalk
 floors at the top and the SS hold floor in the tile, the 35 ps lead at
 FF, the DRC window campaign on this GDS (the sign-off's own sample of 143
