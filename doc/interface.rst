@@ -236,8 +236,9 @@ clears that counter. An offset not in the table is refused with PSLVERR (section
 CTRL, THRESH, BETA and LIMIT are reset by the APB reset and reach the core as the stamp
 of the Annex-SDD specification, section 7.2. CONFIG_PENDING is 1 from a write to CTRL,
 THRESH, BETA or LIMIT, from an APB reset or from a core reset, until the core holds the
-register values. The counters saturate at 0xFFFF_FFFF and are cleared only by the core
-reset and by CLEAR. Bypassed codewords are not counted.
+register values and the transfer's handshake has ended. The counters saturate at
+0xFFFF_FFFF and are cleared only by the core reset and by CLEAR. Bypassed codewords are
+not counted.
 
 CORE_READY and the core's part of CONFIG_PENDING come from the core domain through
 two-flop synchronizers on ``pclk``. A STATUS read whose start edge S (section 7) is the
@@ -275,7 +276,9 @@ setup phase. The copy takes ``apb_n_pwrite``, ``apb_n_paddr`` and ``apb_n_pwdata
 and does not use ``apb_n_penable``. The access completes at the edge that samples
 ``apb_n_pready`` = 1, and its wait states are the cycles from S + 1 to that edge. The
 outcome of every kind of access is listed below, with both clocks running at their
-nominal periods and no APB reset during the access.
+nominal periods and no APB reset during the access. The outcomes of this section hold
+with both clocks at their nominal periods, and with ``clk`` stopped as below. Other
+periods are outside this specification.
 
 +----------------------------------+--------------------------------+-------------+---------+-----------------+
 | Access                           | Condition                      | Completes   | PSLVERR | Read data       |
@@ -299,13 +302,15 @@ nominal periods and no APB reset during the access.
 | included                         | Setup phase in the cycle after | S + 6       | 0       | Snapshot        |
 |                                  | the completing edge of another |             |         |                 |
 |                                  | counter read or CLEAR that the |             |         |                 |
-|                                  | core answered                  |             |         |                 |
+|                                  | core answered, with or without |             |         |                 |
+|                                  | its error bit                  |             |         |                 |
 |                                  +--------------------------------+-------------+---------+-----------------+
 |                                  | Any other start                | S + 5       | 0       | Snapshot        |
 |                                  +--------------------------------+-------------+---------+-----------------+
-|                                  | Meets a core reset             | S + 6 at    | 1, or 0 | 0, or the       |
-|                                  |                                | the latest  |         | snapshot taken  |
-|                                  |                                |             |         | before it       |
+|                                  | The core logic is in reset at  | S + 6 at    | 1, or 0 | 0, or a         |
+|                                  | a core edge between ``pclk``   | the latest  |         | snapshot taken  |
+|                                  | edge S - 4 and the completion  |             |         | at a core edge  |
+|                                  |                                |             |         | out of reset    |
 +----------------------------------+--------------------------------+-------------+---------+-----------------+
 
 A counter read or CLEAR can take one ``pclk`` cycle more where a synchronizer resolves
@@ -322,9 +327,10 @@ codeword whose ``out_valid`` edge comes before ``pclk`` edge S + 1 and none whos
 comes after ``pclk`` edge S + 2, and a CLEAR removes the first and keeps the second.
 
 PSLVERR is set, with read data 0, for every access to an offset not in the register
-map, and for a counter read or CLEAR that the core does not answer. That is the case
-when CORE_READY reads 0 at S, when it falls during the handshake, and when the request
-is still pending as the core leaves a reset. Such a CLEAR has no effect.
+map, and for a counter read or CLEAR that the core does not answer or answers with its
+error bit. That is the case when CORE_READY reads 0 at S, when it falls during the
+handshake, and when the request is still pending as the core leaves a reset. Such a
+CLEAR has no effect.
 
 While ``presetn`` holds the APB logic in reset, the copy does not answer and the
 feedthroughs still pass. An access whose setup phase fell in reset starts at the first
@@ -355,6 +361,10 @@ before F, as in the Annex-SDD specification, section 8.
 |             |                                              | gives, at F + 5 for a plain register     |
 +-------------+----------------------------------------------+------------------------------------------+
 
+A domain is defined from the first edge at which its reset has reached its logic with
+its clock running (E + 2). Until the APB logic is, the core may decode with any stamp,
+and until the core logic is, STATUS.CORE_READY may read either value.
+
 8.2 Conflicts
 -------------
 
@@ -380,10 +390,10 @@ Where two requests can meet on one address or resource, the outcome is as listed
 | are being counted              | and section 7 gives which codewords it includes. Two reads in a row    |
 |                                | may therefore count different sets of codewords.                       |
 +--------------------------------+------------------------------------------------------------------------+
-| Counter read or CLEAR that     | The access ends with PSLVERR and data 0, or completes with the         |
-| meets a core reset             | snapshot taken before the reset. The counters are 0 after the reset    |
-|                                | either way, and the first counter read after CORE_READY returns to 1   |
-|                                | counts from the reset.                                                 |
+| Counter read or CLEAR that     | The access ends with PSLVERR and data 0, or completes with a snapshot  |
+| meets a core reset             | taken while the core was out of reset. The counters are 0 after the    |
+|                                | reset either way, and the first counter read after CORE_READY returns  |
+|                                | to 1 counts from the reset.                                            |
 +--------------------------------+------------------------------------------------------------------------+
 | Access in the first cycle      | As in the table above. The registers read their defaults, and          |
 | after an APB reset             | CONFIG_PENDING reads 1 until the core holds them.                      |

@@ -6,12 +6,10 @@
 # about 70% of their wire capacitance is coupling to the next bits. The
 # repairs size their repeaters for slew with that capacitance grounded,
 # and with every coupling counted twice a line of BUFx2 repeaters lost up
-# to 250 ps at SS. Each BUFx2, BUFx3 and INVx1 of the broadcast is raised
-# to the next size of about twice the drive of a BUFx2 or an INVx1. The
-# collector lines start at the tiles' own small output buffers and pass
-# the row OR gates, so their repeaters are raised to three times the drive
-# of a BUFx2 or an INVx1 and the OR gates to their x2 size. Delay cells are
-# hold padding and stay as they are.
+# to 250 ps at SS. The buffers of both buses up to BUFx4f are raised to
+# BUFx6f and their inverters up to INVx2 to INVx3, and the collector's row
+# OR gates to their x2 size. Delay cells are hold padding and stay as they
+# are.
 set ::broadcast_stronger {
   BUFx2_ASAP7_75t_L  BUFx6f_ASAP7_75t_L
   BUFx2_ASAP7_75t_R  BUFx6f_ASAP7_75t_R
