@@ -117,10 +117,16 @@ module annex_sdd_tb;
   // Clocks and watchdog
   // ====================================================================
 
+  // A stopped clk skips its pulses and keeps its grid of edges, so the
+  // clk phases that the reset tasks compute still hold once it runs again
+  bit  clk_running = 1'b1;
+  real clk_run_ns;
+  int  clk_run_pclk_edge;
+
   initial begin
     #1ps;
     forever begin
-      #(clk_low_ps * 1ps)  clk = 1'b1;
+      #(clk_low_ps * 1ps)  clk = clk_running;
       #(clk_high_ps * 1ps) clk = 1'b0;
     end
   end
@@ -497,6 +503,33 @@ module annex_sdd_tb;
     end
     set_presetn(1'b1);
     rise_edge = state.pclk_edge + 1;
+  endtask
+
+  // ====================================================================
+  // Clock stop
+  // ====================================================================
+
+  // Move 80 ps on when a rising clk edge is within 40 ps, so that a change
+  // of clk_running never meets an edge in the same time step
+  task automatic clear_of_clk_rise();
+    int phase_ps;
+    phase_ps = (int'($realtime / 1ps) - 1 - clk_low_ps) % (clk_low_ps + clk_high_ps);
+    if (phase_ps < 40 || phase_ps > clk_low_ps + clk_high_ps - 40) #80ps;
+  endtask
+
+  // clk stays low from its next rising edge on. A codeword written before
+  // the stop is counted at the second edge after the restart, ahead of any
+  // snapshot or clear that waited for clk, so the counter bounds still hold.
+  task automatic stop_clk();
+    clear_of_clk_rise();
+    clk_running = 1'b0;
+  endtask
+
+  task automatic run_clk();
+    clear_of_clk_rise();
+    clk_running       = 1'b1;
+    clk_run_ns        = state.now_ns();
+    clk_run_pclk_edge = state.pclk_edge;
   endtask
 
   // ====================================================================
@@ -921,6 +954,217 @@ module annex_sdd_tb;
     master.read_counters();
   endtask
 
+  // APB reset while clk is stopped right after the core took a stamp, with
+  // its acknowledge still high. Once CONFIG_PENDING reads 0 every beat must
+  // be decoded with the defaults. The stop is swept from before the request
+  // rises, S + 10 ns, to after the acknowledge falls, about S + 42 ns.
+  task automatic test_apb_reset_clk_stop_config();
+    real         stop_after [7] = '{8.0, 14.0, 20.0, 27.0, 34.0, 40.0, 47.0};
+    stamp_t      marker;
+    logic [31:0] beta;
+    logic [31:0] value;
+    apb_result_t r;
+    real         setup_ns;
+    int          wait_ps;
+    int          errors_before;
+    int          beats_before;
+
+    marker        = marker_stamp(1'b1);
+    beta          = {28'd0, stamp_beta(marker)};
+    source        = SOURCE_NOISY;
+    valid_percent = 90;
+
+    foreach (stop_after[n]) begin
+      traffic_on = 1'b1;
+      master.apply_stamp(marker);
+      clk_cycles(20);
+
+      // Same BETA again at S, then clk stops
+      @(negedge pclk);
+      setup_ns = state.now_ns() + 5.0 * PCLK_HALF_PS / 1000.0;
+      state.settings.write(ADDR_BETA, beta);
+      fork
+        master.transfer(0, 1'b1, ADDR_BETA, beta, state.pclk_edge + 3, 1'b0, r);
+        begin
+          wait_ps = int'((setup_ns + stop_after[n] - state.now_ns()) * 1000.0);
+          #(wait_ps * 1ps);
+          stop_clk();
+          #20ns;
+        end
+      join
+      if (r.setup_ns < setup_ns - 0.001 || r.setup_ns > setup_ns + 0.001)
+        state.fail($sformatf("bench: BETA write set up at %.3f ns, planned %.3f ns", r.setup_ns, setup_ns));
+      master.check_write(ADDR_BETA, beta, r);
+
+      // APB reset with clk stopped, clk back at F + 20
+      apb_pulse(2);
+      while (state.pclk_edge < rise_edge + 20) @(negedge pclk);
+      run_clk();
+
+      // Defaults in the registers and in the core
+      master.wait_settled();
+      errors_before = state.errors;
+      beats_before  = beats_checked;
+      master.reg_read(ADDR_CTRL, value);
+      master.reg_read(ADDR_THRESH, value);
+      master.reg_read(ADDR_BETA, value);
+      master.reg_read(ADDR_LIMIT, value);
+      clk_cycles(60);
+      drain();
+      $display("clk stopped from S + %.1f ns to F + 20: %0d errors over %0d output beats after CONFIG_PENDING 0",
+               stop_after[n], state.errors - errors_before, beats_checked - beats_before);
+    end
+
+    traffic_on = 1'b1;
+    master.read_counters();
+    run_beats(100);
+    drain();
+    master.read_counters();
+  endtask
+
+  // CLEAR after an APB reset while clk is stopped, with the acknowledge of
+  // a counter read that has already completed still high. The CLEAR must
+  // wait for clk and then clear both counters. The last stop comes after
+  // the core has seen the request of the read fall.
+  task automatic test_apb_reset_clk_stop_clear();
+    real         stop_after [4] = '{18.0, 24.0, 30.0, 46.0};
+    apb_result_t r;
+    real         setup_ns;
+    int          wait_ps;
+    string       what;
+
+    source        = SOURCE_NOISY;
+    valid_percent = 90;
+    traffic_on    = 1'b1;
+
+    foreach (stop_after[n]) begin
+      master.apply_stamp(marker_stamp(1'b0));
+      clk_cycles(150);
+      master.read_counters();
+
+      // CORRECTED read at S, clk stopped before the core sees its request fall
+      @(negedge pclk);
+      setup_ns = state.now_ns() + 5.0 * PCLK_HALF_PS / 1000.0;
+      fork
+        begin
+          master.transfer(0, 1'b0, ADDR_CORRECTED, '0, state.pclk_edge + 3, 1'b0, r);
+          master.check_read(ADDR_CORRECTED, r.data, r);
+        end
+        begin
+          wait_ps = int'((setup_ns + stop_after[n] - state.now_ns()) * 1000.0);
+          #(wait_ps * 1ps);
+          stop_clk();
+          pclk_cycles(10);
+        end
+      join
+      if (r.setup_ns < setup_ns - 0.001 || r.setup_ns > setup_ns + 0.001)
+        state.fail($sformatf("bench: CORRECTED read set up at %.3f ns, planned %.3f ns", r.setup_ns, setup_ns));
+
+      // APB reset with the CLEAR set up at E + 3, clk back at about F + 20
+      fork
+        begin
+          apb_pulse(2);
+          while (state.pclk_edge < rise_edge + 20) @(negedge pclk);
+          run_clk();
+        end
+        begin
+          @(negedge pclk);
+          master.transfer(0, 1'b1, ADDR_CLEAR, 32'h3, state.pclk_edge + 4, 1'b0, r);
+        end
+      join
+
+      // Waits for clk, then clears both counters
+      what = $sformatf("CLEAR set up in an APB reset, clk stopped from S + %.1f ns", stop_after[n]);
+      $display("%s: completed at F + %0d with pslverr %b, clk ran again at F + %0d",
+               what, r.done_edge - rise_edge, r.error, clk_run_pclk_edge - rise_edge);
+      if (r.done_ns < clk_run_ns)
+        state.fail($sformatf("%s: completed at F + %0d, %.3f ns before clk ran again",
+                             what, r.done_edge - rise_edge, clk_run_ns - r.done_ns));
+      else if (r.done_edge - clk_run_pclk_edge > master.HANDSHAKE_MAX)
+        state.fail($sformatf("%s: completed %0d pclk cycles after clk ran again, expected at most %0d",
+                             what, r.done_edge - clk_run_pclk_edge, master.HANDSHAKE_MAX));
+      master.check_error(master.own_error(r), 0, what);
+      if (r.error === 1'b0) begin
+        state.counters.clear(0, r.setup_ns, r.done_ns);
+        state.counters.clear(1, r.setup_ns, r.done_ns);
+      end
+
+      // Counts from the clear on
+      master.read_counters();
+      master.wait_settled();
+      clk_cycles(100);
+      master.read_counters();
+    end
+
+    run_beats(100);
+    drain();
+    master.read_counters();
+  endtask
+
+  // Counter read dropped by a short APB reset in its handshake and started
+  // again by the master at F + 4. The dropped request ends in the core
+  // first, so the new access completes by S + 10 (S = F + 4).
+  task automatic test_apb_reset_counter_restart();
+    apb_result_t r;
+    int          planned;
+    int          restart;
+    string       what;
+    longint unsigned lowest;
+    longint unsigned highest;
+
+    source        = SOURCE_NOISY;
+    valid_percent = 90;
+    traffic_on    = 1'b1;
+    master.apply_stamp(marker_stamp(1'b0));
+    clk_cycles(100);
+
+    // The reset reaches the logic from S + 1 (before the request) to
+    // S + 6 (after the answer), with presetn low for one cycle or less
+    for (int n = 0; n < 12; n++) begin
+      master.read_counters();
+      @(negedge pclk);
+      planned = state.pclk_edge + 3;
+      fork
+        master.transfer(0, 1'b0, ADDR_CORRECTED, '0, planned, 1'b0, r);
+        begin
+          while (state.pclk_edge < planned - 3 + n / 2) @(negedge pclk);
+          apb_pulse(n % 2);
+        end
+      join
+
+      what    = $sformatf("CORRECTED read set up at S0, APB reset from E = S0 + %0d", fall_edge - planned);
+      restart = rise_edge + 4;
+      if (r.done_edge <= fall_edge + 2) begin
+        if (r.done_edge != planned + 5)
+          state.fail($sformatf("%s: completed before the reset at S0 + %0d, expected S0 + 5", what, r.done_edge - planned));
+      end else begin
+        $display("%s: started again at F + 4, completed at S + %0d", what, r.done_edge - restart);
+        if (r.done_edge - restart < 5 || r.done_edge - restart > 10)
+          state.fail($sformatf("%s: completed at S + %0d after the restart, expected S + 5 to S + 10",
+                               what, r.done_edge - restart));
+      end
+      master.check_error(master.own_error(r), 0, what);
+      state.counters.bounds(0, r.setup_ns, r.done_ns, state.period_ns, lowest, highest);
+      if (longint'(r.data) < lowest || longint'(r.data) > highest)
+        state.fail($sformatf("%s: CORRECTED reads %0d, expected %0d to %0d", what, r.data, lowest, highest));
+      master.wait_settled();
+      clk_cycles(20);
+    end
+
+    run_beats(100);
+    drain();
+    master.read_counters();
+  endtask
+
+  // The run of the APB reset holds all four parts, since the bench's
+  // number of runs is bounded
+  task automatic test_apb_reset_all();
+    test_apb_reset();
+    test_apb_reset_clk_stop_config();
+    test_apb_reset_clk_stop_clear();
+    test_apb_reset_counter_restart();
+  endtask
+
   // Every register, unmapped offsets, counters and clear under traffic
   task automatic test_registers();
     logic [31:0] value;
@@ -1097,16 +1341,20 @@ module annex_sdd_tb;
     start_up();
 
     case (test_name)
-      "workload":     test_workload();
-      "load":         test_load();
-      "bypass":       test_bypass();
-      "directed":     test_directed();
-      "core_reset":   test_core_reset();
-      "double_reset": test_double_reset();
-      "apb_reset":    test_apb_reset();
-      "registers":    test_registers();
-      "neighbour":    test_neighbour();
-      default:        state.fail($sformatf("unknown test %s", test_name));
+      "workload":                  test_workload();
+      "load":                      test_load();
+      "bypass":                    test_bypass();
+      "directed":                  test_directed();
+      "core_reset":                test_core_reset();
+      "double_reset":              test_double_reset();
+      "apb_reset":                 test_apb_reset_all();
+      "apb_reset_alone":           test_apb_reset();
+      "apb_reset_clk_stop_config": test_apb_reset_clk_stop_config();
+      "apb_reset_clk_stop_clear":  test_apb_reset_clk_stop_clear();
+      "apb_reset_counter_restart": test_apb_reset_counter_restart();
+      "registers":                 test_registers();
+      "neighbour":                 test_neighbour();
+      default:                     state.fail($sformatf("unknown test %s", test_name));
     endcase
 
     if (outputs_seen == 0) state.fail("no output beat seen");
