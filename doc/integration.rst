@@ -496,14 +496,15 @@ and rising before edge F of its own domain's clock (Annex-SDD interface, section
 | alone            | from E + 2 to F + 3. No copy answers,    | F + 4 starts there and completes as the  |
 |                  | and the feedthroughs pass. Decoding goes | Annex-SDD interface, section 7, gives,   |
 |                  | on with the stamp that the core holds,   | at F + 5 for a plain register. The       |
-|                  | and the counters count.                  | registers read their defaults, which are |
-|                  |                                          | sent to the core and take effect at a    |
-|                  |                                          | codeword boundary.                       |
+|                  | and the counters count. A configuration  | registers read their defaults, which are |
+|                  | transfer or counter request in flight    | sent to the core and take effect at a    |
+|                  | runs to its end in the core.             | codeword boundary.                       |
 +------------------+------------------------------------------+------------------------------------------+
-| Both             | Each domain as above. Register writes    | Each domain leaves reset on its own, and |
-|                  | accepted after the APB release reach the | either may come first. The core accepts  |
-|                  | core only after the core release.        | beats from F + 4 of ``clk``, and the APB |
-|                  |                                          | logic answers from F + 4 of ``pclk``.    |
+| Both             | Each domain as above, and both           | Each domain leaves reset on its own, and |
+|                  | handshakes with the core return to idle. | either may come first. The core accepts  |
+|                  | Register writes accepted after the APB   | beats from F + 4 of ``clk``, and the APB |
+|                  | release reach the core only after the    | logic answers from F + 4 of ``pclk``.    |
+|                  | core release.                            |                                          |
 |                  |                                          | The core ends on the register values,    |
 |                  |                                          | and counter reads and CLEAR end with     |
 |                  |                                          | PSLVERR until CORE_READY reads 1.        |

@@ -311,10 +311,15 @@ periods are outside this specification.
 |                                  | a core edge between ``pclk``   | the latest  |         | snapshot taken  |
 |                                  | edge S - 4 and the completion  |             |         | at a core edge  |
 |                                  |                                |             |         | out of reset    |
+|                                  +--------------------------------+-------------+---------+-----------------+
+|                                  | Starts while the request of a  | S + 10 at   | 0       | Snapshot        |
+|                                  | counter read or CLEAR that an  | the latest  |         |                 |
+|                                  | APB reset dropped is still in  |             |         |                 |
+|                                  | its handshake (section 8.2)    |             |         |                 |
 +----------------------------------+--------------------------------+-------------+---------+-----------------+
 
 A counter read or CLEAR can take one ``pclk`` cycle more where a synchronizer resolves
-late, so S + 7 bounds every such access. One that starts while ``clk`` is stopped with
+late, so S + 7 bounds every such access but the last kind of the table. One that starts while ``clk`` is stopped with
 the core out of reset waits, and completes once the clock runs again.
 
 The core takes the snapshot of both counters, or applies the clear, at the core edge
@@ -398,11 +403,13 @@ Where two requests can meet on one address or resource, the outcome is as listed
 | Access in the first cycle      | As in the table above. The registers read their defaults, and          |
 | after an APB reset             | CONFIG_PENDING reads 1 until the core holds them.                      |
 +--------------------------------+------------------------------------------------------------------------+
-| Counter read or CLEAR in       | The APB reset drops the access. A master that still holds the select   |
-| flight at an APB reset         | after the release starts it again at F + 4, as section 8.1 gives, so a |
-|                                | CLEAR that the core had already applied is applied a second time and   |
-|                                | the codewords counted between the two are lost. The counters are not   |
-|                                | reset.                                                                 |
+| Counter read or CLEAR in       | The APB reset drops the access, but a request that was raised for it   |
+| flight at an APB reset         | before the reset runs to its end in the core, without an answer on     |
+|                                | APB, so such a CLEAR is applied. A master that still holds the select  |
+|                                | after the release starts the access again at F + 4, as section 8.1     |
+|                                | gives, and it completes as the table of section 7 gives. A CLEAR can   |
+|                                | therefore be applied twice, and the codewords counted between the two  |
+|                                | are lost. The counters are not reset.                                  |
 +--------------------------------+------------------------------------------------------------------------+
 | Access in the first cycle      | Plain registers answer normally. Counter reads and CLEAR end with      |
 | after a core reset             | PSLVERR until CORE_READY reads 1.                                      |
@@ -415,8 +422,9 @@ Where two requests can meet on one address or resource, the outcome is as listed
 | Register write while the core  | Accepted with no wait state by the APB registers, and sent to the core |
 | is in reset                    | after its release.                                                     |
 +--------------------------------+------------------------------------------------------------------------+
-| Decoding while the APB logic   | Decoding goes on with the core's stamp, and the counters count. After  |
-| is in reset                    | the release the core receives the defaults, which take effect at a     |
+| Decoding while the APB logic   | Decoding goes on with the core's stamp, and the counters count. A      |
+| is in reset                    | transfer in flight at the reset still loads its stamp. After the       |
+|                                | release the core receives the defaults, which take effect at a         |
 |                                | codeword boundary.                                                     |
 +--------------------------------+------------------------------------------------------------------------+
 | Beat in the first cycle after  | The beat sampled at F + 4 is accepted and goes to pair 0. Its output   |

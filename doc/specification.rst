@@ -434,15 +434,18 @@ too. The shadow reaches the core over a four-phase request and acknowledge hands
 with held data. The steps of each side are listed below. Seen means through a two-flop
 synchronizer into the reading clock.
 
-====  ================================  ==============================================================
-Side  State or condition                Action
-====  ================================  ==============================================================
-APB   IDLE, with dirty or resend seen   hold <= shadow stamp, dirty <= 0, req <= 1, go to WAIT_ACK
-APB   WAIT_ACK, with ack seen           req <= 0, go to WAIT_DROP
-APB   WAIT_DROP, with ack seen low      Go to IDLE
-Core  req seen, ack = 0, not in reset   stamp <= hold (all 24 bits at one edge), ack <= 1, resend <= 0
-Core  req seen low                      ack <= 0
-====  ================================  ==============================================================
+====  ==========================================  ==========================================================
+Side  State or condition                          Action
+====  ==========================================  ==========================================================
+APB   Handshake reset                             req <= 0, go to WAIT_DROP
+APB   IDLE, out of reset, with dirty or resend    hold <= shadow stamp, dirty <= 0, req <= 1, go to WAIT_ACK
+      seen
+APB   WAIT_ACK, with ack seen                     req <= 0, go to WAIT_DROP
+APB   WAIT_DROP, with ack seen low                Go to IDLE
+Core  req seen, ack = 0, not in reset             stamp <= hold (all 24 bits at one edge), ack <= 1,
+                                                  resend <= 0
+Core  req seen low                                ack <= 0
+====  ==========================================  ==========================================================
 
 The core's resend register resets to 1 and is cleared only on the core edge that loads a
 complete stamp. The APB side keeps sending while it sees the request. A core reset of
@@ -454,6 +457,16 @@ The core's acknowledge register and its request synchronizer have no reset. A tr
 in flight at a core reset therefore stays in its handshake, the core loads it once it
 leaves reset, and that load also clears the resend request. A transfer that the core had
 already acknowledged finishes normally, and the resend follows it.
+
+The APB reset does not reset the handshake either. Its acknowledge synchronizer has no
+reset, and the state and the request are reset by the handshake reset, which acts only
+while the APB logic and the core are both in reset (the APB reset with CORE_READY seen
+0). No transfer starts while the APB logic is in reset. A transfer in flight at an APB reset
+therefore ends as it would without one, with the stamp it holds, and the acknowledge
+that ends it is never taken for that of a later transfer, however long ``clk`` is
+stopped or however slowly it runs. The reset sets dirty, so the defaults follow once the
+state is IDLE. The request is written from the state in every cycle, so that a random
+start state cannot hold it high against the acknowledge.
 
 A write during a transfer does not disturb it. The transfer completes with the older
 value, dirty then starts another with the newer one, and the core ends on the last value
@@ -478,12 +491,38 @@ its two bits over the same handshake, and the core clears the selected counters 
 edge where it acknowledges. A CLEAR with both bits 0 runs the handshake and clears
 nothing.
 
+The APB side's steps are listed below, with the core's steps as in section 7.2 (the
+core takes the snapshot, or applies the clear, where it raises ack). An access is owned
+by the handshake that raises a request for it, and only an owned handshake answers on
+APB.
+
+====  ==========================================  ==========================================================
+Side  State or condition                          Action
+====  ==========================================  ==========================================================
+APB   Handshake reset                             req <= 0, go to WAIT_DROP
+APB   IDLE, access waiting, CORE_READY seen 0     Answer with PSLVERR
+APB   IDLE, access waiting, out of reset,         clear <= clear bits of the access, req <= 1, access owned,
+      CORE_READY seen 1, ack seen low             go to WAIT_ACK
+APB   WAIT_ACK, with ack seen                     req <= 0, go to SETTLE. If owned, answer with the
+                                                  snapshot, or with PSLVERR where the error bit is set
+APB   WAIT_ACK, with CORE_READY seen 0            req <= 0, go to SETTLE. If owned, answer with PSLVERR
+APB   SETTLE                                      Go to WAIT_DROP
+APB   WAIT_DROP, with ack seen low                Go to IDLE
+====  ==========================================  ==========================================================
+
 The core's acknowledge and its request synchronizer have no reset here either. A request
 that is still high when the core leaves reset is answered with an error bit, held with
 the snapshots, and clears nothing. An access that meets a core reset therefore ends with
-PSLVERR (Annex-SDD interface, section 7). After each answer the APB side waits one more
-cycle and then for the acknowledge to be seen low before it raises a new request, so an
-acknowledge left over from an abandoned access never answers a later one.
+PSLVERR (Annex-SDD interface, section 7). SETTLE waits one more cycle after the request
+drops, because a request dropped at a core reset can still be answered by the core. A
+new request is raised only after the acknowledge has been seen low, so an acknowledge
+left over from an abandoned access never answers a later one.
+
+As in section 7.2, the acknowledge synchronizer has no reset and the state, the request
+and the held clear bits are reset only by the handshake reset. The APB reset clears the waiting access and the ownership,
+so a handshake in flight at an APB reset runs to its end without an answer on APB, and
+a CLEAR whose request was raised before the reset is applied by the core. An access that
+starts after the reset waits in IDLE until that handshake has ended.
 
 8 Resets
 ========
@@ -537,7 +576,10 @@ CTRL, THRESH, BETA and LIMIT to their defaults and sets dirty. The defaults are 
 the core after release, and STATUS shows CONFIG_PENDING until the core holds them. The
 counters, the core's copy of the configuration and the data path belong to the core
 domain and are not affected, and decoding goes on with the stamp that the core holds.
-The feedthroughs are combinational and pass during either reset.
+The two handshakes with the core are left to end as sections 7.2 and 7.3 give, so a
+transfer or counter request in flight completes in the core even while ``clk`` is
+stopped through the reset. The feedthroughs are combinational and pass during either
+reset.
 
 9 Clocks, modes and constraints
 ===============================
@@ -1068,7 +1110,7 @@ release 1.2 (run sdd_tile-8), and is 53.9% since the repairs aim at more slack
 (sdd_tile-10), and the eight tiles and the top add 4,590 cells to the macro.
 
 16 Signal integrity
-==================
+===================
 
 Coupling makes up about two thirds of the top's wire capacitance and half of the tile's,
 so crosstalk is planned rather than left to the margins. The macro is held to floors

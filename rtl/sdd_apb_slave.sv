@@ -7,6 +7,7 @@ module sdd_apb_slave
 (
   input  logic                pclk,
   input  logic                rst_n,
+  output logic                handshake_rst_n,
 
   // Request, with this copy's select
   input  logic                psel,
@@ -55,11 +56,16 @@ module sdd_apb_slave
   logic [31:0]  read_value;
   logic         busy;
   logic [1:0]   count_read;
+  logic [1:0]   clear_bits;
+  logic         owned;
+  logic         raise;
+  logic         drop;
   logic [31:0]  count_value;
   count_state_t count_state;
 
-  // Synchronizers. The core state is followed through an APB reset, so
-  // that STATUS and the counter accesses see it from the first cycle after.
+  // Synchronizers. The core state and the acknowledge are followed
+  // through an APB reset, so that STATUS, the counter accesses and the
+  // handshake see them from the first cycle after.
   sdd_sync u_core_ready_sync (
     .clk      (pclk),
     .rst_n    (1'b1),
@@ -69,10 +75,15 @@ module sdd_apb_slave
 
   sdd_sync u_acknowledge_sync (
     .clk      (pclk),
-    .rst_n    (rst_n),
+    .rst_n    (1'b1),
     .async_in (count_acknowledge),
     .sync_out (acknowledge_sync)
   );
+
+  // The handshake registers of both transfers are reset only while the
+  // core is in reset too. A transfer that an APB reset alone leaves in
+  // flight then ends normally, with no answer on APB.
+  assign handshake_rst_n = rst_n | core_ready_sync;
 
   // Address decode
   assign start        = psel & !busy & !pready;
@@ -143,18 +154,21 @@ module sdd_apb_slave
   // Counter value of a finished handshake
   assign count_value = (corrected_snapshot & {32{count_read[0]}}) | (uncorrectable_snapshot & {32{count_read[1]}});
 
+  // Request and its end
+  assign raise = rst_n && busy && core_ready_sync && !acknowledge_sync;
+  assign drop  = acknowledge_sync || !core_ready_sync;
+
   // Responder. The response registers hold a value for the completing
   // cycle only, so that the stacked copies can OR their responses.
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
-      prdata        <= '0;
-      pready        <= 1'b0;
-      pslverr       <= 1'b0;
-      busy          <= 1'b0;
-      count_read    <= '0;
-      count_clear   <= '0;
-      count_request <= 1'b0;
-      count_state   <= COUNT_IDLE;
+      prdata     <= '0;
+      pready     <= 1'b0;
+      pslverr    <= 1'b0;
+      busy       <= 1'b0;
+      owned      <= 1'b0;
+      count_read <= '0;
+      clear_bits <= '0;
     end else begin
       prdata  <= '0;
       pready  <= 1'b0;
@@ -172,46 +186,70 @@ module sdd_apb_slave
           pready  <= 1'b1;
           pslverr <= 1'b1;
         end else begin
-          busy        <= 1'b1;
-          count_read  <= pwrite ? 2'b00 : {paddr == REG_UNCORRECTABLE, paddr == REG_CORRECTED};
-          count_clear <= pwrite ? pwdata[1:0] : 2'b00;
+          busy       <= 1'b1;
+          count_read <= pwrite ? 2'b00 : {paddr == REG_UNCORRECTABLE, paddr == REG_CORRECTED};
+          clear_bits <= pwrite ? pwdata[1:0] : 2'b00;
         end
       end
 
-      // Counter handshake. After the request drops, SETTLE waits one
-      // more cycle before the acknowledge is trusted to be low, because
-      // an abandoned request can still be answered by the core.
+      // Answer of the handshake. One that was raised before an APB reset
+      // is not owned and gives no answer.
       case (count_state)
         COUNT_IDLE: begin
           if (busy && !core_ready_sync) begin
             busy    <= 1'b0;
             pready  <= 1'b1;
             pslverr <= 1'b1;
-          end else if (busy && !acknowledge_sync) begin
-            count_request <= 1'b1;
-            count_state   <= COUNT_WAIT_ACK;
+          end else if (raise) begin
+            owned <= 1'b1;
           end
         end
         COUNT_WAIT_ACK: begin
-          if (acknowledge_sync) begin
-            busy          <= 1'b0;
-            pready        <= 1'b1;
-            pslverr       <= snapshot_error;
-            prdata        <= snapshot_error ? '0 : count_value;
-            count_request <= 1'b0;
-            count_state   <= COUNT_SETTLE;
-          end else if (!core_ready_sync) begin
-            busy          <= 1'b0;
-            pready        <= 1'b1;
-            pslverr       <= 1'b1;
-            count_request <= 1'b0;
-            count_state   <= COUNT_SETTLE;
+          if (owned && drop) begin
+            busy    <= 1'b0;
+            owned   <= 1'b0;
+            pready  <= 1'b1;
+            pslverr <= !acknowledge_sync || snapshot_error;
+            prdata  <= (acknowledge_sync && !snapshot_error) ? count_value : '0;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // Counter handshake. After the request drops, SETTLE waits one more
+  // cycle before the acknowledge is trusted to be low, because a request
+  // dropped at a core reset can still be answered by the core. The clear
+  // bits are held from the request's rise to the next one, and the
+  // request follows the state in every cycle.
+  always_ff @(posedge pclk) begin
+    if (!handshake_rst_n) begin
+      count_request <= 1'b0;
+      count_clear   <= '0;
+      count_state   <= COUNT_WAIT_DROP;
+    end else begin
+      case (count_state)
+        COUNT_IDLE: begin
+          count_request <= raise;
+          if (raise) begin
+            count_clear <= clear_bits;
+            count_state <= COUNT_WAIT_ACK;
+          end
+        end
+        COUNT_WAIT_ACK: begin
+          count_request <= !drop;
+          if (drop) begin
+            count_state <= COUNT_SETTLE;
           end
         end
         COUNT_SETTLE: begin
-          count_state <= COUNT_WAIT_DROP;
+          count_request <= 1'b0;
+          count_state   <= COUNT_WAIT_DROP;
         end
         default: begin
+          count_request <= 1'b0;
           if (!acknowledge_sync) begin
             count_state <= COUNT_IDLE;
           end

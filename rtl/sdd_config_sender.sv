@@ -7,6 +7,7 @@ module sdd_config_sender
 (
   input  logic                pclk,
   input  logic                rst_n,
+  input  logic                handshake_rst_n,
 
   // Registers
   input  logic [CFG_BITS-1:0] config_shadow,
@@ -39,14 +40,18 @@ module sdd_config_sender
     .sync_out (resend_sync)
   );
 
+  // The acknowledge is followed through an APB reset, and the handshake
+  // registers below are reset only with the core in reset too. An APB
+  // reset alone therefore lets a transfer in flight end normally, so that
+  // no acknowledge of the core is left over to answer a later request.
   sdd_sync u_acknowledge_sync (
     .clk      (pclk),
-    .rst_n    (rst_n),
+    .rst_n    (1'b1),
     .async_in (acknowledge),
     .sync_out (acknowledge_sync)
   );
 
-  assign send    = (state == SEND_IDLE) && (dirty || resend_sync);
+  assign send    = rst_n && (state == SEND_IDLE) && (dirty || resend_sync);
   assign pending = dirty || (state != SEND_IDLE) || resend_sync;
 
   // A write in the cycle that starts a transfer keeps dirty set, so the
@@ -62,24 +67,27 @@ module sdd_config_sender
   end
 
   always_ff @(posedge pclk) begin
-    if (!rst_n) begin
+    if (!handshake_rst_n) begin
       request <= 1'b0;
-      state   <= SEND_IDLE;
+      state   <= SEND_WAIT_DROP;
     end else begin
+      // The request follows the state in every cycle, so that no start
+      // state can hold it high against the acknowledge.
       case (state)
         SEND_IDLE: begin
+          request <= send;
           if (send) begin
-            request <= 1'b1;
-            state   <= SEND_WAIT_ACK;
+            state <= SEND_WAIT_ACK;
           end
         end
         SEND_WAIT_ACK: begin
+          request <= !acknowledge_sync;
           if (acknowledge_sync) begin
-            request <= 1'b0;
-            state   <= SEND_WAIT_DROP;
+            state <= SEND_WAIT_DROP;
           end
         end
         default: begin
+          request <= 1'b0;
           if (!acknowledge_sync) begin
             state <= SEND_IDLE;
           end
