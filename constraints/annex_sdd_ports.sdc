@@ -120,9 +120,12 @@ set_multicycle_path -hold  -1 -from [get_clocks apb_feedthrough] -to [get_clocks
 # Data launched by pclk at the DSP arrives 4.5 ns late for this copy's
 # registers. That budget does not apply to the combinational feedthrough,
 # which the virtual clock bounds to 300 ps, and the virtual clock's own
-# edge does not apply to the registers, which take the pclk budget.
+# edge does not apply to the registers and own response outputs, which
+# take the pclk budget. The second exception names the feedthrough's
+# inputs, so that presetn, which is also on the virtual clock, keeps its
+# bound to the reset synchronizer.
 set_false_path -from [get_clocks pclk] -to [get_clocks {apb_feedthrough pclk_s}]
-set_false_path -from [get_clocks apb_feedthrough] -to [get_clocks pclk]
+set_false_path -from [get_clocks apb_feedthrough] -through [get_ports {apb_n_psel* apb_n_penable apb_n_pwrite apb_n_paddr* apb_n_pwdata* apb_s_prdata* apb_s_pready apb_s_pslverr}] -to [get_clocks pclk]
 
 # ----------------------------------------------------------------------
 # Asynchronous resets
