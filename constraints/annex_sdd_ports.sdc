@@ -121,11 +121,9 @@ set_multicycle_path -hold  -1 -from [get_clocks apb_feedthrough] -to [get_clocks
 # registers. That budget does not apply to the combinational feedthrough,
 # which the virtual clock bounds to 300 ps, and the virtual clock's own
 # edge does not apply to the registers and own response outputs, which
-# take the pclk budget. The second exception names the feedthrough's
-# inputs, so that presetn, which is also on the virtual clock, keeps its
-# bound to the reset synchronizer.
+# take the pclk budget.
 set_false_path -from [get_clocks pclk] -to [get_clocks {apb_feedthrough pclk_s}]
-set_false_path -from [get_clocks apb_feedthrough] -through [get_ports {apb_n_psel* apb_n_penable apb_n_pwrite apb_n_paddr* apb_n_pwdata* apb_s_prdata* apb_s_pready apb_s_pslverr}] -to [get_clocks pclk]
+set_false_path -from [get_clocks apb_feedthrough] -to [get_clocks pclk]
 
 # ----------------------------------------------------------------------
 # Asynchronous resets
@@ -140,8 +138,14 @@ set_false_path -hold -from [get_ports rst_n]
 
 # presetn clears the APB reset synchronizer and feeds through to
 # presetn_s. Both paths are held to the 300 ps of a forward feedthrough.
-set_input_delay  -clock apb_feedthrough 0 [get_ports presetn]
-set_output_delay -clock apb_feedthrough 0 [get_ports presetn_s]
+# presetn is timed on a virtual clock of its own, because the exceptions
+# between the feedthrough's clock and pclk would also reach the clears of
+# the synchronizer, and a false path outranks the bound.
+create_clock -name apb_reset -period 10000
+set_clock_uncertainty -setup 30 [get_clocks apb_reset]
+set_clock_uncertainty -hold  8  [get_clocks apb_reset]
+set_input_delay  -clock apb_reset 0 [get_ports presetn]
+set_output_delay -clock apb_reset 0 [get_ports presetn_s]
 set_max_delay 300 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 

@@ -28,9 +28,15 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 # Clocks and ports beyond the specification's limits
 # ----------------------------------------------------------------------
 
-# Virtual clock of the APB feedthrough and the forwarded APB clock
+# Virtual clocks of the APB feedthrough and of presetn, and the forwarded
+# APB clock
 [[timing.clock]]
 name           = "apb_feedthrough"
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name           = "apb_reset"
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.030]
 
