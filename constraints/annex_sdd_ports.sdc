@@ -136,16 +136,18 @@ set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay 500 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# presetn clears the APB reset synchronizer and feeds through to
-# presetn_s. Both paths are held to the 300 ps of a forward feedthrough.
 # presetn is timed on a virtual clock of its own, because the exceptions
 # between the feedthrough's clock and pclk would also reach the clears of
-# the synchronizer, and a false path outranks the bound.
+# the APB reset synchronizer, and a false path outranks a bound.
 create_clock -name apb_reset -period 10000
 set_clock_uncertainty -setup 30 [get_clocks apb_reset]
 set_clock_uncertainty -hold  8  [get_clocks apb_reset]
 set_input_delay  -clock apb_reset 0 [get_ports presetn]
 set_output_delay -clock apb_reset 0 [get_ports presetn_s]
+
+# presetn clears the APB reset synchronizer and feeds through to
+# presetn_s. Both paths are held to the 300 ps of a forward feedthrough,
+# and hold has no meaning for them.
 set_max_delay 300 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 

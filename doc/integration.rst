@@ -500,11 +500,10 @@ and rising before edge F of its own domain's clock (Annex-SDD interface, section
 |                  | transfer or counter request in flight    | sent to the core and take effect at a    |
 |                  | runs to its end in the core.             | codeword boundary.                       |
 +------------------+------------------------------------------+------------------------------------------+
-| Both             | Each domain as above, and both           | Each domain leaves reset on its own, and |
-|                  | handshakes with the core return to idle. | either may come first. The core accepts  |
-|                  | Register writes accepted after the APB   | beats from F + 4 of ``clk``, and the APB |
-|                  | release reach the core only after the    | logic answers from F + 4 of ``pclk``.    |
-|                  | core release.                            |                                          |
+| Both             | Each domain as above. Register writes    | Each domain leaves reset on its own, and |
+|                  | accepted after the APB release reach the | either may come first. The core accepts  |
+|                  | core only after the core release.        | beats from F + 4 of ``clk``, and the APB |
+|                  |                                          | logic answers from F + 4 of ``pclk``.    |
 |                  |                                          | The core ends on the register values,    |
 |                  |                                          | and counter reads and CLEAR end with     |
 |                  |                                          | PSLVERR until CORE_READY reads 1.        |

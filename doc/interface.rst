@@ -319,8 +319,9 @@ periods are outside this specification.
 +----------------------------------+--------------------------------+-------------+---------+-----------------+
 
 A counter read or CLEAR can take one ``pclk`` cycle more where a synchronizer resolves
-late, so S + 7 bounds every such access but the last kind of the table. One that starts while ``clk`` is stopped with
-the core out of reset waits, and completes once the clock runs again.
+late, so S + 7 bounds every such access but the last kind of the table. One that starts
+while ``clk`` is stopped with the core out of reset, or whose request the core has not
+answered when ``clk`` stops, waits, and completes once the clock runs again.
 
 The core takes the snapshot of both counters, or applies the clear, at the core edge
 that raises its acknowledge. That is the third core edge after ``pclk`` edge S + 1, or
@@ -333,9 +334,9 @@ comes after ``pclk`` edge S + 2, and a CLEAR removes the first and keeps the sec
 
 PSLVERR is set, with read data 0, for every access to an offset not in the register
 map, and for a counter read or CLEAR that the core does not answer or answers with its
-error bit. That is the case when CORE_READY reads 0 at S, when it falls during the
-handshake, and when the request is still pending as the core leaves a reset. Such a
-CLEAR has no effect.
+error bit. That is the case when CORE_READY reads 0 at S, when the core answers the
+request in reset, and when the request is still pending as the core leaves a reset.
+Such a CLEAR has no effect.
 
 While ``presetn`` holds the APB logic in reset, the copy does not answer and the
 feedthroughs still pass. An access whose setup phase fell in reset starts at the first

@@ -437,13 +437,13 @@ synchronizer into the reading clock.
 ====  ==========================================  ==========================================================
 Side  State or condition                          Action
 ====  ==========================================  ==========================================================
-APB   Handshake reset                             req <= 0, go to WAIT_DROP
 APB   IDLE, out of reset, with dirty or resend    hold <= shadow stamp, dirty <= 0, req <= 1, go to WAIT_ACK
       seen
 APB   WAIT_ACK, with ack seen                     req <= 0, go to WAIT_DROP
 APB   WAIT_DROP, with ack seen low                Go to IDLE
 Core  req seen, ack = 0, not in reset             stamp <= hold (all 24 bits at one edge), ack <= 1,
                                                   resend <= 0
+Core  req seen, ack = 0, in reset                 ack <= 1, with no load
 Core  req seen low                                ack <= 0
 ====  ==========================================  ==========================================================
 
@@ -454,19 +454,21 @@ the register values. STATUS.CONFIG_PENDING is 1 while dirty is set, while the st
 not IDLE, or while the resend request is seen.
 
 The core's acknowledge register and its request synchronizer have no reset. A transfer
-in flight at a core reset therefore stays in its handshake, the core loads it once it
-leaves reset, and that load also clears the resend request. A transfer that the core had
-already acknowledged finishes normally, and the resend follows it.
+in flight at a core reset therefore stays in its handshake. The core acknowledges it
+without a load while in reset, or loads it once it leaves reset, and a load also clears
+the resend request. A transfer that the core had already acknowledged finishes
+normally, and the resend follows it.
 
-The APB reset does not reset the handshake either. Its acknowledge synchronizer has no
-reset, and the state and the request are reset by the handshake reset, which acts only
-while the APB logic and the core are both in reset (the APB reset with CORE_READY seen
-0). No transfer starts while the APB logic is in reset. A transfer in flight at an APB reset
-therefore ends as it would without one, with the stamp it holds, and the acknowledge
-that ends it is never taken for that of a later transfer, however long ``clk`` is
-stopped or however slowly it runs. The reset sets dirty, so the defaults follow once the
-state is IDLE. The request is written from the state in every cycle, so that a random
-start state cannot hold it high against the acknowledge.
+The APB side's state, request and acknowledge synchronizer have no reset either, and no
+transfer starts while the APB logic is in reset. No request is therefore ever dropped
+before its acknowledge. A transfer in flight at an APB reset ends as it would without
+one, with the stamp it holds, once ``clk`` runs, and the acknowledge that ends it is
+never taken for that of a later transfer, however long ``clk`` is stopped or however
+slowly it runs, and whether or not a core reset comes with the APB reset. The APB reset
+sets dirty, so the defaults follow once the state is IDLE. The request is written from
+the state in every cycle, and the unused code of the state waits as WAIT_DROP does, so
+that from any start state the handshake reaches IDLE after at most one transfer, which
+a core in reset acknowledges without a load.
 
 A write during a transfer does not disturb it. The transfer completes with the older
 value, dirty then starts another with the newer one, and the core ends on the last value
@@ -499,27 +501,30 @@ APB.
 ====  ==========================================  ==========================================================
 Side  State or condition                          Action
 ====  ==========================================  ==========================================================
-APB   Handshake reset                             req <= 0, go to WAIT_DROP
+APB   Access start at S, CORE_READY seen 0        Answer with PSLVERR at once, in any state
 APB   IDLE, access waiting, CORE_READY seen 0     Answer with PSLVERR
 APB   IDLE, access waiting, out of reset,         clear <= clear bits of the access, req <= 1, access owned,
       CORE_READY seen 1, ack seen low             go to WAIT_ACK
-APB   WAIT_ACK, with ack seen                     req <= 0, go to SETTLE. If owned, answer with the
+APB   WAIT_ACK, with ack seen                     req <= 0, go to WAIT_DROP. If owned, answer with the
                                                   snapshot, or with PSLVERR where the error bit is set
-APB   WAIT_ACK, with CORE_READY seen 0            req <= 0, go to SETTLE. If owned, answer with PSLVERR
-APB   SETTLE                                      Go to WAIT_DROP
 APB   WAIT_DROP, with ack seen low                Go to IDLE
+Core  req seen, ack = 0, not in reset             Snapshot or clear, ack <= 1
+Core  req seen, ack = 0, in reset, or req seen    Error bit set, nothing cleared, ack <= 1
+      high without a break since the core was
+      in reset
+Core  req seen low                                ack <= 0
 ====  ==========================================  ==========================================================
 
 The core's acknowledge and its request synchronizer have no reset here either. A request
-that is still high when the core leaves reset is answered with an error bit, held with
-the snapshots, and clears nothing. An access that meets a core reset therefore ends with
-PSLVERR (Annex-SDD interface, section 7). SETTLE waits one more cycle after the request
-drops, because a request dropped at a core reset can still be answered by the core. A
-new request is raised only after the acknowledge has been seen low, so an acknowledge
-left over from an abandoned access never answers a later one.
+that the core sees in reset, or that is still high when the core leaves reset, is
+answered with an error bit, held with the snapshots, and clears nothing. An access that
+meets a core reset therefore ends with PSLVERR (Annex-SDD interface, section 7). A new
+request is raised only after the acknowledge has been seen low, and none is dropped
+before its acknowledge, so an acknowledge left over from an abandoned access never
+answers a later one.
 
-As in section 7.2, the acknowledge synchronizer has no reset and the state, the request
-and the held clear bits are reset only by the handshake reset. The APB reset clears the waiting access and the ownership,
+As in section 7.2, the state, the request, the held clear bits and the acknowledge
+synchronizer have no reset. The APB reset clears the waiting access and the ownership,
 so a handshake in flight at an APB reset runs to its end without an answer on APB, and
 a CLEAR whose request was raised before the reset is applied by the core. An access that
 starts after the reset waits in IDLE until that handshake has ended.
@@ -577,8 +582,7 @@ the core after release, and STATUS shows CONFIG_PENDING until the core holds the
 counters, the core's copy of the configuration and the data path belong to the core
 domain and are not affected, and decoding goes on with the stamp that the core holds.
 The two handshakes with the core are left to end as sections 7.2 and 7.3 give, so a
-transfer or counter request in flight completes in the core even while ``clk`` is
-stopped through the reset. The feedthroughs are combinational and pass during either
+transfer or counter request in flight completes in the core once ``clk`` runs. The feedthroughs are combinational and pass during either
 reset.
 
 9 Clocks, modes and constraints

@@ -232,12 +232,10 @@ module annex_sdd
   logic [CFG_BITS-1:0] config_shadow;
   logic                config_write;
   logic                config_pending;
-  logic                handshake_rst_n;
 
   sdd_apb_slave u_apb_slave (
     .pclk                   (pclk),
     .rst_n                  (apb_rst_n),
-    .handshake_rst_n        (handshake_rst_n),
     .psel                   (apb_n_psel[0]),
     .pwrite                 (apb_n_pwrite),
     .paddr                  (apb_n_paddr[11:2]),
@@ -258,16 +256,15 @@ module annex_sdd
   );
 
   sdd_config_sender u_config_sender (
-    .pclk            (pclk),
-    .rst_n           (apb_rst_n),
-    .handshake_rst_n (handshake_rst_n),
-    .config_shadow   (config_shadow),
-    .config_write    (config_write),
-    .pending         (config_pending),
-    .resend          (config_resend),
-    .acknowledge     (config_acknowledge),
-    .request         (config_request),
-    .config_hold     (config_hold)
+    .pclk          (pclk),
+    .rst_n         (apb_rst_n),
+    .config_shadow (config_shadow),
+    .config_write  (config_write),
+    .pending       (config_pending),
+    .resend        (config_resend),
+    .acknowledge   (config_acknowledge),
+    .request       (config_request),
+    .config_hold   (config_hold)
   );
 
   sdd_apb_feedthrough u_apb_feedthrough (

@@ -7,7 +7,6 @@ module sdd_apb_slave
 (
   input  logic                pclk,
   input  logic                rst_n,
-  output logic                handshake_rst_n,
 
   // Request, with this copy's select
   input  logic                psel,
@@ -44,7 +43,6 @@ module sdd_apb_slave
   typedef enum logic [1:0] {
     COUNT_IDLE,
     COUNT_WAIT_ACK,
-    COUNT_SETTLE,
     COUNT_WAIT_DROP
   } count_state_t;
 
@@ -59,7 +57,6 @@ module sdd_apb_slave
   logic [1:0]   clear_bits;
   logic         owned;
   logic         raise;
-  logic         drop;
   logic [31:0]  count_value;
   count_state_t count_state;
 
@@ -79,11 +76,6 @@ module sdd_apb_slave
     .async_in (count_acknowledge),
     .sync_out (acknowledge_sync)
   );
-
-  // The handshake registers of both transfers are reset only while the
-  // core is in reset too. A transfer that an APB reset alone leaves in
-  // flight then ends normally, with no answer on APB.
-  assign handshake_rst_n = rst_n | core_ready_sync;
 
   // Address decode
   assign start        = psel & !busy & !pready;
@@ -154,9 +146,8 @@ module sdd_apb_slave
   // Counter value of a finished handshake
   assign count_value = (corrected_snapshot & {32{count_read[0]}}) | (uncorrectable_snapshot & {32{count_read[1]}});
 
-  // Request and its end
+  // Request of a waiting access
   assign raise = rst_n && busy && core_ready_sync && !acknowledge_sync;
-  assign drop  = acknowledge_sync || !core_ready_sync;
 
   // Responder. The response registers hold a value for the completing
   // cycle only, so that the stacked copies can OR their responses.
@@ -205,12 +196,12 @@ module sdd_apb_slave
           end
         end
         COUNT_WAIT_ACK: begin
-          if (owned && drop) begin
+          if (owned && acknowledge_sync) begin
             busy    <= 1'b0;
             owned   <= 1'b0;
             pready  <= 1'b1;
-            pslverr <= !acknowledge_sync || snapshot_error;
-            prdata  <= (acknowledge_sync && !snapshot_error) ? count_value : '0;
+            pslverr <= snapshot_error;
+            prdata  <= snapshot_error ? '0 : count_value;
           end
         end
         default: begin
@@ -219,43 +210,33 @@ module sdd_apb_slave
     end
   end
 
-  // Counter handshake. After the request drops, SETTLE waits one more
-  // cycle before the acknowledge is trusted to be low, because a request
-  // dropped at a core reset can still be answered by the core. The clear
-  // bits are held from the request's rise to the next one, and the
-  // request follows the state in every cycle.
+  // Counter handshake, with no reset, so that no request is dropped
+  // before its acknowledge. The core answers a request in its reset with
+  // the error bit. The clear bits are held from the request's rise to the
+  // next one, the request follows the state in every cycle, and the unused
+  // code waits as WAIT_DROP does.
   always_ff @(posedge pclk) begin
-    if (!handshake_rst_n) begin
-      count_request <= 1'b0;
-      count_clear   <= '0;
-      count_state   <= COUNT_WAIT_DROP;
-    end else begin
-      case (count_state)
-        COUNT_IDLE: begin
-          count_request <= raise;
-          if (raise) begin
-            count_clear <= clear_bits;
-            count_state <= COUNT_WAIT_ACK;
-          end
+    case (count_state)
+      COUNT_IDLE: begin
+        count_request <= raise;
+        if (raise) begin
+          count_clear <= clear_bits;
+          count_state <= COUNT_WAIT_ACK;
         end
-        COUNT_WAIT_ACK: begin
-          count_request <= !drop;
-          if (drop) begin
-            count_state <= COUNT_SETTLE;
-          end
+      end
+      COUNT_WAIT_ACK: begin
+        count_request <= !acknowledge_sync;
+        if (acknowledge_sync) begin
+          count_state <= COUNT_WAIT_DROP;
         end
-        COUNT_SETTLE: begin
-          count_request <= 1'b0;
-          count_state   <= COUNT_WAIT_DROP;
+      end
+      default: begin
+        count_request <= 1'b0;
+        if (!acknowledge_sync) begin
+          count_state <= COUNT_IDLE;
         end
-        default: begin
-          count_request <= 1'b0;
-          if (!acknowledge_sync) begin
-            count_state <= COUNT_IDLE;
-          end
-        end
-      endcase
-    end
+      end
+    endcase
   end
 
 endmodule

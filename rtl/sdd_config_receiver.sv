@@ -19,11 +19,13 @@ module sdd_config_receiver
 );
 
   logic request_sync;
+  logic take;
   logic load;
 
   // The request synchronizer and the acknowledge register are not reset,
   // so that a core reset leaves a transfer in flight to finish normally.
-  // The resend request then brings the registers' values back.
+  // A request seen in reset is acknowledged without a load, and the resend
+  // request then brings the registers' values back.
   sdd_sync u_request_sync (
     .clk      (clk),
     .rst_n    (1'b1),
@@ -31,10 +33,11 @@ module sdd_config_receiver
     .sync_out (request_sync)
   );
 
-  assign load = request_sync & !acknowledge & rst_n;
+  assign take = request_sync & !acknowledge;
+  assign load = take & rst_n;
 
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (take) begin
       acknowledge <= 1'b1;
     end else if (!request_sync) begin
       acknowledge <= 1'b0;

@@ -7,7 +7,6 @@ module sdd_config_sender
 (
   input  logic                pclk,
   input  logic                rst_n,
-  input  logic                handshake_rst_n,
 
   // Registers
   input  logic [CFG_BITS-1:0] config_shadow,
@@ -41,9 +40,9 @@ module sdd_config_sender
   );
 
   // The acknowledge is followed through an APB reset, and the handshake
-  // registers below are reset only with the core in reset too. An APB
-  // reset alone therefore lets a transfer in flight end normally, so that
-  // no acknowledge of the core is left over to answer a later request.
+  // registers below have no reset. A transfer in flight at an APB reset
+  // therefore ends normally, and no request is ever dropped before its
+  // acknowledge, so none can be answered late.
   sdd_sync u_acknowledge_sync (
     .clk      (pclk),
     .rst_n    (1'b1),
@@ -66,34 +65,30 @@ module sdd_config_sender
     end
   end
 
+  // The request follows the state in every cycle, so that no start state
+  // can hold it high against the acknowledge. The unused code waits as
+  // WAIT_DROP does.
   always_ff @(posedge pclk) begin
-    if (!handshake_rst_n) begin
-      request <= 1'b0;
-      state   <= SEND_WAIT_DROP;
-    end else begin
-      // The request follows the state in every cycle, so that no start
-      // state can hold it high against the acknowledge.
-      case (state)
-        SEND_IDLE: begin
-          request <= send;
-          if (send) begin
-            state <= SEND_WAIT_ACK;
-          end
+    case (state)
+      SEND_IDLE: begin
+        request <= send;
+        if (send) begin
+          state <= SEND_WAIT_ACK;
         end
-        SEND_WAIT_ACK: begin
-          request <= !acknowledge_sync;
-          if (acknowledge_sync) begin
-            state <= SEND_WAIT_DROP;
-          end
+      end
+      SEND_WAIT_ACK: begin
+        request <= !acknowledge_sync;
+        if (acknowledge_sync) begin
+          state <= SEND_WAIT_DROP;
         end
-        default: begin
-          request <= 1'b0;
-          if (!acknowledge_sync) begin
-            state <= SEND_IDLE;
-          end
+      end
+      default: begin
+        request <= 1'b0;
+        if (!acknowledge_sync) begin
+          state <= SEND_IDLE;
         end
-      endcase
-    end
+      end
+    endcase
   end
 
   // Held stamp, stable while the request is high

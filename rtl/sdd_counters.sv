@@ -62,7 +62,8 @@ module sdd_counters (
 
   // Handshake. The request synchronizer and the acknowledge register are
   // not reset, so that a core reset never repeats or drops an answer that
-  // the APB side is waiting for.
+  // the APB side is waiting for. A request seen in reset is answered with
+  // the error bit.
   sdd_sync u_request_sync (
     .clk      (clk),
     .rst_n    (1'b1),
@@ -70,7 +71,7 @@ module sdd_counters (
     .sync_out (request_sync)
   );
 
-  assign service = request_sync & !acknowledge & rst_n;
+  assign service = request_sync & !acknowledge;
 
   always_ff @(posedge clk) begin
     if (service) begin
@@ -89,14 +90,14 @@ module sdd_counters (
     end
   end
 
-  assign clear = request_clear & {2{service & !interrupted}};
+  assign clear = request_clear & {2{service & rst_n & !interrupted}};
 
   // Snapshots, held until the next request
   always_ff @(posedge clk) begin
     if (service) begin
       corrected_snapshot     <= corrected;
       uncorrectable_snapshot <= uncorrectable;
-      snapshot_error         <= interrupted;
+      snapshot_error         <= interrupted | !rst_n;
     end
   end
 
