@@ -147,6 +147,14 @@ module annex_sdd_tb;
 
   always @(posedge pclk) state.pclk_edge++;
 
+  // Core edges counted by each pclk edge, edge n at index n - 1
+  int clk_edges_by_pclk [$];
+
+  always @(posedge pclk) begin
+    #1ps;
+    clk_edges_by_pclk.push_back(state.clk_edge);
+  end
+
   // ====================================================================
   // Core side: acceptance, expected output, latency
   // ====================================================================
@@ -533,6 +541,41 @@ module annex_sdd_tb;
   endtask
 
   // ====================================================================
+  // Edge times
+  // ====================================================================
+
+  function automatic int now_ps();
+    return int'($realtime / 1ps);
+  endfunction
+
+  task automatic wait_until_ps(int time_ps);
+    if (time_ps > now_ps()) #((time_ps - now_ps()) * 1ps);
+  endtask
+
+  function automatic int pclk_rise_ps(int edge_number);
+    return 1 + pclk_phase_ps + PCLK_HALF_PS + (edge_number - 1) * 2 * PCLK_HALF_PS;
+  endfunction
+
+  // First rising edge of the clk grid after time_ps, whether clk runs or not
+  function automatic int clk_rise_after_ps(int time_ps);
+    int period_ps;
+    period_ps = clk_low_ps + clk_high_ps;
+    return 1 + clk_low_ps + ((time_ps - 1 - clk_low_ps) / period_ps + 1) * period_ps;
+  endfunction
+
+  // First pclk edge from `earliest` on whose next clk edge comes
+  // `low_ps` to `high_ps` after it
+  function automatic int pclk_edge_at_phase(int earliest, int low_ps, int high_ps);
+    for (int n = earliest; n < earliest + 40; n++) begin
+      int phase_ps;
+      phase_ps = clk_rise_after_ps(pclk_rise_ps(n)) - pclk_rise_ps(n);
+      if (phase_ps >= low_ps && phase_ps <= high_ps) return n;
+    end
+    state.fail($sformatf("bench: no pclk edge from %0d with clk %0d to %0d ps after it", earliest, low_ps, high_ps));
+    return earliest;
+  endfunction
+
+  // ====================================================================
   // Start-up
   // ====================================================================
 
@@ -854,6 +897,137 @@ module annex_sdd_tb;
     master.read_counters();
   endtask
 
+  // A counter access is answered by the core's acknowledge, which rises at
+  // the third core edge after S + 1 at the earliest and is seen on pclk
+  // through two flops, so the core must have had three edges by pclk edge
+  // done - 3. Only an access refused at S + 1 is answered without it.
+  function automatic void check_core_answered(apb_result_t r, string what);
+    int edges;
+    if (r.error === 1'b1 && r.done_edge == r.setup_edge + 1) return;
+    edges = 0;
+    if (r.done_edge - 3 > r.setup_edge + 1)
+      edges = clk_edges_by_pclk[r.done_edge - 4] - clk_edges_by_pclk[r.setup_edge];
+    if (edges < 3)
+      state.fail($sformatf("%s: completed at S + %0d with pslverr %b, but the core had %0d edges from S + 1 to three pclk edges before, and its answer needs 3",
+                           what, r.done_edge - r.setup_edge, r.error, edges));
+  endfunction
+
+  // CLEAR of CORRECTED whose request rises at R = S + 1 with CORE_READY
+  // still read 1, while a short core reset makes it read 0 from R + 1. clk
+  // stops after `stop_after` core edges from R, with the core out of reset,
+  // and runs again at R + 11.5. A CLEAR of UNCORRECTABLE is set up two cycles
+  // after the first completes. With `pulse`, clk gives one edge between
+  // R + 3 and R + 4 and stops again.
+  task automatic clear_across_core_reset(int reset_edges, int stop_after, bit pulse);
+    apb_result_t first;
+    apb_result_t second;
+    apb_result_t answers [2];
+    int          period_ps;
+    int          request;
+    int          request_ps;
+    int          enter_ps;
+    int          fall_ps;
+    int          rise_ps;
+    int          stop_ps;
+    real         stop_ns;
+    string       what;
+    string       names [2] = '{"first", "second"};
+
+    period_ps = clk_low_ps + clk_high_ps;
+    clk_cycles(150);
+    master.read_counters();
+
+    // Edge R with the clk edges at least 150 ps from it
+    @(negedge pclk);
+    request    = pclk_edge_at_phase(state.pclk_edge + 4, 150, period_ps - 150);
+    request_ps = pclk_rise_ps(request);
+
+    // Core logic in reset from E + 2, the clk edge nearest to R - 1
+    enter_ps = clk_rise_after_ps(pclk_rise_ps(request - 1) - period_ps / 2);
+    fall_ps  = enter_ps - 2 * period_ps - period_ps * 3 / 4;
+    rise_ps  = (reset_edges == 0) ? enter_ps - 2 * period_ps - period_ps / 4
+                                  : enter_ps + (reset_edges - 2) * period_ps - period_ps * 3 / 4;
+    stop_ps  = clk_rise_after_ps(request_ps) + (stop_after - 1) * period_ps + 100;
+
+    fork
+      begin
+        master.transfer(0, 1'b1, ADDR_CLEAR, 32'h1, request - 1, 1'b0, first);
+        master.transfer(0, 1'b1, ADDR_CLEAR, 32'h2, first.done_edge + 2, 1'b0, second);
+      end
+      begin
+        wait_until_ps(fall_ps);
+        set_rst_n(1'b0);
+        wait_until_ps(rise_ps);
+        set_rst_n(1'b1);
+        wait_until_ps(stop_ps);
+        stop_clk();
+        stop_ns = state.now_ns();
+        if (pulse) begin
+          wait_until_ps(request_ps + 35000);
+          run_clk();
+          wait_until_ps(clk_rise_after_ps(now_ps()) + 100);
+          stop_clk();
+        end
+        wait_until_ps(request_ps + 115000);
+        run_clk();
+      end
+    join
+
+    what = $sformatf("CLEAR across a core reset of %0d edges, clk stopped %0d core edges after R", reset_edges, stop_after);
+    if (pulse) what = {what, " with one edge at R + 3.5"};
+    $display("%s: first CLEAR done at R + %0d (pslverr %b), second set up at R + %0d, done at R + %0d (pslverr %b), clk ran again at R + %0d",
+             what, first.done_edge - request, first.error, second.setup_edge - request,
+             second.done_edge - request, second.error, clk_run_pclk_edge - request);
+    if (first.setup_edge != request - 1)
+      state.fail($sformatf("bench: first CLEAR set up at R + %0d", first.setup_edge - request));
+
+    // Answers of the core, none while clk is stopped
+    answers = '{first, second};
+    foreach (answers[i]) begin
+      string name;
+      int    from_edge;
+      name      = $sformatf("%s, %s CLEAR", what, names[i]);
+      from_edge = (answers[i].setup_edge > clk_run_pclk_edge) ? answers[i].setup_edge : clk_run_pclk_edge;
+      check_core_answered(answers[i], name);
+      if (answers[i].done_edge - from_edge > master.HANDSHAKE_MAX)
+        state.fail($sformatf("%s: completed %0d pclk cycles after clk ran again, expected at most %0d",
+                             name, answers[i].done_edge - clk_run_pclk_edge, master.HANDSHAKE_MAX));
+    end
+    if (second.setup_ns > stop_ns && second.setup_ns < clk_run_ns && second.done_ns < clk_run_ns)
+      state.fail($sformatf("%s: second CLEAR set up while clk was stopped and completed %.3f ns before clk ran again",
+                           what, clk_run_ns - second.done_ns));
+
+    // The first may be refused, the second not
+    if (master.own_error(first) == 0) state.counters.clear(0, first.setup_ns, first.done_ns);
+    master.check_error(master.own_error(second), 0, {what, ", second CLEAR"});
+    if (master.own_error(second) == 0) state.counters.clear(1, second.setup_ns, second.done_ns);
+
+    master.read_counters();
+    master.wait_settled();
+    clk_cycles(100);
+    master.read_counters();
+  endtask
+
+  task automatic test_core_reset_clk_stop_clear();
+    source        = SOURCE_NOISY;
+    valid_percent = 90;
+    traffic_on    = 1'b1;
+    master.apply_stamp(marker_stamp(1'b0));
+
+    // Stop before the core can answer, and just after
+    clear_across_core_reset(0, 2, 1'b0);
+    clear_across_core_reset(0, 1, 1'b0);
+    clear_across_core_reset(0, 3, 1'b0);
+
+    // One clk edge inside the stop
+    clear_across_core_reset(0, 2, 1'b1);
+    clear_across_core_reset(2, 2, 1'b1);
+
+    run_beats(100);
+    drain();
+    master.read_counters();
+  endtask
+
   // A second short core reset while the configuration is being resent
   task automatic test_double_reset();
     logic [31:0] status;
@@ -883,6 +1057,106 @@ module annex_sdd_tb;
     end
 
     run_beats(300);
+    drain();
+    master.read_counters();
+  endtask
+
+  // CTRL write at R - 1, so that the transfer of its value starts at R,
+  // just ahead of an APB reset (logic in reset from R + 1 to R + 3) and
+  // with a core reset that holds the core from about R + 2 ns until its
+  // first edge out of reset, `exit_edge` clk edges after R + 3 (0 is the
+  // last one before). clk stops after `stop_after` core edges out of reset
+  // and runs again 200 ps ahead of clk edge `restart_clk` after pclk edge
+  // R + `restart_pclk`. Every beat after CONFIG_PENDING reads 0 must be
+  // decoded with the defaults.
+  task automatic config_across_both_resets(int exit_edge, int stop_after, int restart_pclk, int restart_clk);
+    apb_result_t r;
+    logic [31:0] value;
+    int          period_ps;
+    int          reference;
+    int          reference_ps;
+    int          exit_ps;
+    int          fall_ps;
+    int          rise_ps;
+    int          stop_ps;
+    int          restart_ps;
+    int          errors_before;
+    int          beats_before;
+
+    period_ps  = clk_low_ps + clk_high_ps;
+    traffic_on = 1'b1;
+    master.apply_stamp(marker_stamp(1'b0));
+    clk_cycles(20);
+
+    // Edge R with its next clk edge 150 to 450 ps after it
+    @(negedge pclk);
+    reference    = pclk_edge_at_phase(state.pclk_edge + 4, 150, 450);
+    reference_ps = pclk_rise_ps(reference);
+    exit_ps      = clk_rise_after_ps(pclk_rise_ps(reference + 3)) + (exit_edge - 1) * period_ps;
+    fall_ps      = clk_rise_after_ps(reference_ps - 500) - period_ps * 3 / 4;
+    rise_ps      = exit_ps - 4 * period_ps - period_ps * 3 / 4;
+    stop_ps      = exit_ps + (stop_after - 1) * period_ps + 100;
+    restart_ps   = clk_rise_after_ps(pclk_rise_ps(reference + restart_pclk)) + (restart_clk - 1) * period_ps - 200;
+
+    state.settings.write(ADDR_CTRL, 32'd1);
+    fork
+      master.transfer(0, 1'b1, ADDR_CTRL, 32'd1, reference - 1, 1'b0, r);
+      begin
+        wait_until_ps(reference_ps - 17000);
+        apb_pulse(1);
+      end
+      begin
+        wait_until_ps(fall_ps);
+        set_rst_n(1'b0);
+        wait_until_ps(rise_ps);
+        set_rst_n(1'b1);
+        wait_until_ps(stop_ps);
+        stop_clk();
+        wait_until_ps(restart_ps);
+        run_clk();
+      end
+    join
+    if (r.setup_edge != reference - 1 || fall_edge != reference - 1 || rise_edge != reference)
+      state.fail($sformatf("bench: CTRL write set up at R + %0d, presetn edges E = R + %0d, F = R + %0d",
+                           r.setup_edge - reference, fall_edge - reference, rise_edge - reference));
+    master.check_write(ADDR_CTRL, 32'd1, r);
+
+    // Defaults in the registers and in the core
+    master.wait_settled();
+    errors_before = state.errors;
+    beats_before  = beats_checked;
+    master.reg_read(ADDR_CTRL, value);
+    master.reg_read(ADDR_THRESH, value);
+    master.reg_read(ADDR_BETA, value);
+    master.reg_read(ADDR_LIMIT, value);
+    clk_cycles(60);
+    drain();
+    $display("both resets, core edge F + 4 at clk edge %0d after R + 3, clk stopped after F + %0d until R + %.3f ns: %0d errors over %0d output beats after CONFIG_PENDING 0",
+             exit_edge, 3 + stop_after, (restart_ps - reference_ps) / 1000.0,
+             state.errors - errors_before, beats_checked - beats_before);
+  endtask
+
+  task automatic test_both_resets_clk_stop_config();
+    source        = SOURCE_NOISY;
+    valid_percent = 90;
+
+    // Core out of reset around R + 3, clk back at about R + 75 ns
+    config_across_both_resets(1, 1, 7, 6);
+    config_across_both_resets(1, 2, 7, 6);
+    config_across_both_resets(2, 1, 7, 6);
+    config_across_both_resets(0, 1, 7, 6);
+    config_across_both_resets(-1, 1, 7, 6);
+    config_across_both_resets(3, 1, 7, 6);
+
+    // clk stopped at the release and back at the clk edge just after pclk
+    // edge R + 5, or the one before it, where a transfer of the defaults
+    // can rewrite the held stamp
+    config_across_both_resets(1, 0, 5, 1);
+    config_across_both_resets(1, 0, 5, 0);
+
+    traffic_on = 1'b1;
+    master.read_counters();
+    run_beats(100);
     drain();
     master.read_counters();
   endtask
@@ -1156,6 +1430,18 @@ module annex_sdd_tb;
     master.read_counters();
   endtask
 
+  // The core reset and double reset runs also hold the clk stop cases of
+  // their own resets, since the bench's number of runs is bounded
+  task automatic test_core_reset_all();
+    test_core_reset();
+    test_core_reset_clk_stop_clear();
+  endtask
+
+  task automatic test_double_reset_all();
+    test_double_reset();
+    test_both_resets_clk_stop_config();
+  endtask
+
   // The run of the APB reset holds all four parts, since the bench's
   // number of runs is bounded
   task automatic test_apb_reset_all();
@@ -1341,20 +1627,24 @@ module annex_sdd_tb;
     start_up();
 
     case (test_name)
-      "workload":                  test_workload();
-      "load":                      test_load();
-      "bypass":                    test_bypass();
-      "directed":                  test_directed();
-      "core_reset":                test_core_reset();
-      "double_reset":              test_double_reset();
-      "apb_reset":                 test_apb_reset_all();
-      "apb_reset_alone":           test_apb_reset();
-      "apb_reset_clk_stop_config": test_apb_reset_clk_stop_config();
-      "apb_reset_clk_stop_clear":  test_apb_reset_clk_stop_clear();
-      "apb_reset_counter_restart": test_apb_reset_counter_restart();
-      "registers":                 test_registers();
-      "neighbour":                 test_neighbour();
-      default:                     state.fail($sformatf("unknown test %s", test_name));
+      "workload":                    test_workload();
+      "load":                        test_load();
+      "bypass":                      test_bypass();
+      "directed":                    test_directed();
+      "core_reset":                  test_core_reset_all();
+      "core_reset_alone":            test_core_reset();
+      "core_reset_clk_stop_clear":   test_core_reset_clk_stop_clear();
+      "double_reset":                test_double_reset_all();
+      "double_reset_alone":          test_double_reset();
+      "both_resets_clk_stop_config": test_both_resets_clk_stop_config();
+      "apb_reset":                   test_apb_reset_all();
+      "apb_reset_alone":             test_apb_reset();
+      "apb_reset_clk_stop_config":   test_apb_reset_clk_stop_config();
+      "apb_reset_clk_stop_clear":    test_apb_reset_clk_stop_clear();
+      "apb_reset_counter_restart":   test_apb_reset_counter_restart();
+      "registers":                   test_registers();
+      "neighbour":                   test_neighbour();
+      default:                       state.fail($sformatf("unknown test %s", test_name));
     endcase
 
     if (outputs_seen == 0) state.fail("no output beat seen");
