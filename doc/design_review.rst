@@ -232,3 +232,60 @@ flow's deck and ngspice on the kit's cell netlists. The findings are listed belo
 | SI-21 | A fault case with the weakest holding driver | Minor    | The fault case uses a long net coupled at  | ``make glitch-fault``              |
 |       | on a short net can pass.                     |          | its far end.                               |                                    |
 +-------+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+
+APB reset and the core handshakes
+=================================
+
+The change that keeps both handshakes with the core through an APB reset (Annex-SDD
+specification, sections 7.2, 7.3 and 8.2) was reviewed in the same way, by one reviewer
+who had the requirements, the specification and the interface. The reviewer worked the
+cases through untimed models of both handshakes, in which every order of ``pclk``
+edges, ``clk`` edges and reset changes occurs, and through timed runs at the nominal
+periods. HS-01 to HS-06 were found in the first version of the change, which reset the
+APB side of the handshakes whenever the APB reset met CORE_READY seen 0. That reset was
+removed, and the model of the fixed plan showed none of them. The findings are listed
+below.
+
++-------+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| ID    | Failing case                                 | Severity | Fix                                        | Covered by                         |
++=======+==============================================+==========+============================================+====================================+
+| HS-01 | A short core reset inside an APB reset. The  | Serious  | No reset of the APB side's handshake, so a | Bench run ``double_reset``, a core |
+|       | handshake reset drops the request while the  |          | request is never dropped before its        | reset inside an APB reset with     |
+|       | core's synchronizer still holds it, the core |          | acknowledge, and the core acknowledges a   | ``clk`` stopped at the core's      |
+|       | loads the old hold at its first edge out of  |          | request in its reset without a load        | release. The torn load is reached  |
+|       | reset, and ``clk`` stops. The sender passes  |          | (section 7.2).                             | but not shown, since the bench has |
+|       | WAIT_DROP, and the defaults' transfer is     |          |                                            | no delays.                         |
+|       | ended by the stale acknowledge, so the core  |          |                                            |                                    |
+|       | keeps the old stamp with CONFIG_PENDING 0.   |          |                                            |                                    |
+|       | With ``clk`` running again just after a      |          |                                            |                                    |
+|       | transfer starts, the core loads a hold that  |          |                                            |                                    |
+|       | is being rewritten.                          |          |                                            |                                    |
++-------+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| HS-02 | A random start in WAIT_ACK with a random     | Serious  | As HS-01. The core in reset acknowledges   | No run, since the bench starts     |
+|       | hold and CORE_READY seen 1 from a random     |          | the request without a load, so a random    | both clocks at time 0. The         |
+|       | synchronizer, with ``clk`` started after the |          | hold is never taken.                       | review's power-up model of the     |
+|       | APB release. The handshake reset never acts, |          |                                            | fixed plan.                        |
+|       | and the core loads the random hold at its    |          |                                            |                                    |
+|       | release and decodes with it for 72 cycles.   |          |                                            |                                    |
++-------+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| HS-03 | An access whose S sees CORE_READY 0 while    | Moderate | The table of section 7.3 gives the answer  | No directed run. The review's      |
+|       | the handshake is still in WAIT_DROP. Read as |          | at the access start, in any state of the   | timed model of the fixed plan met  |
+|       | a step of IDLE, the PSLVERR answer comes at  |          | handshake, as the responder gives it.      | every row of the table.            |
+|       | S + 3, against S + 1 in the interface's      |          |                                            |                                    |
+|       | table.                                       |          |                                            |                                    |
++-------+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| HS-04 | A CLEAR is dropped with PSLVERR when         | Moderate | No abort on CORE_READY seen 0 in WAIT_ACK. | Bench run ``core_reset``, a CLEAR  |
+|       | CORE_READY falls, the core just out of a     |          | The core answers a request in its reset    | whose request meets a short core   |
+|       | short reset takes it as new, and ``clk``     |          | with the error bit, and SETTLE is no       | reset, with ``clk`` stopped one to |
+|       | stops. A second CLEAR is then answered by    |          | longer needed (section 7.3).               | three core edges after it          |
+|       | that acknowledge while ``clk`` is stopped,   |          |                                            |                                    |
+|       | and the core never sees it.                  |          |                                            |                                    |
++-------+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| HS-05 | Section 8.2 said that a request in flight    | Minor    | It completes once ``clk`` runs.            | Bench run ``apb_reset``, ``clk``   |
+|       | completes in the core while ``clk`` is       |          |                                            | stopped through an APB reset       |
+|       | stopped, which no request can.               |          |                                            |                                    |
++-------+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
+| HS-06 | The fourth code of the configuration state   | Minor    | The unused code waits as WAIT_DROP does    | No run reaches the unused code.    |
+|       | was not specified, and a start in it would   |          | (section 7.2).                             | The review's model of the fixed    |
+|       | hold CONFIG_PENDING at 1.                    |          |                                            | plan.                              |
++-------+----------------------------------------------+----------+--------------------------------------------+------------------------------------+
