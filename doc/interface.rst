@@ -236,9 +236,12 @@ clears that counter. An offset not in the table is refused with PSLVERR (section
 CTRL, THRESH, BETA and LIMIT are reset by the APB reset and reach the core as the stamp
 of the Annex-SDD specification, section 7.2. CONFIG_PENDING is 1 from a write to CTRL,
 THRESH, BETA or LIMIT, from an APB reset or from a core reset, until the core holds the
-register values and the transfer's handshake has ended. The counters saturate at
-0xFFFF_FFFF and are cleared only by the core reset and by CLEAR. Bypassed codewords are
-not counted.
+register values and the transfer's handshake has ended. With both clocks at their
+nominal periods, the core out of reset and no transfer pending, a STATUS read after a
+write at S returns CONFIG_PENDING = 1 if it starts at S + 7 or earlier and 0 if it
+starts at S + 8 or later, since the core's acknowledge changes at the third or fourth
+core edge after the ``pclk`` edge that moved the request, far from the next one. The counters saturate at 0xFFFF_FFFF and are cleared only by the
+core reset and by CLEAR. Bypassed codewords are not counted.
 
 CORE_READY and the core's part of CONFIG_PENDING come from the core domain through
 two-flop synchronizers on ``pclk``. A STATUS read whose start edge S (section 7) is the

@@ -1451,6 +1451,10 @@ module annex_sdd_tb;
     test_apb_reset_counter_restart();
   endtask
 
+  // Setup edges of the STATUS reads after a write, around the fall of
+  // CONFIG_PENDING at nominal clocks
+  localparam int STATUS_AFTER_WRITE [4] = '{7, 8, 7, 8};
+
   // Every register, unmapped offsets, counters and clear under traffic
   task automatic test_registers();
     logic [31:0] value;
@@ -1544,6 +1548,27 @@ module annex_sdd_tb;
     run_beats(80);
     drain();
     master.read_counters();
+
+    // CONFIG_PENDING after a lone write at S: 1 from S + 7, 0 from S + 8
+    foreach (STATUS_AFTER_WRITE[n]) begin
+      apb_result_t r;
+      int          planned;
+      logic [31:0] beta;
+
+      master.wait_settled();
+      beta = state.settings.read_value(ADDR_BETA, 2'b00);
+      @(negedge pclk);
+      planned = state.pclk_edge + 2;
+      state.settings.write(ADDR_BETA, beta);
+      master.transfer(0, 1'b1, ADDR_BETA, beta, planned, 1'b0, r);
+      master.check_write(ADDR_BETA, beta, r);
+      master.transfer(0, 1'b0, ADDR_STATUS, '0, planned + STATUS_AFTER_WRITE[n], 1'b0, r);
+      master.check_read(ADDR_STATUS, r.data, r);
+      if (r.data[1] !== (STATUS_AFTER_WRITE[n] < 8))
+        state.fail($sformatf("STATUS.CONFIG_PENDING %b at S + %0d after a write at S, expected %0d",
+                             r.data[1], STATUS_AFTER_WRITE[n], STATUS_AFTER_WRITE[n] < 8));
+    end
+    master.wait_settled();
   endtask
 
   // Select shift and read-data OR against the copies below
