@@ -159,22 +159,28 @@ foreach cell [lsort -dictionary [dict keys $occupied]] {
     set centre_y [expr {round(double($sum_y) / [llength $points])}]
   }
 
+  # Targets that global placement left over a macro are legalized into
+  # the nearest channel, so a cell with no free point within one pitch
+  # looks up to three pitches away.
   set best {}
-  set best_distance {}
-  for {set dy -$reach} {$dy <= $reach} {incr dy $search_step} {
-    for {set dx -$reach} {$dx <= $reach} {incr dx $search_step} {
-      set distance [expr {abs($dx) + abs($dy)}]
-      if {$best ne "" && $distance >= $best_distance} continue
-      set x [expr {$centre_x + $dx}]
-      set y [expr {$centre_y + $dy}]
-      if {[spare_free $x $y $half_width $half_height]} {
-        set best [list $x $y]
-        set best_distance $distance
+  foreach range [list $reach [expr {3 * $reach}]] {
+    set best_distance {}
+    for {set dy -$range} {$dy <= $range} {incr dy $search_step} {
+      for {set dx -$range} {$dx <= $range} {incr dx $search_step} {
+        set distance [expr {abs($dx) + abs($dy)}]
+        if {$best ne "" && $distance >= $best_distance} continue
+        set x [expr {$centre_x + $dx}]
+        set y [expr {$centre_y + $dy}]
+        if {[spare_free $x $y $half_width $half_height]} {
+          set best [list $x $y]
+          set best_distance $distance
+        }
       }
     }
+    if {$best ne ""} break
   }
   if {$best eq ""} {
-    utl::warn FLW 802 "spares: lattice cell $row $column has no free point near its centre"
+    utl::warn FLW 802 "spares: lattice cell $row $column has no free point within three pitches"
     continue
   }
 
