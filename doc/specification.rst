@@ -926,8 +926,8 @@ decap and tap cells and the macros are left out of every total.
 Level                       Estimate  Synthesis  Routed   Routed against estimate
 ==========================  ========  =========  =======  =======================
 Tile                        24,000    19,732     22,722   -5.3%
-Top, own cells              14,000    7,617      20,015   +43.0%
-Macro, eight tiles and top  206,000   165,473    201,791  -2.0%
+Top, own cells              14,000    7,617      20,159   +44.0%
+Macro, eight tiles and top  206,000   165,473    201,935  -2.0%
 ==========================  ========  =========  =======  =======================
 
 The cells of each level fall into the classes below.
@@ -935,23 +935,23 @@ The cells of each level fall into the classes below.
 =============================  ===============  ============  ==============  ===========
 Class                          Tile, synthesis  Tile, routed  Top, synthesis  Top, routed
 =============================  ===============  ============  ==============  ===========
-Logic                          19,707           19,648        7,538           7,532
-Broadcast bus repeaters        0                0             0               2,527
-Collector bus repeaters        0                0             0               654
-SRAM input repeaters           0                0             0               306
-Scan repeaters                 0                148           0               202
-Other repeaters                0                707           0               159
-Port buffers                   0                690           0               1,365
-Hold buffers, input registers  0                386           0               1,996
-Hold buffers, other            0                535           0               2,531
+Logic                          19,707           19,648        7,538           7,533
+Broadcast bus repeaters        0                0             0               2,650
+Collector bus repeaters        0                0             0               468
+SRAM input repeaters           0                0             0               317
+Scan repeaters                 0                148           0               236
+Other repeaters                0                707           0               152
+Port buffers                   0                690           0               1,366
+Hold buffers, input registers  0                386           0               2,067
+Hold buffers, other            0                535           0               2,484
 APB feedthrough chains         0                0             55              369
-Clock tree buffers             0                149           0               242
+Clock tree buffers             0                149           0               249
 Clock gates                    22               22            4               4
 Tie cells                      3                12            20              717
-Spare cells                    0                425           0               1,411
-Total                          19,732           22,722        7,617           20,015
-Fill cells, left out                            11,867                        11,453
-Decap cells, left out                           12,830                        39,895
+Spare cells                    0                425           0               1,547
+Total                          19,732           22,722        7,617           20,159
+Fill cells, left out                            11,867                        11,501
+Decap cells, left out                           12,830                        39,607
 Tap cells, left out                             830                           6,053
 Macros, left out               0                0             18              18
 =============================  ===============  ============  ==============  ===========

@@ -51,41 +51,41 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 # Core ports
 # ----------------------------------------------------------------------
 
-# Insertion delay target of clk at SS: 367.0 ps, the mean clock arrival
-# over the macro's own registers (3067). Port delays on clk count from its
-# arrival at u_feeder.bus_b_llr[495]$_DFF_P_/CLK, the register nearest that mean:
-# 338.16 ps early and 395.89 ps late, in shift mode on annex_sdd-24 with the
+# Insertion delay target of clk at SS: 354.7 ps, the mean clock arrival
+# over the macro's own registers (3077). Port delays on clk count from its
+# arrival at u_feeder.bus_a_llr[447]$_DFF_P_/CLK, the register nearest that mean:
+# 326.75 ps early and 382.72 ps late, in shift mode on annex_sdd-25 with the
 # sign-off's parasitics. A delay adds or takes the late arrival on its -max
 # and the early arrival on its -min, as a timer does with the reference pin.
-# Insertion delay target of pclk at SS: 164.0 ps, the mean clock arrival
-# over the macro's own registers (132). Port delays on pclk count from its
-# arrival at u_apb_slave.prdata[19]$_DFF_P_/CLK, the register nearest that mean:
-# 151.72 ps early and 176.26 ps late, in shift mode on annex_sdd-24 with the
+# Insertion delay target of pclk at SS: 137.3 ps, the mean clock arrival
+# over the macro's own registers (131). Port delays on pclk count from its
+# arrival at u_apb_slave.config_shadow[5]$_DFFE_PP_/CLK, the register nearest that mean:
+# 126.45 ps early and 148.08 ps late, in shift mode on annex_sdd-25 with the
 # sign-off's parasitics. A delay adds or takes the late arrival on its -max
 # and the early arrival on its -min, as a timer does with the reference pin.
 
 # West LLR input
 set llr_inputs [get_ports {in_llr* in_valid in_start}]
-set_input_delay -clock clk -max 725.89 $llr_inputs
-set_input_delay -clock clk -min 338.16 $llr_inputs
+set_input_delay -clock clk -max 712.72 $llr_inputs
+set_input_delay -clock clk -min 326.75 $llr_inputs
 
 # East decoded output
 set decoded_outputs [get_ports {out_data* out_valid out_start}]
-set_output_delay -clock clk -max -20.89 $decoded_outputs
-set_output_delay -clock clk -min -338.16 $decoded_outputs
+set_output_delay -clock clk -max -7.72 $decoded_outputs
+set_output_delay -clock clk -min -326.75 $decoded_outputs
 
 # Scan: chains 0 to 15 shift on clk, chain 16 on pclk. The scan ports sit
 # on the west edge, and chain 2t+c runs to tile t across the tile array.
 set core_scan_inputs  [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_input_delay -clock clk -max 495.89 $core_scan_inputs
-set_input_delay -clock clk -min 338.16 $core_scan_inputs
-set_output_delay -clock clk -max -295.89 $core_scan_outputs
-set_output_delay -clock clk -min -338.16 $core_scan_outputs
-set_input_delay -clock pclk -max 276.26 [get_ports {scan_in[16]}]
-set_input_delay -clock pclk -min 151.72 [get_ports {scan_in[16]}]
-set_output_delay -clock pclk -max -76.26 [get_ports {scan_out[16]}]
-set_output_delay -clock pclk -min -151.72 [get_ports {scan_out[16]}]
+set_input_delay -clock clk -max 482.72 $core_scan_inputs
+set_input_delay -clock clk -min 326.75 $core_scan_inputs
+set_output_delay -clock clk -max -282.72 $core_scan_outputs
+set_output_delay -clock clk -min -326.75 $core_scan_outputs
+set_input_delay -clock pclk -max 248.08 [get_ports {scan_in[16]}]
+set_input_delay -clock pclk -min 126.45 [get_ports {scan_in[16]}]
+set_output_delay -clock pclk -max -48.08 [get_ports {scan_out[16]}]
+set_output_delay -clock pclk -min -126.45 [get_ports {scan_out[16]}]
 
 # ----------------------------------------------------------------------
 # APB ports of this copy
@@ -94,14 +94,14 @@ set_output_delay -clock pclk -min -151.72 [get_ports {scan_out[16]}]
 set apb_forward_inputs [get_ports {apb_n_psel* apb_n_penable apb_n_pwrite apb_n_paddr* apb_n_pwdata*}]
 set apb_responses      [get_ports {apb_n_prdata* apb_n_pready apb_n_pslverr}]
 
-set_input_delay -clock pclk -max 4676.26 $apb_forward_inputs
-set_input_delay -clock pclk -min 151.72 $apb_forward_inputs
+set_input_delay -clock pclk -max 4648.08 $apb_forward_inputs
+set_input_delay -clock pclk -min 126.45 $apb_forward_inputs
 
 # The own response leaves a register and must reach the north pin within
 # 1.0 ns of pclk for a stack of eight copies to close at 100 MHz. Its
 # output delay of 10 - 1.0 = 9.0 ns is tighter than the port's 4.5 ns.
-set_output_delay -clock pclk -max 8823.74 $apb_responses
-set_output_delay -clock pclk -min -151.72 $apb_responses
+set_output_delay -clock pclk -max 8851.92 $apb_responses
+set_output_delay -clock pclk -min -126.45 $apb_responses
 
 # ----------------------------------------------------------------------
 # APB feedthrough
@@ -159,7 +159,8 @@ set_multicycle_path -hold  -1 -from [get_clocks apb_feedthrough] -to [get_clocks
 # Data launched by pclk at the DSP arrives 4.5 ns late for this copy's
 # registers. That budget does not apply to the combinational feedthrough,
 # which the virtual clock bounds to 300 ps, and the virtual clock's own
-# edge does not apply to the registers, which take the pclk budget.
+# edge does not apply to the registers and own response outputs, which
+# take the pclk budget.
 set_false_path -from [get_clocks pclk] -to [get_clocks {apb_feedthrough pclk_s}]
 set_false_path -from [get_clocks apb_feedthrough] -to [get_clocks pclk]
 
@@ -174,10 +175,18 @@ set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay 500 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
+# presetn is timed on a virtual clock of its own, because the exceptions
+# between the feedthrough's clock and pclk would also reach the clears of
+# the APB reset synchronizer, and a false path outranks a bound.
+create_clock -name apb_reset -period 10000
+set_clock_uncertainty -setup 30 [get_clocks apb_reset]
+set_clock_uncertainty -hold  8  [get_clocks apb_reset]
+set_input_delay  -clock apb_reset 0 [get_ports presetn]
+set_output_delay -clock apb_reset 0 [get_ports presetn_s]
+
 # presetn clears the APB reset synchronizer and feeds through to
-# presetn_s. Both paths are held to the 300 ps of a forward feedthrough.
-set_input_delay  -clock apb_feedthrough 0 [get_ports presetn]
-set_output_delay -clock apb_feedthrough 0 [get_ports presetn_s]
+# presetn_s. Both paths are held to the 300 ps of a forward feedthrough,
+# and hold has no meaning for them.
 set_max_delay 300 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 

@@ -16,15 +16,60 @@ place it in [doc/integration.rst](doc/integration.rst).
 ![annex_sdd layout](doc/pictures/annex_sdd.png)
 
 **Status: release 1.3 (commit 006f992) is the signed-off release. The
-head carries the work toward release 1.4, which is not released** (section
-Work toward release 1.4). Its development build gives SIGNOFF PASS at both
-levels, `sdd_tile` with 27 checks and `annex_sdd` with 30, and all 18 own
-checks pass there, but four readings under the crosstalk bound, the glitch
-analysis and the 35 ps lead of `pclk_s` at FF are still open, and no
-release run was made. release/ holds the views of that development build.
-The table of targets below gives release 1.3's figures, and the 1.4
-section sets the development build's beside them. Nothing stands in
-`signoff/pending`. The RTL is frozen at commit f8b4c7b.
+head carries the work toward release 1.4 and a mend of the handshakes
+between the APB and core domains, and is not released or signed off.**
+The development build of 69c6dd9 (layouts sdd_tile-10 and annex_sdd-25)
+gives SIGNOFF PASS for `sdd_tile` (27 checks) and SIGNOFF FAIL for
+`annex_sdd` on one goal alone: the top's own power is 17.009 mW against
+its 17.0 mW (29 checks pass). The build of 152a450, one commit earlier,
+gave SIGNOFF PASS at both levels (27 and 30 checks, own power 16.52 mW),
+but its own check `spare-reach` failed, a register 78.6 um from a spare
+cluster; 69c6dd9 mends that (13.7 um) with 8 more clusters and a new
+placement, whose power and +9.5 ps hold at FF (1.4 floor +10 ps) are
+open. The own checks ran whole on the build of 152a450 (17 of 18 pass,
+`spare-reach` failed); on 69c6dd9 only `spare-reach`, `cell-census-check`
+and `power-classes-check` ran, and passed. release/ holds the views of
+69c6dd9. Still open for 1.4: three readings under the crosstalk bound, the
+glitch analysis, the 35 ps lead of `pclk_s` at FF. The RTL was frozen at
+f8b4c7b; the handshake mend (section APB reset and the core handshakes)
+changes the top's APB responder, configuration sender and receiver and
+counters after it, and the tile's RTL is unchanged. Nothing stands in
+`signoff/pending`.
+
+## APB reset and the core handshakes
+
+An APB reset used to clear the acknowledge synchronizers of the two
+handshakes with the core and raise a new request at once. With `clk`
+stopped, the core's old acknowledge then ended the new request: the
+defaults were never loaded although CONFIG_PENDING read 0, and a CLEAR
+completed without clearing. Now no request is ever dropped before its
+acknowledge: the APB side's handshake registers and acknowledge
+synchronizers have no reset, a handshake in flight at an APB reset runs to
+its end without an answer on APB, and the core acknowledges a request in
+its own reset (the configuration without a load, a counter access with
+the error bit). The specification, sections 7.2, 7.3 and 8.2, the
+interface, sections 6 to 8, and the integration notes, section 5, give
+the behaviour; doc/design_review.rst (HS-01 to HS-06) keeps the review of
+the change, whose first version reset the handshakes when both domains
+were in reset and was replaced. `presetn` now stands on a virtual clock of
+its own, `apb_reset`, so that its 300 ps bound to the APB reset
+synchronizer holds (276 ps of slack on annex_sdd-25); it was a false path
+before. The bench's runs `apb_reset`, `core_reset`, `double_reset` and
+`registers` hold the new cases (clk stopped through resets, CLEAR after a
+reset, restart after a short reset, CONFIG_PENDING at S + 7 and S + 8);
+each case failed on the RTL before the mend (runs/annex_sdd-25.rst).
+
+| Figure, development build | annex_sdd-24 (98faaa6) | 152a450 | 69c6dd9 (annex_sdd-25) |
+|---|---|---|---|
+| Top sign-off | PASS, 30 | PASS, 30 | FAIL on `top_own_power_mw` alone |
+| Setup at SS / hold at FF, top | +20.0 / +12.0 ps | +23.8 / +14.6 ps | +23.5 / +9.5 ps |
+| Top's own power at TT | 16.77 mW | 16.52 mW | 17.01 mW |
+| Spare reach, top | 13.8 um | 78.6 um (fails) | 13.7 um |
+| Top cells of its own | 20,376 | 20,015 | 20,159 |
+| Mutants, top all / control | 30/30, 19/20 | 29/30, 19/20 | 29/30, 19/20 |
+| Crosstalk bound, top setup SS / hold FF / hold SS | -19.7 / -15.4 / -2.5 ps | -0.1 / -12.0 / +6.4 ps | not run |
+
+`.ci/run` on a clean clone of 152a450 passed 12 of 12 steps in 661 s.
 
 ## Targets and results
 
