@@ -96,26 +96,31 @@ proc bus_collect {net class through_or} {
 # Lines into and out of the tiles
 # ----------------------------------------------------------------------
 
-set ::bus_nets [dict create]
-set ::bus_cells [dict create]
-set tile_count 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] ne "sdd_tile"} { continue }
-  incr tile_count
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} { continue }
-    set pin_name [[$iterm getMTerm] getName]
-    if {[string match cw_* $pin_name]} {
-      bus_collect [bus_root $net] broadcast 0
-    } elseif {[string match res_* $pin_name]} {
-      bus_collect $net collector 1
+# Fills ::bus_nets and ::bus_cells with the lines of the eight tiles
+proc bus_find_lines {} {
+  set ::bus_nets [dict create]
+  set ::bus_cells [dict create]
+  set tile_count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "sdd_tile"} { continue }
+    incr tile_count
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} { continue }
+      set pin_name [[$iterm getMTerm] getName]
+      if {[string match cw_* $pin_name]} {
+        bus_collect [bus_root $net] broadcast 0
+      } elseif {[string match res_* $pin_name]} {
+        bus_collect $net collector 1
+      }
     }
   }
+  if {$tile_count != 8} {
+    error "bus_repeaters: $tile_count tiles found, 8 expected"
+  }
 }
-if {$tile_count != 8} {
-  error "bus_repeaters: $tile_count tiles found, 8 expected"
-}
+
+bus_find_lines
 
 # ----------------------------------------------------------------------
 # Sizes

@@ -23,6 +23,39 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 detailed_placement
 global_route -end_incremental
+
+# Broadcast power recovery
+# For the few ends under the margin, the setup repair sizes up whole
+# broadcast lines at once, up to BUFx12f in LVT, past what the 250 ps needs
+# (annex_sdd-25: 402 BUFx12f drew 1.2 mW). Power recovery on the broadcast
+# lines alone takes that back. Every other cell is held by dont_touch,
+# buffers under BUFx6f and inverters under INVx3 are barred, so that no
+# repeater falls below the sizes that bus_repeaters.tcl gives, and the tile
+# clock pins keep their setup uncertainty, so each line keeps its 250 ps.
+estimate_parasitics -global_routing
+bus_find_lines
+set recover_held {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[dict exists $::bus_cells [$inst getName]] &&
+      [lindex [dict get $::bus_cells [$inst getName]] 1] eq "broadcast"} {
+    continue
+  }
+  if {![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend recover_held $inst
+  }
+}
+set recover_barred [get_lib_cells {BUFx2_* BUFx3_* BUFx4_* BUFx4f_* BUFx5_* INVx1_* INVx2_*}]
+set_dont_use $recover_barred
+global_route -start_incremental
+repair_timing -recover_power 100 -setup_margin 0 -verbose
+detailed_placement
+global_route -end_incremental
+unset_dont_use $recover_barred
+foreach inst $recover_held {
+  $inst setDoNotTouch 0
+}
+utl::info FLW 751 "broadcast power recovery: [llength $recover_held] cells held"
 unset_clock_uncertainty -setup $tile_clock_pins
 estimate_parasitics -global_routing
 
