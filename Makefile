@@ -210,7 +210,7 @@ pictures:
 # Cell counts against the estimates
 # ----------------------------------------------------------------------
 
-CENSUS_RUNS  := --tile-run sdd_tile-10 --top-run annex_sdd-25
+CENSUS_RUNS  := --tile-run sdd_tile-10 --top-run annex_sdd-26
 CENSUS_LEFS  := $(CELL_LEFS) $(ASAP7_LEF)/fakeregfile_128x64.lef $(TILE_WORK)/views/sdd_tile.lef
 CENSUS_FAULT := build/stamps/cell_census_fault
 cell_census = python3 scripts/cell_census.py $(CENSUS_RUNS) $(addprefix --lef ,$(CENSUS_LEFS)) \
@@ -284,7 +284,7 @@ HANDOFF_HEADER := Written by make handoff
 RELEASE        := release
 HANDOFF_SPEFS  := $(foreach level,annex_sdd sdd_tile,$(foreach corner,SS TT FF,$(level)_$(corner).spef))
 HANDOFF_SDCS   := $(foreach mode,func shift,$(foreach corner,SS TT FF,annex_sdd_$(mode)_$(corner).sdc))
-HANDOFF_RUN    := annex_sdd-25
+HANDOFF_RUN    := annex_sdd-26
 RELEASE_VIEWS  := annex_sdd.lef annex_sdd_slow.lib annex_sdd_typical.lib annex_sdd_fast.lib \
   $(HANDOFF_SDCS) annex_sdd_pin_order.txt annex_sdd_clock_latency.rpt
 

@@ -551,7 +551,7 @@ include scripts/keepout.mk
 # Power of the top's own cells by class
 # ----------------------------------------------------------------------
 
-POWER_RUN ?= annex_sdd-25
+POWER_RUN ?= annex_sdd-26
 
 power_classes = python3 scripts/power_classes.py --run $(POWER_RUN) \
   --netlist build/annex_sdd/synth/annex_sdd.v --def $(CHECK_TOP_DEF) \
