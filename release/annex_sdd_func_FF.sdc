@@ -51,41 +51,41 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 # Core ports
 # ----------------------------------------------------------------------
 
-# Insertion delay target of clk at FF: 215.5 ps, the mean clock arrival
+# Insertion delay target of clk at FF: 215.0 ps, the mean clock arrival
 # over the macro's own registers (3077). Port delays on clk count from its
-# arrival at u_deinterleaver.out_data[284]$_DFF_P_/CLK, the register nearest that mean:
-# 200.36 ps early and 230.55 ps late, in func mode on annex_sdd-25 with the
+# arrival at u_input_stage.llr[631]$_DFF_P_/CLK, the register nearest that mean:
+# 199.52 ps early and 230.43 ps late, in func mode on annex_sdd-26 with the
 # sign-off's parasitics. A delay adds or takes the late arrival on its -max
 # and the early arrival on its -min, as a timer does with the reference pin.
-# Insertion delay target of pclk at FF: 81.7 ps, the mean clock arrival
+# Insertion delay target of pclk at FF: 79.7 ps, the mean clock arrival
 # over the macro's own registers (131). Port delays on pclk count from its
-# arrival at u_config_sender.config_hold[2]$_DFFE_PP_/CLK, the register nearest that mean:
-# 75.63 ps early and 87.65 ps late, in func mode on annex_sdd-25 with the
+# arrival at u_apb_slave.clear_bits[0]$_DFFE_PP_/CLK, the register nearest that mean:
+# 73.8 ps early and 85.57 ps late, in func mode on annex_sdd-26 with the
 # sign-off's parasitics. A delay adds or takes the late arrival on its -max
 # and the early arrival on its -min, as a timer does with the reference pin.
 
 # West LLR input
 set llr_inputs [get_ports {in_llr* in_valid in_start}]
-set_input_delay -clock clk -max 560.55 $llr_inputs
-set_input_delay -clock clk -min 200.36 $llr_inputs
+set_input_delay -clock clk -max 560.43 $llr_inputs
+set_input_delay -clock clk -min 199.52 $llr_inputs
 
 # East decoded output
 set decoded_outputs [get_ports {out_data* out_valid out_start}]
-set_output_delay -clock clk -max 144.45 $decoded_outputs
-set_output_delay -clock clk -min -200.36 $decoded_outputs
+set_output_delay -clock clk -max 144.57 $decoded_outputs
+set_output_delay -clock clk -min -199.52 $decoded_outputs
 
 # Scan: chains 0 to 15 shift on clk, chain 16 on pclk. The scan ports sit
 # on the west edge, and chain 2t+c runs to tile t across the tile array.
 set core_scan_inputs  [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_input_delay -clock clk -max 330.55 $core_scan_inputs
-set_input_delay -clock clk -min 200.36 $core_scan_inputs
-set_output_delay -clock clk -max -130.55 $core_scan_outputs
-set_output_delay -clock clk -min -200.36 $core_scan_outputs
-set_input_delay -clock pclk -max 187.65 [get_ports {scan_in[16]}]
-set_input_delay -clock pclk -min 75.63 [get_ports {scan_in[16]}]
-set_output_delay -clock pclk -max 12.35 [get_ports {scan_out[16]}]
-set_output_delay -clock pclk -min -75.63 [get_ports {scan_out[16]}]
+set_input_delay -clock clk -max 330.43 $core_scan_inputs
+set_input_delay -clock clk -min 199.52 $core_scan_inputs
+set_output_delay -clock clk -max -130.43 $core_scan_outputs
+set_output_delay -clock clk -min -199.52 $core_scan_outputs
+set_input_delay -clock pclk -max 185.57 [get_ports {scan_in[16]}]
+set_input_delay -clock pclk -min 73.8 [get_ports {scan_in[16]}]
+set_output_delay -clock pclk -max 14.43 [get_ports {scan_out[16]}]
+set_output_delay -clock pclk -min -73.8 [get_ports {scan_out[16]}]
 
 # ----------------------------------------------------------------------
 # APB ports of this copy
@@ -94,14 +94,14 @@ set_output_delay -clock pclk -min -75.63 [get_ports {scan_out[16]}]
 set apb_forward_inputs [get_ports {apb_n_psel* apb_n_penable apb_n_pwrite apb_n_paddr* apb_n_pwdata*}]
 set apb_responses      [get_ports {apb_n_prdata* apb_n_pready apb_n_pslverr}]
 
-set_input_delay -clock pclk -max 4587.65 $apb_forward_inputs
-set_input_delay -clock pclk -min 75.63 $apb_forward_inputs
+set_input_delay -clock pclk -max 4585.57 $apb_forward_inputs
+set_input_delay -clock pclk -min 73.8 $apb_forward_inputs
 
 # The own response leaves a register and must reach the north pin within
 # 1.0 ns of pclk for a stack of eight copies to close at 100 MHz. Its
 # output delay of 10 - 1.0 = 9.0 ns is tighter than the port's 4.5 ns.
-set_output_delay -clock pclk -max 8912.35 $apb_responses
-set_output_delay -clock pclk -min -75.63 $apb_responses
+set_output_delay -clock pclk -max 8914.43 $apb_responses
+set_output_delay -clock pclk -min -73.8 $apb_responses
 
 # ----------------------------------------------------------------------
 # APB feedthrough

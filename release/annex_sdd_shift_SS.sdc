@@ -51,41 +51,41 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 # Core ports
 # ----------------------------------------------------------------------
 
-# Insertion delay target of clk at SS: 354.7 ps, the mean clock arrival
+# Insertion delay target of clk at SS: 353.8 ps, the mean clock arrival
 # over the macro's own registers (3077). Port delays on clk count from its
-# arrival at u_feeder.bus_a_llr[447]$_DFF_P_/CLK, the register nearest that mean:
-# 326.75 ps early and 382.72 ps late, in shift mode on annex_sdd-25 with the
+# arrival at u_feeder.bus_a_llr[183]$_DFF_P_/CLK, the register nearest that mean:
+# 325.74 ps early and 381.8 ps late, in shift mode on annex_sdd-26 with the
 # sign-off's parasitics. A delay adds or takes the late arrival on its -max
 # and the early arrival on its -min, as a timer does with the reference pin.
-# Insertion delay target of pclk at SS: 137.3 ps, the mean clock arrival
+# Insertion delay target of pclk at SS: 134.8 ps, the mean clock arrival
 # over the macro's own registers (131). Port delays on pclk count from its
-# arrival at u_apb_slave.config_shadow[5]$_DFFE_PP_/CLK, the register nearest that mean:
-# 126.45 ps early and 148.08 ps late, in shift mode on annex_sdd-25 with the
+# arrival at spare_3_0_flop0/CLK, the register nearest that mean:
+# 124.84 ps early and 144.86 ps late, in shift mode on annex_sdd-26 with the
 # sign-off's parasitics. A delay adds or takes the late arrival on its -max
 # and the early arrival on its -min, as a timer does with the reference pin.
 
 # West LLR input
 set llr_inputs [get_ports {in_llr* in_valid in_start}]
-set_input_delay -clock clk -max 712.72 $llr_inputs
-set_input_delay -clock clk -min 326.75 $llr_inputs
+set_input_delay -clock clk -max 711.8 $llr_inputs
+set_input_delay -clock clk -min 325.74 $llr_inputs
 
 # East decoded output
 set decoded_outputs [get_ports {out_data* out_valid out_start}]
-set_output_delay -clock clk -max -7.72 $decoded_outputs
-set_output_delay -clock clk -min -326.75 $decoded_outputs
+set_output_delay -clock clk -max -6.8 $decoded_outputs
+set_output_delay -clock clk -min -325.74 $decoded_outputs
 
 # Scan: chains 0 to 15 shift on clk, chain 16 on pclk. The scan ports sit
 # on the west edge, and chain 2t+c runs to tile t across the tile array.
 set core_scan_inputs  [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_input_delay -clock clk -max 482.72 $core_scan_inputs
-set_input_delay -clock clk -min 326.75 $core_scan_inputs
-set_output_delay -clock clk -max -282.72 $core_scan_outputs
-set_output_delay -clock clk -min -326.75 $core_scan_outputs
-set_input_delay -clock pclk -max 248.08 [get_ports {scan_in[16]}]
-set_input_delay -clock pclk -min 126.45 [get_ports {scan_in[16]}]
-set_output_delay -clock pclk -max -48.08 [get_ports {scan_out[16]}]
-set_output_delay -clock pclk -min -126.45 [get_ports {scan_out[16]}]
+set_input_delay -clock clk -max 481.8 $core_scan_inputs
+set_input_delay -clock clk -min 325.74 $core_scan_inputs
+set_output_delay -clock clk -max -281.8 $core_scan_outputs
+set_output_delay -clock clk -min -325.74 $core_scan_outputs
+set_input_delay -clock pclk -max 244.86 [get_ports {scan_in[16]}]
+set_input_delay -clock pclk -min 124.84 [get_ports {scan_in[16]}]
+set_output_delay -clock pclk -max -44.86 [get_ports {scan_out[16]}]
+set_output_delay -clock pclk -min -124.84 [get_ports {scan_out[16]}]
 
 # ----------------------------------------------------------------------
 # APB ports of this copy
@@ -94,14 +94,14 @@ set_output_delay -clock pclk -min -126.45 [get_ports {scan_out[16]}]
 set apb_forward_inputs [get_ports {apb_n_psel* apb_n_penable apb_n_pwrite apb_n_paddr* apb_n_pwdata*}]
 set apb_responses      [get_ports {apb_n_prdata* apb_n_pready apb_n_pslverr}]
 
-set_input_delay -clock pclk -max 4648.08 $apb_forward_inputs
-set_input_delay -clock pclk -min 126.45 $apb_forward_inputs
+set_input_delay -clock pclk -max 4644.86 $apb_forward_inputs
+set_input_delay -clock pclk -min 124.84 $apb_forward_inputs
 
 # The own response leaves a register and must reach the north pin within
 # 1.0 ns of pclk for a stack of eight copies to close at 100 MHz. Its
 # output delay of 10 - 1.0 = 9.0 ns is tighter than the port's 4.5 ns.
-set_output_delay -clock pclk -max 8851.92 $apb_responses
-set_output_delay -clock pclk -min -126.45 $apb_responses
+set_output_delay -clock pclk -max 8855.14 $apb_responses
+set_output_delay -clock pclk -min -124.84 $apb_responses
 
 # ----------------------------------------------------------------------
 # APB feedthrough

@@ -45,3 +45,4 @@ sdd_tile-10,sdd_tile,signoff,73.5,0,13.2,,0,2969.3,22722,repairs aim at 50 ps of
 annex_sdd-23,annex_sdd,signoff,26.2,0,11.9,,0,69155.9,20495,V4 blocked at the SRAM rails (default seed); broadcast repair to 250 ps; SRAM hold 65 ps; feedthrough trim; SIGNOFF FAIL on rebuilt alone (release/ of 1.3); own power 16.71 mW
 annex_sdd-24,annex_sdd,signoff,20.0,0,12.0,,0,69155.9,20376,trunk at 0.16 um on M6 and M7 (47 nets); default seed and seeds 1 and 3 clean; SIGNOFF PASS 30 checks with --record after release views of this build (98faaa6); own power 16.77 mW; 18 own checks and their faults pass
 annex_sdd-25,annex_sdd,signoff,23.5,0,9.5,,0,69155.9,20159,handshakes kept through an APB reset; presetn on its own virtual clock; spare clusters searched within three pitches; SIGNOFF FAIL on top_own_power_mw alone (17.009 mW); build of 152a450 gave SIGNOFF PASS 30 with spare-reach failing
+annex_sdd-26,annex_sdd,signoff,23.5,0,13.5,,0,69155.9,20081,power recovery on the broadcast lines after their setup repair (other cells held; no buffer under BUFx6f or inverter under INVx3); SIGNOFF PASS 30 with --record after release views of this build; own power 16.58 mW; 18 own checks and their faults pass

@@ -2,22 +2,22 @@ name,figure,value
 annex_sdd,bench_coded_gbps,272.05
 annex_sdd,bench_cycles,1035
 annex_sdd,bench_decode_latency,22
-annex_sdd,cell_area_um2,2731.97
+annex_sdd,cell_area_um2,2672.89
 annex_sdd,core_area_um2,68528.3
 annex_sdd,decode_latency_spread,0
 annex_sdd,die_area_um2,69155.9
 annex_sdd,excepted_endpoints,1086
 annex_sdd,exceptions,14
-annex_sdd,hold_slack_ns,0.009507
+annex_sdd,hold_slack_ns,0.013506
 annex_sdd,max_delays_ns,1.741
 annex_sdd,multicycles,-1
 annex_sdd,period_ns,0.941
-annex_sdd,power_mw,120.956
-annex_sdd,setup_slack_ns,0.023521
+annex_sdd,power_mw,120.527
+annex_sdd,setup_slack_ns,0.023542
 annex_sdd,synth_cells,7617
 annex_sdd,timed_endpoints,22982
-annex_sdd,top_own_power_mw,17.0091
-annex_sdd,wire_length_um,657896
+annex_sdd,top_own_power_mw,16.5803
+annex_sdd,wire_length_um,655075
 sdd_tile,bench_coded_gbps,272.05
 sdd_tile,bench_cycles,1035
 sdd_tile,bench_decode_latency,22

@@ -17,24 +17,21 @@ place it in [doc/integration.rst](doc/integration.rst).
 
 **Status: release 1.3 (commit 006f992) is the signed-off release. The
 head carries the work toward release 1.4 and a mend of the handshakes
-between the APB and core domains, and is not released or signed off.**
-The development build of 69c6dd9 (layouts sdd_tile-10 and annex_sdd-25)
-gives SIGNOFF PASS for `sdd_tile` (27 checks) and SIGNOFF FAIL for
-`annex_sdd` on one goal alone: the top's own power is 17.009 mW against
-its 17.0 mW (29 checks pass). The build of 152a450, one commit earlier,
-gave SIGNOFF PASS at both levels (27 and 30 checks, own power 16.52 mW),
-but its own check `spare-reach` failed, a register 78.6 um from a spare
-cluster; 69c6dd9 mends that (13.7 um) with 8 more clusters and a new
-placement, whose power and +9.5 ps hold at FF (1.4 floor +10 ps) are
-open. The own checks ran whole on the build of 152a450 (17 of 18 pass,
-`spare-reach` failed); on 69c6dd9 only `spare-reach`, `cell-census-check`
-and `power-classes-check` ran, and passed. release/ holds the views of
-69c6dd9. Still open for 1.4: three readings under the crosstalk bound, the
-glitch analysis, the 35 ps lead of `pclk_s` at FF. The RTL was frozen at
-f8b4c7b; the handshake mend (section APB reset and the core handshakes)
-changes the top's APB responder, configuration sender and receiver and
-counters after it, and the tile's RTL is unchanged. Nothing stands in
-`signoff/pending`.
+between the APB and core domains, and is not released.** The development
+build of e1d8e12 (layouts sdd_tile-10 and annex_sdd-26) gives SIGNOFF PASS
+for `sdd_tile` (27 checks) and for `annex_sdd` (30 checks, with
+`--record`, after release/ took this build's views), and all 18 own checks
+pass (`make own-checks`), with every bad input of `make own-checks-faults`
+rejected. The top's own power is 16.58 mW against its goal of 17.0 mW:
+annex_sdd-25, the same netlist without the power recovery on the broadcast
+lines that annex_sdd-26 adds (section APB reset and the core handshakes),
+read 17.009 mW and failed that goal. Still open for 1.4: the readings under
+the crosstalk bound (`make crosstalk` fails, not an own check), the glitch
+analysis, the 35 ps lead of `pclk_s` at FF (34.9 ps), a DRC window campaign
+and a clean-checkout release run. The RTL was frozen at f8b4c7b; the
+handshake mend changes the top's APB responder, configuration sender and
+receiver and counters after it, and the tile's RTL is unchanged. Nothing
+stands in `signoff/pending`.
 
 ## APB reset and the core handshakes
 
@@ -59,15 +56,29 @@ before. The bench's runs `apb_reset`, `core_reset`, `double_reset` and
 reset, restart after a short reset, CONFIG_PENDING at S + 7 and S + 8);
 each case failed on the RTL before the mend (runs/annex_sdd-25.rst).
 
-| Figure, development build | annex_sdd-24 (98faaa6) | 152a450 | 69c6dd9 (annex_sdd-25) |
-|---|---|---|---|
-| Top sign-off | PASS, 30 | PASS, 30 | FAIL on `top_own_power_mw` alone |
-| Setup at SS / hold at FF, top | +20.0 / +12.0 ps | +23.8 / +14.6 ps | +23.5 / +9.5 ps |
-| Top's own power at TT | 16.77 mW | 16.52 mW | 17.01 mW |
-| Spare reach, top | 13.8 um | 78.6 um (fails) | 13.7 um |
-| Top cells of its own | 20,376 | 20,015 | 20,159 |
-| Mutants, top all / control | 30/30, 19/20 | 29/30, 19/20 | 29/30, 19/20 |
-| Crosstalk bound, top setup SS / hold FF / hold SS | -19.7 / -15.4 / -2.5 ps | -0.1 / -12.0 / +6.4 ps | not run |
+The first layout of the mend with every register near a spare cluster,
+annex_sdd-25, missed the top's power goal by 0.009 mW, because the setup
+repair of the broadcast lines to 250 ps on global routes had sized 402
+of their repeaters up to `BUFx12f`. A power recovery on the broadcast
+lines alone now follows that repair, with every other cell held, no
+buffer under `BUFx6f` or inverter under `INVx3`, and the 250 ps kept
+(doc/specification.rst, section 16.3; runs/annex_sdd-26.rst, with the
+trials that chose it).
+
+| Figure, development build | annex_sdd-24 (98faaa6) | 152a450 | 69c6dd9 (annex_sdd-25) | e1d8e12 (annex_sdd-26) |
+|---|---|---|---|---|
+| Top sign-off | PASS, 30 | PASS, 30 | FAIL on `top_own_power_mw` alone | PASS, 30 |
+| Setup at SS / hold at FF, top | +20.0 / +12.0 ps | +23.8 / +14.6 ps | +23.5 / +9.5 ps | +23.5 / +13.5 ps |
+| Top's own power at TT | 16.77 mW | 16.52 mW | 17.01 mW | 16.58 mW |
+| Spare reach, top | 13.8 um | 78.6 um (fails) | 13.7 um | 13.7 um |
+| Top cells of its own | 20,376 | 20,015 | 20,159 | 20,081 |
+| Mutants, top all / control | 30/30, 19/20 | 29/30, 19/20 | 29/30, 19/20 | 30/30, 19/20 |
+| Own checks / their faults | 18 of 18 / all rejected | 17 of 18 / not run | 3 run, passed / not run | 18 of 18 / all rejected |
+| Crosstalk bound, top setup SS / hold FF / hold SS | -19.7 / -15.4 / -2.5 ps | -0.1 / -12.0 / +6.4 ps | not run | -6.4 / -22.7 / -4.4 ps |
+
+The crosstalk readings at the top moved with the placement of each new
+netlist: the worst setup is a forward feedthrough and the worst hold a
+scan path out of the feeder, neither of which the recovery touches.
 
 `.ci/run` on a clean clone of 152a450 passed 12 of 12 steps in 661 s.
 
@@ -117,8 +128,9 @@ the repository holds this work. It is not released: no clean-checkout
 release run was made, the DRC windows were not drawn again, and four
 readings under the crosstalk bound still miss (below). The figures of this
 section come from `make signoff` in the development build of commit
-98faaa6 (layouts sdd_tile-10 and annex_sdd-24) unless a row names another,
-and release/ holds that build's views.
+98faaa6 (layouts sdd_tile-10 and annex_sdd-24) unless a row names another;
+release/ now holds the views of the build of e1d8e12 (annex_sdd-26), whose
+figures stand in the section above.
 
 - **Where the bound's loss comes from.** `make crosstalk` now times the tile
   alone too, and its bound takes the capture clock at the other factor
@@ -215,7 +227,8 @@ rejected, in 336 s. `make crosstalk` fails, as above, and is
 not an own check.
 
 `.ci/run` on a clean clone of 635f09f, with an empty HOME, passed 12 of 12
-steps in 615 s; the commits after it change the README alone.
+steps in 615 s; the commits after it up to a1d0657 changed the
+README alone.
 
 Not done for release 1.4: the peak-noise glitch analysis, the crosstalk
 floors at the top and the SS hold floor in the tile, the 35 ps lead at
