@@ -80,7 +80,9 @@ The crosstalk readings at the top moved with the placement of each new
 netlist: the worst setup is a forward feedthrough and the worst hold a
 scan path out of the feeder, neither of which the recovery touches.
 
-`.ci/run` on a clean clone of 152a450 passed 12 of 12 steps in 661 s.
+`.ci/run` on a clean clone of 152a450 passed 12 of 12 steps in 661 s, and
+on a clean clone of cff4d58, with an empty HOME, 12 of 12 in 751 s; the
+commit after it changes the README alone.
 
 ## Targets and results
 
