@@ -1209,10 +1209,9 @@ coupling by the repairs, which aim at 50 ps of setup slack in the tile in place 
 of their wire capacitance to the neighbouring bits, and lost about 220 ps under a
 one-factor bound against about 210 ps of slack. Their repeaters take the sizes of the
 collector's, and their setup is repaired on the global routes to 250 ps. For the few ends
-under that margin the repair sizes whole lines up at once, on annex_sdd-25 402 of their
-repeaters to ``BUFx12f``, which drew 1.2 mW. A power recovery on the broadcast lines
-alone therefore follows it, with every other cell held, no buffer under ``BUFx6f`` and
-no inverter under ``INVx3``, and the 250 ps kept. The SRAM write data come in on long
+under that margin the repair can size whole lines up past what the 250 ps needs, so a
+power recovery on the broadcast lines alone follows it, with every other cell held, no
+buffer under ``BUFx6f`` and no inverter under ``INVx3``, and the 250 ps kept. The SRAM write data come in on long
 coupled wires and arrive up to 25 ps earlier when their coupling is left out, so their
 hold is repaired on the global routes to 65 ps, and every other end to 22 ps.
 

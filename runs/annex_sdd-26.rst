@@ -105,6 +105,12 @@ move with the placement of each new netlist. Flat timing under the bound reads
 as the top's (setup -6.4, hold at FF -22.7, hold at SS -4.4), and the tile's as
 before.
 
+The bounds on ``presetn`` were read from ``signoff run signoff/annex_sdd.toml --only
+parasitics,slack`` on this layout, built again from e1d8e12 with the GDS of both levels
+byte-equal to release/MANIFEST (setup at SS +23.5 ps and hold at FF +13.5 ps, as
+above). At SS, against 300 ps with ideal clocks, the clears of the APB reset
+synchronizer have 251.5 ps of slack and ``presetn_s`` 127.6 ps, in both modes.
+
 4. Not checked
 --------------
 

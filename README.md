@@ -16,73 +16,62 @@ place it in [doc/integration.rst](doc/integration.rst).
 ![annex_sdd layout](doc/pictures/annex_sdd.png)
 
 **Status: release 1.3 (commit 006f992) is the signed-off release. The
-head carries the work toward release 1.4 and a mend of the handshakes
-between the APB and core domains, and is not released.** The development
-build of e1d8e12 (layouts sdd_tile-10 and annex_sdd-26) gives SIGNOFF PASS
-for `sdd_tile` (27 checks) and for `annex_sdd` (30 checks, with
-`--record`, after release/ took this build's views), and all 18 own checks
-pass (`make own-checks`), with every bad input of `make own-checks-faults`
-rejected. The top's own power is 16.58 mW against its goal of 17.0 mW:
-annex_sdd-25, the same netlist without the power recovery on the broadcast
-lines that annex_sdd-26 adds (section APB reset and the core handshakes),
-read 17.009 mW and failed that goal. Still open for 1.4: the readings under
-the crosstalk bound (`make crosstalk` fails, not an own check), the glitch
-analysis, the 35 ps lead of `pclk_s` at FF (34.9 ps), a DRC window campaign
-and a clean-checkout release run. The RTL was frozen at f8b4c7b; the
-handshake mend changes the top's APB responder, configuration sender and
-receiver and counters after it, and the tile's RTL is unchanged. Nothing
-stands in `signoff/pending`.
+head carries the work toward release 1.4 and the handshakes between the
+APB and core domains of the section below, and is not released.** The
+development build of e1d8e12 (layouts sdd_tile-10 and annex_sdd-26),
+whose views release/ holds, gives SIGNOFF PASS for `sdd_tile` (27
+checks) and for `annex_sdd` (30 checks, with `--record`), and all 18 own
+checks pass (`make own-checks`), with every bad input of `make
+own-checks-faults` rejected. The top's own power is 16.58 mW against its
+goal of 17.0 mW. Still open for 1.4: the readings under the crosstalk
+bound (`make crosstalk` fails, not an own check), the glitch analysis,
+the 35 ps lead of `pclk_s` at FF (34.9 ps), a DRC window campaign and a
+clean-checkout release run. The tile's RTL is that of the freeze at
+f8b4c7b; the top's APB responder, configuration sender and receiver and
+counters carry the handshakes below. Nothing stands in `signoff/pending`.
 
 ## APB reset and the core handshakes
 
-An APB reset used to clear the acknowledge synchronizers of the two
-handshakes with the core and raise a new request at once. With `clk`
-stopped, the core's old acknowledge then ended the new request: the
-defaults were never loaded although CONFIG_PENDING read 0, and a CLEAR
-completed without clearing. Now no request is ever dropped before its
-acknowledge: the APB side's handshake registers and acknowledge
-synchronizers have no reset, a handshake in flight at an APB reset runs to
-its end without an answer on APB, and the core acknowledges a request in
-its own reset (the configuration without a load, a counter access with
-the error bit). The specification, sections 7.2, 7.3 and 8.2, the
+No request between the APB and core domains is dropped before its
+acknowledge. The APB side's handshake registers and acknowledge
+synchronizers have no reset, a handshake in flight at an APB reset runs
+to its end without an answer on APB, and the core acknowledges a request
+in its own reset (the configuration without a load, a counter access
+with the error bit). The specification, sections 7.2, 7.3 and 8.2, the
 interface, sections 6 to 8, and the integration notes, section 5, give
-the behaviour; doc/design_review.rst (HS-01 to HS-06) keeps the review of
-the change, whose first version reset the handshakes when both domains
-were in reset and was replaced. `presetn` now stands on a virtual clock of
-its own, `apb_reset`, so that its 300 ps bound to the APB reset
-synchronizer holds (276 ps of slack on annex_sdd-25); it was a false path
-before. The bench's runs `apb_reset`, `core_reset`, `double_reset` and
-`registers` hold the new cases (clk stopped through resets, CLEAR after a
-reset, restart after a short reset, CONFIG_PENDING at S + 7 and S + 8);
-each case failed on the RTL before the mend (runs/annex_sdd-25.rst).
+the behaviour, and doc/design_review.rst (HS-01 to HS-06) keeps its
+review. `presetn` stands on a virtual clock of its own, `apb_reset`, so
+that its 300 ps bound to the APB reset synchronizer and to `presetn_s`
+holds: at SS on annex_sdd-26 the sign-off's timing gives 251.5 ps of
+slack to the synchronizer's clears and 127.6 ps to `presetn_s`.
+The bench's runs `apb_reset`, `core_reset`, `double_reset` and
+`registers` hold the cases of these handshakes: `clk` stopped through
+resets, CLEAR after a reset, restart after a short reset, and
+CONFIG_PENDING at S + 7 and S + 8.
 
-The first layout of the mend with every register near a spare cluster,
-annex_sdd-25, missed the top's power goal by 0.009 mW, because the setup
-repair of the broadcast lines to 250 ps on global routes had sized 402
-of their repeaters up to `BUFx12f`. A power recovery on the broadcast
-lines alone now follows that repair, with every other cell held, no
-buffer under `BUFx6f` or inverter under `INVx3`, and the 250 ps kept
-(doc/specification.rst, section 16.3; runs/annex_sdd-26.rst, with the
-trials that chose it).
+The top's broadcast lines are repaired for setup on global routes to
+250 ps, and a power recovery on those lines alone follows the repair,
+with every other cell held, no buffer under `BUFx6f` or inverter under
+`INVx3`, and the 250 ps kept (doc/specification.rst, section 16.3;
+runs/annex_sdd-26.rst gives the trials that chose it).
 
-| Figure, development build | annex_sdd-24 (98faaa6) | 152a450 | 69c6dd9 (annex_sdd-25) | e1d8e12 (annex_sdd-26) |
-|---|---|---|---|---|
-| Top sign-off | PASS, 30 | PASS, 30 | FAIL on `top_own_power_mw` alone | PASS, 30 |
-| Setup at SS / hold at FF, top | +20.0 / +12.0 ps | +23.8 / +14.6 ps | +23.5 / +9.5 ps | +23.5 / +13.5 ps |
-| Top's own power at TT | 16.77 mW | 16.52 mW | 17.01 mW | 16.58 mW |
-| Spare reach, top | 13.8 um | 78.6 um (fails) | 13.7 um | 13.7 um |
-| Top cells of its own | 20,376 | 20,015 | 20,159 | 20,081 |
-| Mutants, top all / control | 30/30, 19/20 | 29/30, 19/20 | 29/30, 19/20 | 30/30, 19/20 |
-| Own checks / their faults | 18 of 18 / all rejected | 17 of 18 / not run | 3 run, passed / not run | 18 of 18 / all rejected |
-| Crosstalk bound, top setup SS / hold FF / hold SS | -19.7 / -15.4 / -2.5 ps | -0.1 / -12.0 / +6.4 ps | not run | -6.4 / -22.7 / -4.4 ps |
+| Figure, build of e1d8e12 (sdd_tile-10, annex_sdd-26) | Value |
+|---|---|
+| Sign-off, tile / top | SIGNOFF PASS, 27 / SIGNOFF PASS, 30 |
+| Setup at SS / hold at FF, top | +23.5 / +13.5 ps |
+| Top's own power at TT | 16.58 mW |
+| Spare reach, top | 13.7 um |
+| Top cells of its own | 20,081 |
+| Mutants, top all / control | 30/30, 19/20 |
+| Own checks / their faults | 18 of 18 / all rejected |
+| Crosstalk bound, top setup SS / hold FF / hold SS | -6.4 / -22.7 / -4.4 ps |
 
-The crosstalk readings at the top moved with the placement of each new
-netlist: the worst setup is a forward feedthrough and the worst hold a
-scan path out of the feeder, neither of which the recovery touches.
+Under the crosstalk bound the worst setup at the top is a forward
+feedthrough and the worst hold a scan path out of the feeder into the
+collector.
 
-`.ci/run` on a clean clone of 152a450 passed 12 of 12 steps in 661 s, and
-on a clean clone of cff4d58, with an empty HOME, 12 of 12 in 751 s; the
-commit after it changes the README alone.
+`.ci/run` on a clean clone of cff4d58, with an empty HOME, passed 12 of
+12 steps in 751 s.
 
 ## Targets and results
 
@@ -131,7 +120,7 @@ release run was made, the DRC windows were not drawn again, and four
 readings under the crosstalk bound still miss (below). The figures of this
 section come from `make signoff` in the development build of commit
 98faaa6 (layouts sdd_tile-10 and annex_sdd-24) unless a row names another;
-release/ now holds the views of the build of e1d8e12 (annex_sdd-26), whose
+release/ holds the views of the build of e1d8e12 (annex_sdd-26), whose
 figures stand in the section above.
 
 - **Where the bound's loss comes from.** `make crosstalk` now times the tile
@@ -522,11 +511,11 @@ Closed:
   runs/annex_sdd-13.rst).
 - Sign-off: SIGNOFF PASS at both levels, with and without `--release`, at
   release 1.3, and SIGNOFF PASS at both levels in the development build of
-  the release 1.4 work (98faaa6).
+  the release 1.4 work (e1d8e12).
 - Own checks: 18 of 18 pass on the release 1.3 build and on the
-  development build of 98faaa6, and each failed on its fault case.
-- Power of the top's own cells: 16.77 mW at TT in the development build
-  (16.24 mW at release 1.3) against the goal of 17.0 mW, split by class
+  development build of e1d8e12, and each failed on its fault case.
+- Power of the top's own cells: 16.58 mW at TT in the development build
+  of e1d8e12 (16.24 mW at release 1.3) against the goal of 17.0 mW, split by class
   (`power-classes`, doc/integration.rst, section 6.3).
 - Spare cells at both levels, with every register within 16 um of a
   cluster (`spare-reach`), and a metal-only ECO stage (eco/) whose trial
@@ -556,18 +545,18 @@ its figure):
   of both levels were made in a build laid out again from the same files
   to the same GDS bytes, since the folders of the earlier runs went with
   the machine that made them.
-- Thin margins in the development build: the lead of `pclk_s` at FF is
-  32.7 ps, under the 35 ps that release 1.4 asks and 2.7 ps above its
-  30 ps limit; setup at SS at the top is +20.0 ps on the APB forward
-  window, on its floor; hold at FF is +12.0 ps at the top, +13.2 ps in the
-  tile and flat.
-- Under the crosstalk bound the development build misses at the top and
-  flat: setup at SS -19.7 ps on the APB forward window, whose capture clock
-  `pclk_s` counts its whole change; hold at FF -15.4 ps (flat -16.1 ps) on
-  input and SRAM paths, and hold at SS -2.5 ps; in the tile, hold at SS
-  -9.8 ps. The peak-noise glitch analysis was not finished; the coupling
-  share screen lists 349 of 505 nets (runs/crosstalk-glitch.txt) and no
-  net is judged by its noise. `make crosstalk` therefore fails and is not
+- Thin margins in the development build of e1d8e12: the lead of `pclk_s`
+  at FF is 34.9 ps, under the 35 ps that release 1.4 asks and 4.9 ps
+  above its 30 ps limit; setup at SS at the top is +23.5 ps; hold at FF
+  is +13.5 ps at the top and +13.2 ps in the tile.
+- Under the crosstalk bound the development build of e1d8e12 misses at
+  the top and flat: setup at SS -6.4 ps on a forward feedthrough
+  (`apb_n_pwdata[17]` to `apb_s_pwdata[17]`); hold at FF -22.7 ps and
+  at SS -4.4 ps, the worst on a scan path from the feeder into the
+  collector; in the tile, hold at SS -9.8 ps. The peak-noise glitch
+  analysis was not finished; the coupling share screen lists 349 of 505
+  nets on the layouts of 98faaa6 (runs/crosstalk-glitch.txt), and no net
+  is judged by its noise. `make crosstalk` therefore fails and is not
   an own check of `make signoff`.
 - The spare flops are on no scan chain, and the SRAM input pins are
   reached from clusters at the ends of the routing gaps (25 um), by the
