@@ -352,7 +352,9 @@ hand-off netlist and parasitics. A delay adds the late arrival to its ``-max`` v
 the early arrival to its ``-min`` value, or takes them from it at an output, as the timer
 does with the reference pin. The reference pins and their arrivals with derate are
 listed below. They are the same in both modes, and each file names them in a comment
-with the insertion delay target of section 2.1.
+with the insertion delay target of its clock (section 2.1). The table gives the figures
+of release 1.3; the constraints in release/ name the reference pins and arrivals of the
+layouts of their views.
 
 ========  ======  =================================================  ======  ======  =======
 Clock     Corner  Reference pin                                      Early   Late    Run

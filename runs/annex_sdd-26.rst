@@ -39,15 +39,15 @@ lines again after the repair.
 Three trial layouts of the same netlist were judged by the sign-off's power,
 slack, electrical and clocks checks and by ``make crosstalk``:
 
-==========================================  ========  ========  ========  ============
-Trial (own power at TT from power alone)    Own, mW   Setup SS  Hold FF   Top setup SS
-                                                                          under bound
-==========================================  ========  ========  ========  ============
-Recovery on all cells, 40 ps setup margin   15.96     +24.8     +14.9     -44.1
-Recovery on all cells, 70 ps setup margin   16.36     +25.0     +8.6      -8.5
-Broadcast lines alone, BUFx4 and BUFx5 free 16.27     +22.5     +11.1     -12.9
-Broadcast lines alone, floor kept (chosen)  16.58     +23.5     +13.5     -6.4
-==========================================  ========  ========  ========  ============
+===========================================  ========  ========  ========  ============
+Trial (own power at TT from power alone)     Own, mW   Setup SS  Hold FF   Top setup SS
+                                                                           under bound
+===========================================  ========  ========  ========  ============
+Recovery on all cells, 40 ps setup margin    15.96     +24.8     +14.9     -44.1
+Recovery on all cells, 70 ps setup margin    16.36     +25.0     +8.6      -8.5
+Broadcast lines alone, BUFx4 and BUFx5 free  16.27     +22.5     +11.1     -12.9
+Broadcast lines alone, floor kept (chosen)   16.58     +23.5     +13.5     -6.4
+===========================================  ========  ========  ========  ============
 
 Recovery on all cells took slack from every path: at 40 ps the SRAM class fell to
 -44.1 ps under the crosstalk bound (``scan_out[13]``), a class that the broadcast
