@@ -70,8 +70,9 @@ Under the crosstalk bound the worst setup at the top is a forward
 feedthrough and the worst hold a scan path out of the feeder into the
 collector.
 
-`.ci/run` on a clean clone of cff4d58, with an empty HOME, passed 12 of
-12 steps in 751 s.
+`.ci/run` on a clean clone of 62e96c9, with an empty HOME, passed 12 of
+12 steps in 654 s; the commits after it change documents and records
+alone.
 
 ## Targets and results
 
